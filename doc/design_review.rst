@@ -1,0 +1,133 @@
+==============================
+QUAIL-AEQ Design Review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements in independent reads by
+readers who had no part in it. Each read worked concrete cases through the
+plan and reported only faults that it could show. A second review of the plan
+added the cases C1 to C4. The findings are listed below with the failing
+case, the fix now in the specification and the test or run that covers it.
+
+2. Findings
+===========
+
+The table below lists every finding. A test named ``+test=NAME`` is a run of
+the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Taps are written about twelve cycles after the MAC window was read. By
+       then new samples have entered a delay line of NTAPS samples, so tap k
+       is updated with the sample of a later tap, and gaps in smp_valid move
+       the offset. The equalizer cannot converge.
+     - high
+     - The line keeps NTAPS + 9 samples and x_k is found by the count of
+       samples taken since the window (Block Specification, sections 4.1,
+       4.2 and 4.8).
+     - pending
+   * - R2
+     - With the update c + mu csgn(e) conj(x), a main tap that is slightly
+       high grows on every symbol, and CMA diverges the same way.
+     - high
+     - The update is c - mu csgn(e) conj(x) for the DD and the CMA error
+       (section 4.7).
+     - pending
+   * - R3
+     - A clear at edge 1 or 2 loses against the update in flight, which
+       writes old + 1 at edge 3. A readout followed by a clear counts hits
+       twice, and two half-reads can mix two updates.
+     - high
+     - The clear wins and the hit is added to zero. A readout returns the
+       value before the hit in flight, and the low-half read captures all
+       64 bits (sections 5.4 and 7.3).
+     - pending
+   * - R4
+     - BIST started by a register write switches A_BIST_EN within one cycle
+       of a bin access, which the SRAM datasheet forbids, and timing has no
+       arc on that pin.
+     - medium
+     - BIST enters and leaves in idle slots with both enables low around
+       the change, no hit is counted during BIST and March C- leaves every
+       bin at zero (section 6). An assertion in aeq_sram holds the rule.
+     - pending
+   * - R5
+     - Toggle handshakes reset per domain raise a stray acknowledge, lose a
+       request made during a core reset, or start a false access after a
+       register reset.
+     - high
+     - Four-phase level handshake with held crossing registers that have no
+       reset, each reset at least 80 ns (sections 3.2 and 7.1).
+     - pending
+   * - R6
+     - The east feed pads cannot be both 20 um inside the edge and 60 um
+       apart in x, and two pads 60 um apart in y would land on one
+       TopMetal1 strap.
+     - medium
+     - The pad centres are a table of coordinates (section 10).
+     - floorplan check
+   * - R7
+     - The unit budget gave 32,000 cells where the units need about
+       38,000 at NTAPS = 16.
+     - medium
+     - The unit table is re-derived and NTAPS is set after the first
+       synthesis to the value nearest 32,000 logic cells.
+     - first synthesis
+   * - R8
+     - The SRAM inputs need up to 1.05 ns of hold at the slow corner against
+       about 0.4 ns of flop clock-to-Q, so every SRAM input would fail hold.
+     - medium
+     - The SRAM clock pins are scheduled about 0.5 ns ahead of the channel's
+       flops, and the remaining hold is fixed with delay cells in the
+       channel.
+     - clock tree run
+   * - R9
+     - The locked cell ceiling of 64,000 lets a netlist three times the
+       planned size pass.
+     - medium
+     - None. The ceiling guards against gross mapping errors, and the size
+       is held by the choice of NTAPS.
+     - each synthesis
+   * - C1
+     - The plan leaves bin overflow undefined. The 22-bit error sums
+       overflow long before the count, and a wrapped or singly saturated
+       field gives a plausible but wrong mean error.
+     - medium
+     - A hit that would overflow any field leaves the whole word unchanged
+       (section 5.2).
+     - pending
+   * - C2
+     - An asynchronous core reset can fall inside an SRAM write and corrupt
+       a bin, and a reset during BIST breaks the A_BIST_EN rule. The plan
+       never says that bins are invalid after a core reset.
+     - medium
+     - The init sweep clears every bin after each core reset, and bin reads
+       wait for it (section 5.6).
+     - pending
+   * - C3
+     - A clear acknowledged at once is still sweeping when the next read
+       arrives, and a bin read during BIST has no defined result.
+     - medium
+     - A clear is acknowledged after its last write, and bin reads, clears
+       and BIST start wait while a sweep or BIST runs. A waiting request is
+       dropped when its level falls (Interface Specification, section 5).
+     - pending
+   * - C4
+     - With samples arriving off the slot phase, the taps are updated when
+       one sample more than NTAPS + 8 has entered, so tap NTAPS-1 is
+       updated with a wrong sample.
+     - high
+     - The line is derived from the last read, NTAPS + 9 entries for the
+       schedule of section 4.8, where sample b_n enters up to three cycles
+       before its slot.
+     - pending

@@ -1,0 +1,545 @@
+=====================================
+QUAIL-AEQ Block Specification
+=====================================
+
+1. Design
+=========
+
+QUAIL-AEQ is the adaptive equalizer and constellation rasterizer of a cable and
+microwave test receiver, implemented on IHP SG13G2. It takes T/2-spaced complex
+samples from the front end's decimator at up to 66.5 Msample/s, equalizes them
+with a fractionally spaced feed-forward equalizer (FFE), removes the carrier
+offset, slices square QAM of 4 to 1024 points and sends one symbol every four
+core cycles (33.25 Msym/s) to the FEC decoder. Every symbol also updates one bin
+of a 64 x 64 constellation histogram held in sixteen SRAM banks. A register
+port on its own clock configures the block, reads and writes the taps, reads
+the bins, clears the histogram and runs memory BIST.
+
+The block is one flat level with the top module ``quail_aeq``. The chip carries
+one instance. This document is the plan of the block: its function with the
+number formats, the loop schedules, the histogram, BIST, resets, clocks,
+modes, scan, floorplan and power grid. What is seen at the ports and registers
+is given in the QUAIL-AEQ Interface Specification.
+
+2. Parameters and Units
+=======================
+
+The block has one sizing parameter, listed below.
+
+========== ======= ==============================================================
+Parameter  Value   Meaning
+========== ======= ==============================================================
+NTAPS      16      FFE taps (12, 16 or 20); NTAPS/4 MAC lanes
+LINE       NTAPS+9 Entries of the sample delay line (section 4.1)
+========== ======= ==============================================================
+
+The units and their planned sizes at NTAPS = 16 are listed below. The figures
+are the plan's estimates. Measured counts are recorded with each synthesis run.
+
+=================== ============================================================ =======
+Module              Function                                                     Planned
+=================== ============================================================ =======
+aeq_input           sample registers, pair tracking, delay line of LINE samples   2,000
+aeq_ffe_lane        complex MAC of four taps, one tap a cycle (NTAPS/4 instances) 10,000
+aeq_taps            20-bit tap registers, sign-error update adders                4,000
+aeq_ffe_sum         lane sum, rounding and saturation to y                          600
+aeq_derotator       y times exp(-j theta)                                         2,500
+aeq_nco             phase accumulator and quarter-wave sine table                 1,500
+aeq_carrier         phase detector, proportional-integral filter, lock detector   1,500
+aeq_slicer          square QAM decisions and decision error                         700
+aeq_error           CMA error sign, DD error back-rotation                        2,500
+aeq_symbol_out      symbol output registers                                         100
+aeq_raster          bin mapping, bank select, readout, clear and init sweeps        800
+aeq_bank            one bank's read-modify-write and BIST compare (16 instances)  9,600
+aeq_mbist           March C- controller and signature register                      800
+aeq_regif, aeq_csr  register port, handshake, configuration and status            1,800
+=================== ============================================================ =======
+
+The wrappers ``aeq_sram`` (the SRAM), ``aeq_clock_gate`` (sg13g2_slgcp_1),
+``aeq_sync`` (two-flop synchronizer) and ``aeq_reset_sync`` (reset release)
+hold every kit cell and macro that the RTL names.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are listed below. They are asynchronous in mode func. In mode
+shift one tester clock drives both pins in phase.
+
+========= ================== ============ ================= ================
+Clock     Func period        Shift period Setup uncertainty Hold uncertainty
+========= ================== ============ ================= ================
+clk_core  7.518 ns (133 MHz) 40 ns        225 ps            50 ps
+clk_reg   20.0 ns (50 MHz)   40 ns        600 ps            50 ps
+========= ================== ============ ================= ================
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+also at the fast corner. Every input is driven by sg13g2_buf_4 and every output
+drives 20 fF. Port budgets count from the mean clock arrival at the registers.
+
+The only crossing between the clocks is the register handshake of section 7.
+It carries two levels through ``aeq_sync`` and held address, data and read
+data registers that are qualified by those levels.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_reg_n``. A
+reset is asserted asynchronously and released through ``aeq_reset_sync``, two
+flops in its own domain. The core logic leaves reset at the second rising
+clk_core edge after rst_core_n rises, and the register logic at the second
+rising clk_reg edge after rst_reg_n rises. In test_mode the synchronizers are
+bypassed, so the reset pins act directly.
+
+Each reset must be held low for at least 80 ns, which is four clk_reg cycles
+and ten clk_core cycles. That length lets the other domain's synchronizer see a
+level that the reset returned to idle, and it clears every pipeline stage of
+its own domain.
+
+The effects of a reset of one domain alone are listed below.
+
+=============== ================================================================
+Reset           Effect
+=============== ================================================================
+rst_core_n      Every core register returns to its reset value: delay line
+                zero, taps at their reset values, carrier state zero, lock
+                counter zero, configuration at reset values, symbol pipeline
+                empty, sym_valid low, BIST idle with its result cleared. The
+                histogram is invalid, so it is cleared by the init sweep after
+                release (section 5.6). Samples are ignored until release. A
+                register request waits and is executed once after release. The
+                register port keeps running.
+rst_reg_n       reg_ack and reg_rdata go low and the handshake returns to idle.
+                A request that the core has not started is dropped. A clear
+                sweep that has started runs to its end without an acknowledge.
+                The core keeps running, and no configuration changes.
+=============== ================================================================
+
+3.3 Modes
+---------
+
+There are two modes, each with its own SDC. Mode func holds scan_en and
+test_mode at 0. Mode shift holds both at 1 and shifts the scan chains at
+25 MHz on both clocks.
+
+4. Equalizer Data Path
+======================
+
+All arithmetic is two's complement. ``sat_n(v)`` limits v to the n-bit signed
+range. ``v >>> s`` is an arithmetic right shift, which rounds toward minus
+infinity. ``sgn(v)`` is +1 when v is zero or positive and -1 when v is
+negative, so it is the inverted sign bit.
+
+4.1 Samples and Delay Line
+--------------------------
+
+A sample (smp_i, smp_q) is taken in every core cycle in which smp_valid is
+high. The samples are 10-bit signed, with full scale at 512. smp_valid is high
+at most every other cycle, and gaps of any length are allowed. Samples are
+numbered from 0 after each core reset. A sample taken in cycle t is in the
+delay line from cycle t+1 on.
+
+The delay line holds the LINE newest samples. Entry 0 is the newest. Entries
+beyond the samples taken since reset read as zero.
+
+Samples form pairs in arrival order: samples 0 and 1, 2 and 3, and so on.
+Symbol n is computed from the window whose newest sample is the pair's second
+sample, b_n = 2n + 1. Tap k multiplies sample b_n - k, written x_k below.
+
+4.2 Slots and Symbol Start
+--------------------------
+
+A free-running counter divides the core clock into four-cycle slots. The first
+cycle after core reset is the first cycle of a slot, which is called a slot
+boundary. A symbol starts at the first boundary at which its pair is complete
+in the delay line. Because samples are at least two cycles apart, pairs are at
+least four cycles apart and no two symbols are ever waiting. The boundary at
+which symbol n starts is called S_n.
+
+Between the pair's second sample and S_n, zero to three cycles pass. Every
+stage that reads the delay line later finds x_k at entry k + m, where m is the
+number of samples taken since sample b_n. The line keeps the history by
+count, so gaps in smp_valid do not disturb it.
+
+4.3 Feed-Forward Equalizer
+--------------------------
+
+The taps c_k (k = 0 to NTAPS-1) are 20-bit signed with 1.0 at 2^18. The MAC
+uses the upper twelve bits of each tap, ct_k = c_k >>> 8. Lane j computes taps
+4j to 4j+3, one a cycle in the cycles S_n to S_n+3. The output is
+
+  y_r = sat_12((sum_r + 128) >>> 8)
+  y_i = sat_12((sum_i + 128) >>> 8)
+
+with sum_r the sum over k of (x_k,r ct_k,r - x_k,i ct_k,i) and sum_i the sum
+over k of (x_k,r ct_k,i + x_k,i ct_k,r). The sum is exact (27 bits at
+NTAPS = 20), so the order of accumulation does not matter. With only the centre
+tap at 1.0, y is four times the sample, which maps a half-scale sample onto
+the 12-bit symbol scale.
+
+The reset value of every tap is zero, except the real part of tap NTAPS/2,
+which is 2^18.
+
+4.4 NCO and Derotation
+----------------------
+
+The carrier phase P is a 24-bit unsigned accumulator with 2^24 equal to one
+turn. Symbol n uses theta_n, the value of P in cycle S_n. The upper ten bits
+a = theta_n[23:14] address a quarter-wave table of 256 entries,
+
+  T[i] = round(2047 sin(pi (i + 0.5) / 512)),  i = 0 to 255,
+
+with sin(a) = T[i], T[255-i], -T[i] and -T[255-i] for the quadrants a[9:8] = 0,
+1, 2 and 3 and i = a[7:0]. cos(a) is sin(a + 256), with the sum taken modulo
+1024. Both are 12-bit signed. The table is generated by
+``scripts/gen_sine_table.py``.
+
+The derotated symbol is z = y exp(-j theta_n):
+
+  z_r = sat_12((y_r cos + y_i sin + 1024) >>> 11)
+  z_i = sat_12((y_i cos - y_r sin + 1024) >>> 11)
+
+4.5 Slicer
+----------
+
+QAM_LOG2 (register CTRL) sets B, the bits per axis, from 1 to 5, for 4 to 1024
+points. The values 0, 6 and 7 act as 1, 5 and 5. The decision cell on each
+axis is 2^(12-B) wide. For an axis value v:
+
+  index = (v + 2048) >> (12 - B)
+  d     = index 2^(12-B) - 2048 + 2^(11-B)
+  e     = v - d
+
+index runs from 0 (most negative level) to 2^B - 1. d is the odd multiple of
+2^(11-B) nearest to v, and e lies in [-2^(11-B), 2^(11-B) - 1]. The decision
+index leaves as sym_dec_i and sym_dec_q, zero-extended to five bits.
+
+4.6 Carrier Loop and Lock
+-------------------------
+
+The decision-directed phase error of symbol n is
+
+  pe_n = sgn(d_r) e_i - sgn(d_i) e_r      (13-bit signed)
+
+The proportional-integral filter and the NCO take symbol n's update at the
+boundary S_n + 16, when CARRIER_EN is set:
+
+  F <- sat_24(F + (pe_n << KI))
+  P <- (P + F + (pe_n << (KP + 3))) mod 2^24
+
+F is the 24-bit signed frequency word, and the P update uses the new F. KI
+and KP are the 3-bit fields of register GAINS. P advances once per symbol, not
+once per slot, so gaps in the sample stream do not rotate the constellation.
+
+Symbol n is good when e_r and e_i both lie in [-2^(10-B), 2^(10-B) - 1], that
+is within half of its half-cell. The 8-bit lock counter LC takes symbol n's
+update at S_n + 16: LC + 1 (at most 255) for a good symbol, LC - 2 (at least 0)
+otherwise. The lock flag is then set when the new LC is at least LOCK_ON,
+cleared when it is below LOCK_OFF, and unchanged between them. Symbol n
+reports the lock flag as it stands in cycle S_n (sym_locked).
+
+4.7 Adaptation
+--------------
+
+ADAPT (register CTRL) selects the error: 0 uses DD when symbol n's lock flag
+is set and CMA otherwise, 1 always CMA, 2 always DD, 3 holds the taps.
+
+The CMA error of symbol n is y (|y|^2 - R2). Only its sign is used:
+s = +1 when y_r^2 + y_i^2 >= R2, else -1, and se_r = s sgn(y_r),
+se_i = s sgn(y_i). R2 is the 24-bit register CMA_R2.
+
+The DD error is e = z - d rotated back by theta_n:
+
+  se_r = sgn(e_r cos - e_i sin)
+  se_i = sgn(e_i cos + e_r sin)
+
+with the same cos and sin as the derotation of symbol n, and exact products.
+
+At S_n + 16 every tap takes c_k <- sat_20(c_k - (u_k << G)) for its real and
+imaginary parts, with u_k = csgn(e) conj(x_k):
+
+  u_k,r = se_r x_k,r + se_i x_k,i
+  u_k,i = se_i x_k,r - se_r x_k,i
+
+G is TAP_GAIN (0 to 7). The minus sign descends the error surface for both
+errors.
+
+4.8 Loop Schedule
+-----------------
+
+Every loop state (taps, F, P, LC and the lock flag) changes only at slot
+boundaries, and symbol n's updates all land at S_n + 16. The cycles of symbol n
+are listed below, counted from S_n. Edge t is the rising edge that ends cycle
+t - 1.
+
+=========== ====================================================================
+Cycle/edge  Step
+=========== ====================================================================
+S to S+3    MAC operand selection, taps 4j + c in cycle S + c
+edge S+8    y registered (tap-update loop cycle 0)
+edge S+10   z registered after two derotation stages
+edge S+11   d, e, pe and the good flag registered
+edge S+12   symbol output registers, bin address, DD and CMA products
+edge S+13   error signs registered
+edge S+14   error signs registered beside the tap bank
+edge S+16   taps, F, P, LC and lock flag updated (loop cycle 8)
+edge S+16   histogram read of the symbol's bin (section 5.3)
+=========== ====================================================================
+
+The tap-update loop takes 8 cycles from y to the taps, within the
+specification's 12. Symbol n+4 at full rate is the first that uses symbol n's
+update, so each symbol is computed with one tap set. A later boundary would
+need a longer line, by two entries for each four cycles.
+
+LINE is derived from the last read of the line. The taps read x_k in cycle
+S_n + 15. Sample b_n entered at most three cycles before S_n, so at most nine
+newer samples have entered by then, and x_k lies at entry k + m with m at
+most 9. Tap NTAPS-1 therefore needs NTAPS + 9 entries.
+
+4.9 Symbol Output
+-----------------
+
+Symbol n leaves in cycle S_n + 12: sym_valid is high for that cycle, with
+sym_i and sym_q carrying z, sym_dec_i and sym_dec_q the decision indices and
+sym_locked the lock flag of symbol n. The outputs hold their values between
+symbols. There is no backpressure. At full input rate one symbol leaves every
+four cycles.
+
+5. Constellation Histogram
+==========================
+
+5.1 Bins and Banks
+------------------
+
+Each symbol falls in bin (i, q) with i = z_r[11:6] + 32 and q = z_i[11:6] + 32,
+both modulo 64, so bin 0 is the most negative edge. A 12-bit axis therefore
+gives 64 LSB per bin. Bin (i, q) lives in bank {i[1:0], q[1:0]} at address
+{i[5:2], q[5:2]}, so the eight neighbours of a bin are in other banks. Each
+bank is one RM_IHPSG13_1P_256x64_c2_bm_bist.
+
+A bin word holds the hit count in bits 19:0 (unsigned), the sum of e_r in bits
+41:20 and the sum of e_i in bits 63:42 (both signed), where e is the slicer's
+decision error.
+
+5.2 Hits
+--------
+
+When RASTER_EN is set and no sweep or BIST runs, every symbol adds one hit to
+its bin: count + 1, sum_r + e_r and sum_i + e_i. A hit that would overflow any
+of the three fields leaves the whole word unchanged, so that the count and
+the sums stay consistent and the mean error stays right. The count saturates
+at 2^20 - 1 this way.
+
+5.3 Read-Modify-Write Slot
+--------------------------
+
+Each bank serves a four-cycle slot that starts at a slot boundary B:
+
+====== ==================================================================
+Edge   Operation
+====== ==================================================================
+B      update read of the hit's address
+B+1    DOUT registered; readout read (register port)
+B+2    updated word registered; clear write (sweeps)
+B+3    update write
+====== ==================================================================
+
+For symbol n, B = S_n + 16. The next symbol's read is at B+4, after the write,
+so back-to-back hits on one bin need no forwarding and one bin update per
+symbol is sustained. The SRAM's DOUT goes straight into a register at its pins.
+
+5.4 Clear and Readout Against Hits
+----------------------------------
+
+A clear write at B+2 and the update in flight meet on one address when the
+sweep reaches the hit's bin in the hit's own slot. The clear wins. The bank
+compares the clear address with the update's address and on a match adds the
+hit to zero in place of DOUT, so the bin holds exactly that hit after the
+slot. In every other slot a bin is either cleared before the hit's read or
+after its write.
+
+A readout read at B+1 returns the bin as it was before the hit in flight. The
+64-bit word is captured whole by the read of the low half (section 7.3).
+
+5.5 Clear Sweep
+---------------
+
+A clear command writes zero to address a of all sixteen banks at edge B+2 of
+256 consecutive slots, a = 0 to 255, which takes 1,024 cycles (7.7 us). Each
+bin is thereby cleared at one instant, and a hit counts when its read comes
+after that instant or in the same slot. The command is acknowledged after the
+last write.
+
+5.6 Init Sweep
+--------------
+
+A core reset can be asserted in the middle of an SRAM write, so the histogram
+is invalid after it. After every release of the core reset the block runs the
+same sweep once. No hits are counted until it ends, and bin reads, clears and
+BIST start wait for it. The SRAM contents at power-up are cleared the same
+way. STATUS.SWEEP_BUSY is set during either sweep.
+
+6. Memory BIST
+==============
+
+Memory BIST runs March C- on all sixteen banks at once through their BIST
+ports:
+
+  up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+The six elements take 10 x 256 = 2,560 operations, one a cycle, with an
+all-zero or all-one 64-bit background. ``aeq_mbist`` broadcasts the address,
+the operation and one data bit, and each ``aeq_bank`` drives its BIST port
+from them, so only a few wires reach each bank. Each bank compares its
+registered DOUT with the expected background two cycles after each read and
+sets its sticky fail bit on a mismatch.
+
+A write of BIST_START starts BIST at the next slot boundary once no sweep
+runs. Symbols keep streaming, but no hit is counted from then until BIST
+ends. A_BIST_EN changes only in the middle of an idle slot, with A_MEN and
+A_BIST_MEN low in the cycle before and the cycle after, as the SRAM datasheet
+requires. An assertion in ``aeq_sram`` holds that rule in every simulation.
+March C- ends with every bin at zero, so the histogram is clear when BIST ends.
+
+BIST also compacts its own command sequence, following the signature analysis
+of microprogram control sequences described in the thesis abstract "Synthesis
+and diagnosis of testable microprogram control units". A 16-bit register S,
+zero at the start, takes every operation's command word
+
+  v = {2'b00, element[2:0], write, read, data, address[7:0]}
+  S <- {S[14:0], 1'b0} xor (S[15] ? 16'h1021 : 16'h0000) xor v
+
+so a controller that skips or repeats an operation gives another signature.
+BIST_FAIL holds the sixteen fail bits and BIST_SIGNATURE the final S. The
+fault-free signature is computed by the reference model.
+
+7. Register Interface
+=====================
+
+7.1 Handshake
+-------------
+
+The register port runs on clk_reg. A request is reg_req held high with reg_we,
+reg_addr and reg_wdata stable until a one-cycle reg_ack, which also qualifies
+reg_rdata. Configuration and status live in the core domain and are reached
+through a four-phase level handshake:
+
+1. ``aeq_regif`` takes a request when idle, copies the address, data and write
+   flag into held registers that have no reset, and raises the request level.
+2. ``aeq_csr`` sees the level through ``aeq_sync``, executes the access, puts
+   the read data in a held register and raises the acknowledge level.
+3. ``aeq_regif`` sees the acknowledge level, registers reg_rdata, pulses
+   reg_ack and drops the request level.
+4. ``aeq_csr`` sees the request level fall and drops the acknowledge level.
+   ``aeq_regif`` becomes idle when it sees that.
+
+Because each side compares levels, a reset of either side alone returns both
+to idle without a stray acknowledge, and a request in flight at a core reset
+is executed once after release. A request that is not acknowledged yet is
+dropped when its level falls (a register reset).
+
+7.2 Register Map
+----------------
+
+The registers are listed in the QUAIL-AEQ Interface Specification, with every
+field, reset value and the outcome wherever two requests can meet on one
+address or resource.
+
+7.3 Bin Readout
+---------------
+
+A bin is read as two 32-bit halves. Reading the low half reads the SRAM in
+the next slot and captures the whole 64-bit word. Reading the high half of the
+same bin returns the captured upper half without a new SRAM read, so two
+half-reads never mix two updates. A high-half read of another bin reads the
+SRAM first.
+
+8. Scan and Clock Gating
+========================
+
+Every enabled register group (the delay line, each lane, the tap bank, each
+bank's read-modify-write, MBIST and the CSRs) is clocked through
+``aeq_clock_gate``, a wrapper of sg13g2_slgcp_1 whose SCE input is scan_en.
+Full scan uses sg13g2_sdfrbpq_1 in eight chains whose lengths differ by at
+most one flop, stitched by placement after global placement. A chain that
+passes between clk_core and clk_reg registers has a lockup latch
+(sg13g2_dllrq_1) at the change, and no chain ends on a synchronizer's first
+stage. scan_out is tied low in the RTL and driven by the chains after
+stitching.
+
+9. Floorplan
+============
+
+The outline is a rectangle with width W = 1.4 H. Utilization is standard-cell
+area plus macro area, without fill, over the core area less the keep-out, and
+it must be 54%. The trial outline is 2,450 x 1,750 um, from 1.49 mm2 of SRAM
+and an estimated 0.70 mm2 of cells after tree and repair:
+(1.49 + 0.70) / 0.54 = 4.06 mm2, plus the keep-out of 0.24 mm2, gives 4.30 mm2.
+The outline is fixed at RTL freeze from the measured area.
+
+A square keep-out of side W/5 at the southwest corner is reserved for the
+sampling clock's PLL. It holds no cells, routes or straps on Metal1 to
+TopMetal1. Signals use Metal2 to Metal5 and power uses Metal1, Metal5 and
+TopMetal1. Nothing of the block is on TopMetal2.
+
+The SRAMs stand in two columns of eight at the southeast, with a vertical
+spine of about 60 um between the columns. Each column is four back-to-back
+pairs. An MX bank and an R0 bank face each other across a logic channel of
+about 100 um that holds their two ``aeq_bank`` instances under the pins.
+
+The units are placed along the data flow, as listed below.
+
+================================ ===============================================
+Region                           Contents
+================================ ===============================================
+northwest, above the keep-out    aeq_input, FFE lanes, aeq_taps, aeq_ffe_sum
+north, centre                    aeq_derotator, aeq_nco, aeq_carrier,
+                                 aeq_slicer, aeq_error
+northeast                        aeq_raster, aeq_symbol_out, aeq_regif, aeq_csr
+spine, top                       aeq_mbist
+channels                         aeq_bank instances, their hold cells and ties
+================================ ===============================================
+
+Samples enter on the west above the keep-out, symbols leave on the east, the
+register port is on the north edge east of centre and the test ports on the
+south edge east of the keep-out.
+
+10. Power Grid
+==============
+
+The chip grid on TopMetal2 feeds each rail through five via arrays placed by
+the chip owner, three on the north edge and two on the east edge. Each lands
+on a 30 x 30 um TopMetal1 pad on its own rail's straps. The pad centres, with
+the origin at the die's southwest corner, are listed below. These ten pads
+are the block's supply pins, and the IR analysis is fed only at them.
+
+=================================== ===================== =====================
+Feed                                VDD pad centre        VSS pad centre
+=================================== ===================== =====================
+north 1 to 3, x_k = W/6, W/2, 5W/6  (x_k - 30, H - 20)    (x_k + 30, H - 20)
+east 1 and 2, y_k = H/4, 3H/4       (W - 20, y_k)         (W - 80, y_k)
+=================================== ===================== =====================
+
+The grid has Metal1 followpins, vertical TopMetal1 straps and horizontal
+Metal5 straps, which also cross the SRAMs' Metal4 supply pins. The straps are
+denser under the two western north feeds, above the FFE and derotator.
+
+The static drop limit is 24 mV (2% of 1.2 V) at 1.25 times the power of the
+power-virus workload. The drop is linear in current, so the limit is 1.6%
+(19.2 mV) at the workload's own power at the typical corner. At a planned
+workload power of 60 mW each rail carries up to 50 mA, so the grid may have
+about 0.38 ohm between the feed points and the worst cell.
+
+11. Verification
+================
+
+The reference model (``model/aeq_model.v``) is written from this document and
+is cycle-exact at the ports. The self-checking testbench (``tb/quail_aeq_tb.sv``)
+compares every symbol and every register read with it. The run
+``+test=workload`` is the power virus: full-scale uncorrelated samples at full
+rate, both loops at their largest gains and successive symbols spread over
+every bank, under 20,000 cycles. It prints ``FIGURE symbol_cycles X``, the
+mean core cycles per symbol over its sustained part, which must be at most
+4.0.
