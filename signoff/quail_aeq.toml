@@ -1,0 +1,75 @@
+# ============================================================================
+# quail_aeq.toml   Sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/quail_aeq.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/quail_aeq/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/quail_aeq/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/quail_aeq/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regif.req_level", "u_csr.ack_level"]
+reason = "four-phase handshake levels, each received by aeq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regif.req_we", "u_regif.req_addr", "u_regif.req_wdata"]
+reason = "held while the request level is high, read by the core only after its synchronizer sees that level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.ack_rdata"]
+reason = "held while the acknowledge level is high, captured only after the register side's synchronizer sees that level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous resets released through aeq_reset_sync in their own domains"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]"]
+reason = "no register has bits above 23, so the upper write data bits are ignored by the interface specification"
