@@ -25,7 +25,7 @@ sym_locked      out   1     clk_core  carrier lock flag of the symbol      outpu
 reg_req         in    1     clk_reg   request, held until reg_ack          input 9.0 ns
 reg_we          in    1     clk_reg   1 = write                            input 9.0 ns
 reg_addr        in    16    clk_reg   word address                         input 9.0 ns
-reg_wdata       in    32    clk_reg   write data                           input 9.0 ns
+reg_wdata       in    32    clk_reg   write data, bits 31:24 unused        input 9.0 ns
 reg_ack         out   1     clk_reg   one-cycle acknowledge                output 9.0 ns
 reg_rdata       out   32    clk_reg   read data, valid with reg_ack        output 9.0 ns
 scan_en         in    1     both      scan shift enable                    40% of period
@@ -89,7 +89,7 @@ read-only registers are ignored, and write-only registers read as zero.
 =============== ========= ===== ===================================================
 Address         Name      Type  Reset
 =============== ========= ===== ===================================================
-0x0000          ID        RO    0x51AE_NN01, NN = NTAPS
+0x0000          ID        RO    0x51AE_NN01, NN = NTAPS (0x51AE_1001)
 0x0001          CTRL      RW    0x0000_001C
 0x0002          GAINS     RW    0x0000_0002
 0x0003          CMA_R2    RW    0x0020_0000
@@ -128,7 +128,7 @@ LOCK      15:8    LOCK_OFF   lock flag cleared at LC < LOCK_OFF
 STATUS    0       LOCKED     lock flag
 STATUS    1       SWEEP_BUSY clear or init sweep running
 STATUS    2       BIST_BUSY  BIST running
-STATUS    3       BIST_DONE  BIST has ended since reset
+STATUS    3       BIST_DONE  a BIST has ended since core reset
 STATUS    4       BIST_PASS  BIST_DONE and no fail bit
 STATUS    15:8    LC         lock counter
 FREQ      23:0    F          frequency word, signed; reads sign-extended
@@ -182,6 +182,9 @@ Two half-reads of one bin       The low-half read captures all 64 bits. The
                                 captured upper half, so both come from one
                                 SRAM read.
 High-half read of another bin   Reads the SRAM first, then returns bits 63:32.
+High-half read of the captured  Answers at once, also during a sweep or BIST
+bin                             and after a clear. The captured word is kept
+                                until the next SRAM readout or a core reset.
 BIST against traffic            Symbols keep streaming. No hit is counted from
                                 the BIST start until BIST ends. Every bin is
                                 zero when BIST ends.
