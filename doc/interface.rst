@@ -89,7 +89,7 @@ read-only registers are ignored, and write-only registers read as zero.
 =============== ========= ===== ===================================================
 Address         Name      Type  Reset
 =============== ========= ===== ===================================================
-0x0000          ID        RO    0x51AE_NN01, NN = NTAPS (0x51AE_1001)
+0x0000          ID        RO    0x51AE_NN01, NN = NTAPS (0x51AE_0C01)
 0x0001          CTRL      RW    0x0000_001C
 0x0002          GAINS     RW    0x0000_0002
 0x0003          CMA_R2    RW    0x0020_0000

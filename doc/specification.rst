@@ -29,7 +29,7 @@ The block has one sizing parameter, listed below.
 ========== ======= ==============================================================
 Parameter  Value   Meaning
 ========== ======= ==============================================================
-NTAPS      16      FFE taps (12, 16 or 20); NTAPS/4 MAC lanes
+NTAPS      12      FFE taps (12, 16 or 20); NTAPS/4 MAC lanes
 LINE       NTAPS+9 Entries of the sample delay line (section 4.1)
 ========== ======= ==============================================================
 

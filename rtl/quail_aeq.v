@@ -3,7 +3,7 @@
 // ============================================================================
 
 module quail_aeq #(
-    parameter NTAPS = 16
+    parameter NTAPS = 12
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
