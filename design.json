@@ -22,27 +22,76 @@
     "rtl/aeq_csr.v",
     "rtl/quail_aeq.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "quail_aeq_tb",
-    "files": ["model/aeq_model.v", "tb/quail_aeq_tb.sv"],
+    "files": [
+      "model/aeq_model.v",
+      "tb/quail_aeq_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=cma",
+      "+test=dd",
+      "+test=clear",
+      "+test=bist",
+      "+test=overflow",
+      "+test=phase",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/aeq_model.v",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

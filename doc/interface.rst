@@ -140,7 +140,7 @@ TAP_R/I   19:0    c          tap part, signed; reads sign-extended
 ========= ======= ========== =====================================================
 
 Bits not listed read as zero. The reset values give 4-QAM (B = 1), automatic
-CMA-to-DD adaptation, the carrier loop and histogram on, TAP_GAIN 2, KP 3
+CMA-to-DD adaptation, the carrier loop and histogram on, TAP_GAIN 2, KP 0
 (a shift of 3) and KI 0, R2 = 2^21 (the 4-QAM radius with levels at 1024),
 LOCK_ON 64 and LOCK_OFF 32.
 

@@ -1,0 +1,1761 @@
+// ============================================================================
+// quail_aeq_tb.sv   QUAIL-AEQ self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module quail_aeq_tb;
+
+    localparam integer NTAPS      = 12;
+    localparam real    REG_PERIOD = 20.0;
+    localparam real    RESET_NS   = 80.0;
+    localparam integer ACK_LIMIT  = 6000;
+
+    // register addresses
+    localparam [15:0] A_ID        = 16'h0000;
+    localparam [15:0] A_CTRL      = 16'h0001;
+    localparam [15:0] A_GAINS     = 16'h0002;
+    localparam [15:0] A_CMA_R2    = 16'h0003;
+    localparam [15:0] A_LOCK      = 16'h0004;
+    localparam [15:0] A_STATUS    = 16'h0005;
+    localparam [15:0] A_FREQ      = 16'h0006;
+    localparam [15:0] A_PHASE     = 16'h0007;
+    localparam [15:0] A_SYMBOLS   = 16'h0008;
+    localparam [15:0] A_CLEAR     = 16'h0009;
+    localparam [15:0] A_BIST      = 16'h000A;
+    localparam [15:0] A_BIST_FAIL = 16'h000B;
+    localparam [15:0] A_BIST_SIG  = 16'h000C;
+    localparam [15:0] A_TAP       = 16'h0100;
+    localparam [15:0] A_BIN       = 16'h2000;
+
+    // STATUS bits
+    localparam integer ST_LOCKED = 0;
+    localparam integer ST_SWEEP  = 1;
+    localparam integer ST_BUSY   = 2;
+    localparam integer ST_DONE   = 3;
+    localparam integer ST_PASS   = 4;
+
+    // sample sources and spacings
+    localparam integer SRC_RANDOM  = 0;
+    localparam integer SRC_CONST   = 1;
+    localparam integer SRC_HOT     = 2;
+    localparam integer SRC_CHANNEL = 3;
+    localparam integer GAP_FULL    = 0;
+    localparam integer GAP_SINGLE  = 1;
+    localparam integer GAP_RANDOM  = 2;
+
+    // ------------------------------------------------------------------------
+    // Ports
+    // ------------------------------------------------------------------------
+    reg         clk_core;
+    reg         rst_core_n;
+    reg         clk_reg;
+    reg         rst_reg_n;
+    reg         smp_valid;
+    reg  [9:0]  smp_i;
+    reg  [9:0]  smp_q;
+    wire        sym_valid;
+    wire [11:0] sym_i;
+    wire [11:0] sym_q;
+    wire [4:0]  sym_dec_i;
+    wire [4:0]  sym_dec_q;
+    wire        sym_locked;
+    reg         reg_req;
+    reg         reg_we;
+    reg  [15:0] reg_addr;
+    reg  [31:0] reg_wdata;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+    reg         scan_en;
+    reg         test_mode;
+    reg  [7:0]  scan_in;
+    wire [7:0]  scan_out;
+
+    quail_aeq dut (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .clk_reg    (clk_reg),
+        .rst_reg_n  (rst_reg_n),
+        .smp_valid  (smp_valid),
+        .smp_i      (smp_i),
+        .smp_q      (smp_q),
+        .sym_valid  (sym_valid),
+        .sym_i      (sym_i),
+        .sym_q      (sym_q),
+        .sym_dec_i  (sym_dec_i),
+        .sym_dec_q  (sym_dec_q),
+        .sym_locked (sym_locked),
+        .reg_req    (reg_req),
+        .reg_we     (reg_we),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    wire        exp_valid;
+    wire [11:0] exp_i;
+    wire [11:0] exp_q;
+    wire [4:0]  exp_dec_i;
+    wire [4:0]  exp_dec_q;
+    wire        exp_locked;
+
+    aeq_model #(.NTAPS(NTAPS)) model (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .smp_valid  (smp_valid),
+        .smp_i      (smp_i),
+        .smp_q      (smp_q),
+        .sym_valid  (exp_valid),
+        .sym_i      (exp_i),
+        .sym_q      (exp_q),
+        .sym_dec_i  (exp_dec_i),
+        .sym_dec_q  (exp_dec_q),
+        .sym_locked (exp_locked)
+    );
+
+    // ------------------------------------------------------------------------
+    // Run state
+    // ------------------------------------------------------------------------
+    string   test_name;
+    integer  seed;
+    real     core_period;
+    real     reg_offset;
+    real     limit_ns;
+    integer  errors;
+    integer  checks;
+    reg      judge_core;
+    reg      judge_reg;
+    bit      acked_dummy;
+    bit      start_now;
+
+    task automatic fail(input string what);
+        begin
+            errors = errors + 1;
+            if (errors <= 40)
+                $display("ERROR %0.3f ns: %s", $realtime, what);
+        end
+    endtask
+
+    task automatic expect_equal(input [63:0] got, input [63:0] want, input string what);
+        begin
+            checks = checks + 1;
+            if (got !== want)
+                fail($sformatf("%s: got 0x%0h, expected 0x%0h", what, got, want));
+        end
+    endtask
+
+    task automatic expect_true(input bit condition, input string what);
+        begin
+            checks = checks + 1;
+            if (!condition)
+                fail(what);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Random numbers, independent of the simulator's generator
+    // ------------------------------------------------------------------------
+    reg [31:0] rng;
+
+    function automatic [31:0] draw;
+        begin
+            rng  = rng ^ (rng << 13);
+            rng  = rng ^ (rng >> 17);
+            rng  = rng ^ (rng << 5);
+            draw = rng;
+        end
+    endfunction
+
+    function automatic integer draw_below(input integer n);
+        draw_below = draw() % n;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    initial begin
+        clk_core = 1'b0;
+        clk_reg  = 1'b0;
+    end
+
+    initial begin : core_clock
+        #(0.5);
+        forever begin
+            #(core_period / 2.0);
+            clk_core = ~clk_core;
+        end
+    end
+
+    initial begin : reg_clock
+        #(0.2);
+        #(reg_offset);
+        forever begin
+            #(REG_PERIOD / 2.0);
+            clk_reg = ~clk_reg;
+        end
+    end
+
+    // Moves a reset edge away from any clk_reg edge, so that the release
+    // cycle is defined. Core edges are avoided by construction.
+    function automatic real clear_of_reg_edges(input real t);
+        real phase;
+        begin
+            phase = t - reg_offset;
+            phase = phase - $floor(phase / (REG_PERIOD / 2.0)) * (REG_PERIOD / 2.0);
+            if (phase < 0.4 || phase > REG_PERIOD / 2.0 - 0.4)
+                clear_of_reg_edges = t + 1.0;
+            else
+                clear_of_reg_edges = t;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reset release tracking (two edges, as the specification states)
+    // ------------------------------------------------------------------------
+    integer  core_edges;
+    integer  reg_edges;
+    integer  core_cycle;
+    realtime core_release_time;
+    realtime core_assert_time;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            core_edges <= 0;
+        end else begin
+            if (core_edges < 3)
+                core_edges <= core_edges + 1;
+            if (core_edges == 1)
+                core_release_time <= $realtime;
+        end
+    end
+
+    always @(posedge clk_reg or negedge rst_reg_n) begin
+        if (!rst_reg_n)
+            reg_edges <= 0;
+        else if (reg_edges < 3)
+            reg_edges <= reg_edges + 1;
+    end
+
+    always @(negedge rst_core_n)
+        core_assert_time = $realtime;
+
+    // ------------------------------------------------------------------------
+    // Sample stream
+    // ------------------------------------------------------------------------
+    reg      stream_on;
+    integer  source;
+    integer  gap_mode;
+    integer  align;
+    integer  since_last;
+    integer  next_gap;
+    integer  const_i;
+    integer  const_q;
+    integer  hot_noise;
+    integer  taken;
+    integer  pair_phase [0:3];
+    integer  pair_phase_lagged [0:3];
+    integer  last_second_cycle;
+
+    // channel at T/2 spacing, with its symbol history
+    real     ch_r [0:7];
+    real     ch_i [0:7];
+    real     hist_r [0:7];
+    real     hist_i [0:7];
+    real     ch_amp;
+    real     ch_angle;
+    real     ch_step;
+    integer  ch_noise;
+    integer  ch_index;
+
+    function automatic integer sat10(input real v);
+        integer n;
+        begin
+            n = $rtoi(v < 0.0 ? v - 0.5 : v + 0.5);
+            if (n > 511)
+                n = 511;
+            if (n < -512)
+                n = -512;
+            sat10 = n;
+        end
+    endfunction
+
+    task automatic channel_sample(output integer out_i, output integer out_q);
+        integer  l;
+        reg [31:0] bits;
+        real     acc_r;
+        real     acc_i;
+        real     rot_r;
+        real     rot_i;
+        integer  noise_i;
+        integer  noise_q;
+        begin
+            for (l = 7; l > 0; l = l - 1) begin
+                hist_r[l] = hist_r[l - 1];
+                hist_i[l] = hist_i[l - 1];
+            end
+            bits = draw();
+            if (ch_index % 2 == 0) begin
+                hist_r[0] = bits[0] ? ch_amp : -ch_amp;
+                hist_i[0] = bits[1] ? ch_amp : -ch_amp;
+            end else begin
+                hist_r[0] = 0.0;
+                hist_i[0] = 0.0;
+            end
+            acc_r = 0.0;
+            acc_i = 0.0;
+            for (l = 0; l < 8; l = l + 1) begin
+                acc_r = acc_r + ch_r[l] * hist_r[l] - ch_i[l] * hist_i[l];
+                acc_i = acc_i + ch_r[l] * hist_i[l] + ch_i[l] * hist_r[l];
+            end
+            rot_r = acc_r * $cos(ch_angle) - acc_i * $sin(ch_angle);
+            rot_i = acc_r * $sin(ch_angle) + acc_i * $cos(ch_angle);
+            ch_angle = ch_angle + ch_step;
+            noise_i = bits[15:8] % (2 * ch_noise + 1);
+            noise_q = bits[23:16] % (2 * ch_noise + 1);
+            out_i = sat10(rot_r + noise_i - ch_noise);
+            out_q = sat10(rot_i + noise_q - ch_noise);
+            ch_index = ch_index + 1;
+        end
+    endtask
+
+    task automatic set_channel(input integer which);
+        integer l;
+        begin
+            for (l = 0; l < 8; l = l + 1) begin
+                ch_r[l] = 0.0;
+                ch_i[l] = 0.0;
+            end
+            case (which)
+                // mild multipath, main path on the odd sample
+                0: begin
+                    ch_r[0] =  0.08; ch_i[0] =  0.04;
+                    ch_r[1] =  1.00; ch_i[1] =  0.00;
+                    ch_r[2] =  0.22; ch_i[2] = -0.12;
+                    ch_r[3] = -0.18; ch_i[3] =  0.10;
+                    ch_r[4] =  0.05; ch_i[4] =  0.06;
+                    ch_r[5] =  0.00; ch_i[5] = -0.09;
+                end
+                // the same paths after a fade to 0.35, which breaks the lock
+                default: begin
+                    ch_r[0] =  0.028; ch_i[0] =  0.014;
+                    ch_r[1] =  0.350; ch_i[1] =  0.000;
+                    ch_r[2] =  0.077; ch_i[2] = -0.042;
+                    ch_r[3] = -0.063; ch_i[3] =  0.035;
+                    ch_r[4] =  0.018; ch_i[4] =  0.021;
+                    ch_r[5] =  0.000; ch_i[5] = -0.032;
+                end
+            endcase
+        end
+    endtask
+
+    task automatic make_sample(output integer out_i, output integer out_q);
+        reg [31:0] bits;
+        begin
+            bits = draw();
+            case (source)
+                SRC_CONST: begin
+                    out_i = const_i;
+                    out_q = const_q;
+                end
+                SRC_HOT: begin
+                    // 4-QAM corners with a little noise, and a few full-scale pairs
+                    if (bits[7:4] == 4'd0) begin
+                        out_i = 511;
+                        out_q = 511;
+                    end else begin
+                        out_i = (bits[0] ? 256 : -256) + $signed(bits[15:8]) % (hot_noise + 1);
+                        out_q = (bits[1] ? 256 : -256) + $signed(bits[23:16]) % (hot_noise + 1);
+                    end
+                end
+                SRC_CHANNEL:
+                    channel_sample(out_i, out_q);
+                default: begin
+                    out_i = $signed(bits[9:0]);
+                    out_q = $signed(bits[25:16]);
+                end
+            endcase
+        end
+    endtask
+
+    function automatic integer draw_gap;
+        integer r;
+        begin
+            case (gap_mode)
+                GAP_FULL:   draw_gap = 2;
+                GAP_SINGLE: draw_gap = (draw_below(4) == 0) ? 3 : 2;
+                default: begin
+                    r = draw_below(16);
+                    if (r < 11)
+                        draw_gap = 2;
+                    else if (r < 15)
+                        draw_gap = 3;
+                    else
+                        draw_gap = 4 + draw_below(6);
+                end
+            endcase
+        end
+    endfunction
+
+    always @(negedge clk_core) begin : sample_driver
+        integer v_i;
+        integer v_q;
+        if (core_edges < 2)
+            core_cycle = -1;
+        else
+            core_cycle = core_cycle + 1;
+
+        smp_valid = 1'b0;
+        if (core_edges == 1) begin
+            // keeps cycle 0 free for a sample, at most every other cycle
+            since_last = 2;
+        end else if (stream_on && (since_last >= next_gap || (core_cycle == 0 && since_last >= 2))
+            && (align < 0 || (core_cycle >= 0 && core_cycle % 4 == align))) begin
+            make_sample(v_i, v_q);
+            smp_valid  = 1'b1;
+            smp_i      = v_i[9:0];
+            smp_q      = v_q[9:0];
+            since_last = 1;
+            align      = -1;
+            next_gap   = draw_gap();
+            if (core_cycle >= 0) begin
+                if (taken % 2 == 1) begin
+                    pair_phase[core_cycle % 4] = pair_phase[core_cycle % 4] + 1;
+                    last_second_cycle = core_cycle;
+                end
+                if (taken % 2 == 0 && core_cycle - last_second_cycle == 2)
+                    pair_phase_lagged[(core_cycle - 2) % 4] = pair_phase_lagged[(core_cycle - 2) % 4] + 1;
+                taken = taken + 1;
+            end
+        end else if (since_last < 100000) begin
+            since_last = since_last + 1;
+        end
+    end
+
+    task automatic start_stream(input integer from_source, input integer spacing);
+        begin
+            source    = from_source;
+            gap_mode  = spacing;
+            next_gap  = 2;
+            stream_on = 1'b1;
+        end
+    endtask
+
+    // stops samples and lets the last symbol's updates land
+    task automatic stop_stream;
+        begin
+            stream_on = 1'b0;
+            repeat (32) @(negedge clk_core);
+        end
+    endtask
+
+    task automatic core_cycles(input integer n);
+        repeat (n) @(negedge clk_core);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Symbol comparison, every core cycle
+    // ------------------------------------------------------------------------
+    integer  symbols_seen;
+    integer  symbol_errors;
+    integer  first_symbol_cycle;
+    integer  last_symbol_cycle;
+    integer  measured_symbols;
+    reg      measuring;
+    integer  run_cycle;
+    reg [15:0] banks_hit;
+    integer  error_sum;
+    integer  error_count;
+    integer  locked_symbols;
+    reg      seen_locked;
+    reg      seen_unlock;
+    reg      seen_relock;
+
+    function automatic integer decision_error(input [11:0] value, input [4:0] index, input integer bits);
+        integer width;
+        integer level;
+        begin
+            width = 1 << (12 - bits);
+            level = index * width - 2048 + width / 2;
+            decision_error = $signed(value) - level;
+        end
+    endfunction
+
+    always @(negedge clk_core) begin : symbol_check
+        integer bin_i;
+        integer bin_q;
+        integer e_r;
+        integer e_i;
+        run_cycle = run_cycle + 1;
+        if (judge_core) begin
+            if (sym_valid !== exp_valid || sym_i !== exp_i || sym_q !== exp_q
+                || sym_dec_i !== exp_dec_i || sym_dec_q !== exp_dec_q
+                || sym_locked !== exp_locked) begin
+                symbol_errors = symbol_errors + 1;
+                if (symbol_errors <= 10)
+                    fail($sformatf("symbol outputs at core cycle %0d: valid %b/%b i %0d/%0d q %0d/%0d dec_i %0d/%0d dec_q %0d/%0d locked %b/%b (design/model)",
+                                   model.cycle, sym_valid, exp_valid, $signed(sym_i), $signed(exp_i),
+                                   $signed(sym_q), $signed(exp_q), sym_dec_i, exp_dec_i,
+                                   sym_dec_q, exp_dec_q, sym_locked, exp_locked));
+                else
+                    errors = errors + 1;
+            end
+            checks = checks + 1;
+            if (sym_valid) begin
+                symbols_seen = symbols_seen + 1;
+                if (measuring) begin
+                    if (measured_symbols == 0)
+                        first_symbol_cycle = run_cycle;
+                    last_symbol_cycle = run_cycle;
+                    measured_symbols  = measured_symbols + 1;
+                    bin_i = ($signed(sym_i) >>> 6) + 32;
+                    bin_q = ($signed(sym_q) >>> 6) + 32;
+                    banks_hit[{bin_i[1:0], bin_q[1:0]}] = 1'b1;
+                end
+                e_r = decision_error(sym_i, sym_dec_i, model.bits_per_axis(model.qam_log2));
+                e_i = decision_error(sym_q, sym_dec_q, model.bits_per_axis(model.qam_log2));
+                error_sum   = error_sum + (e_r < 0 ? -e_r : e_r) + (e_i < 0 ? -e_i : e_i);
+                error_count = error_count + 1;
+                if (sym_locked) begin
+                    locked_symbols = locked_symbols + 1;
+                    if (!seen_locked)
+                        seen_locked = 1'b1;
+                    else if (seen_unlock)
+                        seen_relock = 1'b1;
+                end else if (seen_locked) begin
+                    seen_unlock = 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register port monitor and driver
+    // ------------------------------------------------------------------------
+    reg        req_pending;
+    reg        ack_prev;
+    reg [31:0] held_rdata;
+    reg [31:0] ack_data;
+    realtime   ack_time;
+    integer    acks;
+    reg [31:0] req_symbols;
+    reg [31:0] ack_symbols;
+
+    always @(negedge clk_reg) begin : port_monitor
+        if (judge_reg) begin
+            if (!rst_reg_n) begin
+                checks = checks + 1;
+                if (reg_ack !== 1'b0 || reg_rdata !== 32'd0)
+                    fail($sformatf("reg_ack %b, reg_rdata 0x%0h during register reset", reg_ack, reg_rdata));
+                held_rdata  = 32'd0;
+                req_pending = 1'b0;
+                ack_prev    = 1'b0;
+            end else begin
+                if (reg_ack) begin
+                    checks = checks + 1;
+                    if (!req_pending)
+                        fail($sformatf("acknowledge with no request (reg_rdata 0x%0h)", reg_rdata));
+                    if (ack_prev)
+                        fail("reg_ack high for more than one cycle");
+                    ack_data    = reg_rdata;
+                    ack_time    = $realtime;
+                    ack_symbols = model.symbol_count;
+                    held_rdata  = reg_rdata;
+                    req_pending = 1'b0;
+                    acks        = acks + 1;
+                end else if (reg_rdata !== held_rdata) begin
+                    fail($sformatf("reg_rdata changed to 0x%0h without an acknowledge", reg_rdata));
+                    held_rdata = reg_rdata;
+                end
+                ack_prev = reg_ack;
+            end
+        end
+    end
+
+    // Raises a request in the cycle after the next clk_reg edge and returns
+    // at once. reg_access_wait completes it.
+    task automatic reg_access_start(input bit we, input [15:0] address, input [31:0] data,
+                                    output realtime t_req);
+        begin
+            if (start_now) begin
+                start_now = 1'b0;
+            end else begin
+                @(negedge clk_reg);
+                #1;
+            end
+            reg_req     = 1'b1;
+            reg_we      = we;
+            reg_addr    = address;
+            reg_wdata   = data;
+            req_pending = 1'b1;
+            t_req       = $realtime;
+            req_symbols = model.symbol_count;
+        end
+    endtask
+
+    task automatic reg_access_wait(output [31:0] data, output realtime t_ack, output bit acked);
+        integer waited;
+        begin
+            waited = 0;
+            acked  = 1'b0;
+            while (req_pending && waited < ACK_LIMIT && rst_reg_n) begin
+                @(negedge clk_reg);
+                #1;
+                waited = waited + 1;
+            end
+            if (!req_pending && rst_reg_n) begin
+                acked = 1'b1;
+                data  = ack_data;
+                t_ack = ack_time;
+                // the host drops the request at the edge that ends the ack cycle
+                @(negedge clk_reg);
+                #1;
+                reg_req = 1'b0;
+            end else begin
+                data  = 32'd0;
+                t_ack = $realtime;
+                if (rst_reg_n)
+                    fail($sformatf("no acknowledge for address 0x%0h after %0d clk_reg cycles", reg_addr, waited));
+                reg_req     = 1'b0;
+                req_pending = 1'b0;
+            end
+        end
+    endtask
+
+    task automatic reg_access(input bit we, input [15:0] address, input [31:0] data,
+                              output [31:0] rdata, output realtime t_req, output realtime t_ack);
+        bit acked;
+        begin
+            reg_access_start(we, address, data, t_req);
+            reg_access_wait(rdata, t_ack, acked);
+            if (acked && we)
+                expect_equal(rdata, 32'd0, $sformatf("read data of a write to 0x%0h", address));
+        end
+    endtask
+
+    task automatic reg_write(input [15:0] address, input [31:0] data);
+        reg [31:0] rdata;
+        realtime   t_req;
+        realtime   t_ack;
+        begin
+            reg_access(1'b1, address, data, rdata, t_req, t_ack);
+            model.reg_write(address, data);
+        end
+    endtask
+
+    task automatic reg_read(input [15:0] address, output [31:0] data);
+        realtime t_req;
+        realtime t_ack;
+        begin
+            reg_access(1'b0, address, 32'd0, data, t_req, t_ack);
+        end
+    endtask
+
+    // compares with the model's value; valid with no symbol in flight
+    task automatic reg_check(input [15:0] address);
+        reg [31:0] data;
+        begin
+            reg_read(address, data);
+            expect_equal(data, model.reg_read(address), $sformatf("register 0x%04h", address));
+        end
+    endtask
+
+    // STATUS with SWEEP_BUSY judged only where the init sweep is certain
+    task automatic status_model_check;
+        reg [31:0] data;
+        reg [31:0] want;
+        realtime   t_req;
+        realtime   t_ack;
+        begin
+            reg_access(1'b0, A_STATUS, 32'd0, data, t_req, t_ack);
+            want = model.reg_read(A_STATUS);
+            if (t_ack < core_release_time + 1000 * core_period)
+                want[ST_SWEEP] = 1'b1;
+            else if (t_req < core_release_time + 1110 * core_period)
+                want[ST_SWEEP] = data[ST_SWEEP];
+            expect_equal(data, want, "register 0x0005 (STATUS)");
+        end
+    endtask
+
+    // every loop register and tap against the model
+    task automatic loop_state_check;
+        integer k;
+        begin
+            reg_check(A_FREQ);
+            reg_check(A_PHASE);
+            status_model_check();
+            reg_check(A_SYMBOLS);
+            for (k = 0; k < 2 * NTAPS; k = k + 1)
+                reg_check(A_TAP + k);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Histogram reads
+    // ------------------------------------------------------------------------
+    function automatic [15:0] bin_address(input integer i, input integer q, input integer half);
+        bin_address = A_BIN + (i << 7) + (q << 1) + half;
+    endfunction
+
+    // low half captures the word and the high half returns it, so the pair
+    // must be one of the bin's values within the low read's window
+    task automatic bin_check(input integer i, input integer q, input string what);
+        reg [31:0] low;
+        reg [31:0] high;
+        realtime   t0;
+        realtime   t1;
+        realtime   t2;
+        realtime   t3;
+        begin
+            reg_access(1'b0, bin_address(i, q, 0), 32'd0, low, t0, t1);
+            reg_access(1'b0, bin_address(i, q, 1), 32'd0, high, t2, t3);
+            checks = checks + 1;
+            if (!model.bin_match(i * 64 + q, t0, t1, {high, low}, {64{1'b1}}))
+                fail($sformatf("bin (%0d,%0d) %s: read 0x%016h, model 0x%016h (%0d hits in the read window)",
+                               i, q, what, {high, low}, model.bin_exact(i * 64 + q, t1),
+                               model.hits_between(i * 64 + q, t0, t1)));
+        end
+    endtask
+
+    task automatic bin_check_high(input integer i, input integer q, input string what);
+        reg [31:0] high;
+        realtime   t0;
+        realtime   t1;
+        begin
+            reg_access(1'b0, bin_address(i, q, 1), 32'd0, high, t0, t1);
+            checks = checks + 1;
+            if (!model.bin_match(i * 64 + q, t0, t1, {high, 32'd0}, {{32{1'b1}}, 32'd0}))
+                fail($sformatf("bin (%0d,%0d) high half %s: read 0x%08h, model 0x%08h",
+                               i, q, what, high, model.bin_exact(i * 64 + q, t1) >> 32));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    task automatic core_reset(input real length);
+        begin
+            @(negedge clk_core);
+            #1.0;
+            rst_core_n = 1'b0;
+            #(length);
+            rst_core_n = 1'b1;
+        end
+    endtask
+
+    task automatic reg_reset(input real length);
+        real t;
+        begin
+            @(negedge clk_core);
+            #1.0;
+            t = clear_of_reg_edges($realtime);
+            #(t - $realtime);
+            rst_reg_n   = 1'b0;
+            reg_req     = 1'b0;
+            req_pending = 1'b0;
+            #(length);
+            t = clear_of_reg_edges($realtime);
+            #(t - $realtime);
+            rst_reg_n = 1'b1;
+        end
+    endtask
+
+    task automatic both_reset(input real length);
+        real t;
+        begin
+            @(negedge clk_core);
+            #1.0;
+            t = clear_of_reg_edges($realtime);
+            #(t - $realtime);
+            rst_core_n  = 1'b0;
+            rst_reg_n   = 1'b0;
+            reg_req     = 1'b0;
+            req_pending = 1'b0;
+            #(length);
+            t = clear_of_reg_edges($realtime);
+            #(t - $realtime);
+            rst_core_n = 1'b1;
+            rst_reg_n  = 1'b1;
+        end
+    endtask
+
+    // positions the next request in the first clk_reg cycle after the
+    // synchronized release
+    task automatic wait_reg_release;
+        begin
+            @(negedge clk_reg);
+            while (reg_edges < 2)
+                @(negedge clk_reg);
+            #1;
+            start_now = (reg_edges == 2);
+        end
+    endtask
+
+    task automatic wait_core_release;
+        begin
+            @(negedge clk_core);
+            while (core_edges < 2)
+                @(negedge clk_core);
+            #0.5;
+        end
+    endtask
+
+    // waits out the init sweep and checks that it has ended
+    task automatic wait_sweep;
+        reg [31:0] data;
+        begin
+            wait_core_release();
+            while (core_cycle < 1110)
+                @(negedge clk_core);
+            reg_read(A_STATUS, data);
+            expect_equal(data[ST_SWEEP], 1'b0, "STATUS.SWEEP_BUSY after the init sweep");
+        end
+    endtask
+
+    // asserted before the first clock edge, so no register runs from its
+    // power-up value
+    task automatic power_up_reset(input real length);
+        real t;
+        begin
+            rst_core_n  = 1'b0;
+            rst_reg_n   = 1'b0;
+            reg_req     = 1'b0;
+            req_pending = 1'b0;
+            #(length);
+            t = clear_of_reg_edges($realtime);
+            #(t - $realtime);
+            rst_core_n = 1'b1;
+            rst_reg_n  = 1'b1;
+        end
+    endtask
+
+    task automatic initial_reset;
+        begin
+            power_up_reset(100.0);
+            wait_reg_release();
+            wait_core_release();
+        end
+    endtask
+
+    task automatic configure(input [31:0] ctrl, input [31:0] gains);
+        begin
+            reg_write(A_CTRL, ctrl);
+            reg_write(A_GAINS, gains);
+        end
+    endtask
+
+    function automatic [31:0] ctrl_word(input integer adapt, input integer carrier, input integer raster,
+                                        input integer qam);
+        ctrl_word = adapt | (carrier << 2) | (raster << 3) | (qam << 4);
+    endfunction
+
+    function automatic [31:0] gains_word(input integer tap_gain, input integer kp, input integer ki);
+        gains_word = tap_gain | (kp << 4) | (ki << 8);
+    endfunction
+
+    // mean absolute decision error per axis, over the symbols since the last call
+    function automatic real take_error;
+        begin
+            take_error = (error_count == 0) ? 0.0 : error_sum / (2.0 * error_count);
+            error_sum   = 0;
+            error_count = 0;
+        end
+    endfunction
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // workload: power virus and throughput figure
+    // ------------------------------------------------------------------------
+    task automatic run_workload;
+        real       cycles_per_symbol;
+        realtime   t_start;
+        realtime   t_end;
+        integer    b;
+        begin
+            initial_reset();
+            configure(ctrl_word(1, 1, 1, 5), gains_word(7, 7, 7));
+            wait_sweep();
+
+            start_stream(SRC_RANDOM, GAP_FULL);
+            t_start = $realtime;
+            core_cycles(64);
+            measured_symbols = 0;
+            banks_hit        = 16'd0;
+            measuring        = 1'b1;
+            core_cycles(15000);
+            measuring = 1'b0;
+            t_end     = $realtime;
+            stop_stream();
+
+            cycles_per_symbol = (last_symbol_cycle - first_symbol_cycle) / (measured_symbols - 1.0);
+            $display("FIGURE symbol_cycles %0.3f", cycles_per_symbol);
+            $display("FIGURE workload_start_ns %0.1f", t_start);
+            $display("FIGURE workload_end_ns %0.1f", t_end);
+            expect_true(measured_symbols > 3700, $sformatf("only %0d symbols in the sustained part", measured_symbols));
+            expect_true(cycles_per_symbol <= 4.0, "more than 4.0 core cycles per symbol");
+            expect_equal(banks_hit, 16'hFFFF, "banks reached by the workload");
+            loop_state_check();
+            for (b = 0; b < 4; b = b + 1)
+                bin_check(draw_below(64), draw_below(64), "after the workload");
+            $display("FIGURE cycles %0d", run_cycle);
+            expect_true(run_cycle < 20000, "workload longer than 20,000 core cycles");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // mbist: BIST through the register port
+    // ------------------------------------------------------------------------
+    task automatic run_mbist;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        integer    polls;
+        begin
+            initial_reset();
+            expect_equal(model.bist_signature(), 16'hC401, "model's fault-free BIST signature");
+
+            // BIST start waits for the init sweep
+            reg_access(1'b1, A_BIST, 32'd1, data, t_req, t_ack);
+            expect_true(t_ack - core_release_time > 1000 * core_period,
+                        "BIST start acknowledged before the init sweep could end");
+            reg_read(A_STATUS, data);
+            expect_equal(data[ST_BUSY], 1'b1, "STATUS.BIST_BUSY after the BIST start");
+
+            polls = 0;
+            data  = 32'd0;
+            data[ST_BUSY] = 1'b1;
+            while (data[ST_BUSY] && polls < 200) begin
+                repeat (20) @(negedge clk_reg);
+                reg_read(A_STATUS, data);
+                polls = polls + 1;
+            end
+            model.bist_finished();
+            expect_true(polls > 20, "BIST ended sooner than March C- can run");
+            expect_equal(data[4:0], 5'b11000, "STATUS after BIST (PASS, DONE)");
+            reg_check(A_BIST_FAIL);
+            reg_check(A_BIST_SIG);
+            reg_check(A_BIST);
+            bin_check(0, 0, "after BIST");
+            bin_check(63, 63, "after BIST");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // cma: convergence on a fixed multipath channel, CMA only
+    // ------------------------------------------------------------------------
+    task automatic run_cma;
+        real first;
+        real last;
+        begin
+            initial_reset();
+            configure(ctrl_word(1, 1, 1, 1), gains_word(2, 0, 0));
+            wait_sweep();
+
+            set_channel(0);
+            ch_amp   = 190.0;
+            ch_noise = 3;
+            ch_step  = 0.0;
+            ch_angle = 0.3;
+            start_stream(SRC_CHANNEL, GAP_RANDOM);
+            core_cycles(1200);
+            first = take_error();
+            core_cycles(7000);
+            void'(take_error());
+            core_cycles(2400);
+            last = take_error();
+            stop_stream();
+            $display("cma: mean decision error %0.1f at the start, %0.1f at the end", first, last);
+            expect_true(last < 80.0, $sformatf("CMA error %0.1f is not below 80", last));
+            expect_true(last < first / 2.0, "CMA did not halve the decision error");
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // dd: automatic CMA to DD switch, loss of lock by a channel change, relock
+    // ------------------------------------------------------------------------
+    task automatic run_dd;
+        real     first;
+        real     settled;
+        real     last;
+        real     broken;
+        begin
+            initial_reset();
+            configure(ctrl_word(0, 1, 1, 1), gains_word(2, 1, 0));
+            wait_sweep();
+
+            set_channel(0);
+            ch_amp   = 190.0;
+            ch_noise = 3;
+            ch_step  = 0.0004;
+            ch_angle = 0.4;
+            start_stream(SRC_CHANNEL, GAP_RANDOM);
+            core_cycles(1200);
+            first = take_error();
+            core_cycles(6000);
+            void'(take_error());
+            core_cycles(1600);
+            settled = take_error();
+            expect_true(seen_locked, "lock not reached on the first channel");
+            $display("dd: locked symbols %0d, error %0.1f then %0.1f", locked_symbols, first, settled);
+
+            // a channel change, not a register write, must break the lock
+            set_channel(1);
+            core_cycles(1200);
+            broken = take_error();
+            core_cycles(20000);
+            void'(take_error());
+            core_cycles(2000);
+            last = take_error();
+            stop_stream();
+            $display("dd: after the channel change error %0.1f, then %0.1f, unlock %b, relock %b",
+                     broken, last, seen_unlock, seen_relock);
+            expect_true(seen_unlock, "lock not lost after the channel change");
+            expect_true(seen_relock, "lock not regained after the channel change");
+            expect_true(settled < 60.0, $sformatf("DD error %0.1f is not below 60", settled));
+            expect_true(last < 160.0, $sformatf("error %0.1f after the channel change is not below 160", last));
+            expect_true(last < 0.5 * broken, "error after the channel change did not halve");
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // clear: readouts and clears during full-rate traffic on a few hot bins
+    // ------------------------------------------------------------------------
+    task automatic check_hot_bins(input string what);
+        begin
+            bin_check(48, 48, what);
+            bin_check(16, 16, what);
+            bin_check(47, 48, what);
+            bin_check(48, 16, what);
+            bin_check(16, 47, what);
+            bin_check(63, 63, what);
+            bin_check(32, 32, what);
+        end
+    endtask
+
+    task automatic run_clear;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        integer    round;
+        begin
+            initial_reset();
+            configure(ctrl_word(3, 0, 1, 1), gains_word(2, 0, 0));
+            wait_sweep();
+
+            hot_noise = 24;
+            start_stream(SRC_HOT, GAP_FULL);
+            core_cycles(600);
+            check_hot_bins("under traffic");
+
+            // a high half read late returns the captured word
+            reg_access(1'b0, bin_address(48, 48, 0), 32'd0, data, t_req, t_ack);
+            core_cycles(200);
+            begin : late_high
+                reg [31:0] high;
+                realtime   t2;
+                realtime   t3;
+                reg_access(1'b0, bin_address(48, 48, 1), 32'd0, high, t2, t3);
+                checks = checks + 1;
+                if (!model.bin_match(48 * 64 + 48, t_req, t_ack, {high, data}, {64{1'b1}}))
+                    fail($sformatf("bin (48,48) high half read late: 0x%08h_%08h is not one captured word", high, data));
+            end
+            bin_check_high(16, 16, "of another bin");
+            bin_check_high(48, 16, "of another bin");
+
+            for (round = 0; round < 3; round = round + 1) begin
+                reg_access(1'b1, A_CLEAR, 32'd1, data, t_req, t_ack);
+                model.set_zero_window(t_req, t_ack);
+                expect_true(t_ack - t_req > 1000 * core_period, "clear acknowledged before 256 slots");
+                // bin (63,63) has the last address of the sweep
+                bin_check(63, 63, "right after the clear");
+                check_hot_bins("after a clear under traffic");
+                core_cycles(100 + draw_below(400));
+            end
+
+            // a clear with no traffic
+            stop_stream();
+            reg_access(1'b1, A_CLEAR, 32'd1, data, t_req, t_ack);
+            model.set_zero_window(t_req, t_ack);
+            bin_check(63, 63, "after a clear with no traffic");
+            bin_check(48, 48, "after a clear with no traffic");
+            expect_equal(model.bin_exact(63 * 64 + 63, $realtime), 64'd0, "model bin after an idle clear");
+
+            start_stream(SRC_HOT, GAP_SINGLE);
+            core_cycles(800);
+            stop_stream();
+            check_hot_bins("after traffic with gaps");
+            reg_check(A_SYMBOLS);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // bist: BIST during traffic, and requests that wait for it
+    // ------------------------------------------------------------------------
+    task automatic poll_bist_end(output realtime last_busy, output realtime first_done);
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        integer    polls;
+        begin
+            polls = 0;
+            data  = 32'd0;
+            data[ST_BUSY] = 1'b1;
+            last_busy = $realtime;
+            while (data[ST_BUSY] && polls < 400) begin
+                reg_access(1'b0, A_STATUS, 32'd0, data, t_req, t_ack);
+                if (data[ST_BUSY])
+                    last_busy = t_req;
+                else
+                    first_done = t_ack;
+                polls = polls + 1;
+            end
+            expect_equal(data[ST_BUSY], 1'b0, "STATUS.BIST_BUSY at the end of BIST");
+            expect_equal(data[ST_DONE], 1'b1, "STATUS.BIST_DONE at the end of BIST");
+            expect_equal(data[ST_PASS], 1'b1, "STATUS.BIST_PASS at the end of BIST");
+            model.bist_finished();
+        end
+    endtask
+
+    task automatic run_bist;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   b_req;
+        realtime   b_ack;
+        realtime   t_busy;
+        realtime   t_done;
+        reg [31:0] low;
+        realtime   r_req;
+        realtime   r_ack;
+        bit        acked;
+        begin
+            initial_reset();
+            configure(ctrl_word(3, 0, 1, 1), gains_word(2, 0, 0));
+            wait_sweep();
+            hot_noise = 8;
+            start_stream(SRC_HOT, GAP_FULL);
+            core_cycles(400);
+
+            // BIST under traffic, with a bin read that waits for it
+            reg_access(1'b1, A_BIST, 32'd1, data, b_req, b_ack);
+            reg_access(1'b0, bin_address(48, 48, 0), 32'd0, low, r_req, r_ack);
+            expect_true(r_ack - b_req > 2500 * core_period, "bin read answered while BIST ran");
+            reg_read(A_STATUS, data);
+            expect_equal(data[ST_BUSY], 1'b0, "STATUS.BIST_BUSY after a bin read that waited");
+            expect_equal(data[4:3], 2'b11, "STATUS.BIST_DONE and PASS after BIST under traffic");
+            model.bist_finished();
+            model.set_zero_window(b_req + 2500 * core_period, r_ack);
+            checks = checks + 1;
+            if (!model.bin_match(48 * 64 + 48, r_req, r_ack, {32'd0, low}, {32'd0, {32{1'b1}}}))
+                fail($sformatf("bin (48,48) read that waited for BIST: 0x%08h", low));
+            reg_check(A_BIST_SIG);
+            reg_check(A_BIST_FAIL);
+            stop_stream();
+            check_hot_bins("after BIST under traffic");
+
+            // a clear that waits for BIST is dropped by a register reset
+            start_stream(SRC_HOT, GAP_FULL);
+            reg_access(1'b1, A_BIST, 32'd1, data, b_req, b_ack);
+            reg_access_start(1'b1, A_CLEAR, 32'd1, t_req);
+            core_cycles(60);
+            reg_reset(RESET_NS);
+            wait_reg_release();
+            reg_check(A_CTRL);
+            poll_bist_end(t_busy, t_done);
+            model.set_zero_window(t_busy, t_done);
+            core_cycles(1400);
+            stop_stream();
+            check_hot_bins("after a dropped clear");
+            expect_true(model.hits_between(48 * 64 + 48, t_done, $realtime) > 5, "too few hits after BIST");
+
+            // a BIST start during BIST waits for the running one
+            reg_access(1'b1, A_BIST, 32'd1, data, b_req, b_ack);
+            reg_access(1'b1, A_BIST, 32'd1, data, t_req, t_ack);
+            expect_true(t_ack - b_req > 2500 * core_period, "second BIST start accepted while BIST ran");
+            reg_read(A_STATUS, data);
+            expect_equal(data[ST_BUSY], 1'b1, "STATUS.BIST_BUSY after the second start");
+            poll_bist_end(t_busy, t_done);
+            model.set_zero_window(t_busy, t_done);
+            reg_check(A_BIST_SIG);
+            check_hot_bins("after two BIST runs");
+            reg_check(A_SYMBOLS);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // overflow: back-to-back hits on one bin and the sum overflow rule
+    // ------------------------------------------------------------------------
+    task automatic run_overflow;
+        reg [63:0] word;
+        begin
+            initial_reset();
+            configure(ctrl_word(3, 0, 1, 1), gains_word(2, 0, 0));
+            wait_sweep();
+
+            // every symbol in bin (0,0) with e = (-1024, -1017)
+            const_i = -512;
+            const_q = -512;
+            start_stream(SRC_CONST, GAP_FULL);
+            core_cycles(400);
+            stop_stream();
+            bin_check(0, 0, "after back-to-back hits");
+            expect_true((model.bin_exact(0, $realtime) & 64'hFFFFF) > 80, "back-to-back hits on bin (0,0)");
+
+            start_stream(SRC_CONST, GAP_FULL);
+            core_cycles(7740);
+            bin_check(0, 0, "near the sum overflow, under traffic");
+            core_cycles(600);
+            stop_stream();
+            word = model.bin_exact(0, $realtime);
+            expect_equal(word[19:0], 20'd2048, "model count held at the sum overflow");
+            expect_equal(word[41:20], 22'h200000, "model I sum held at -2^21");
+            bin_check(0, 0, "after the I sum overflow");
+
+            // Q sum overflow in bin (39,0) with e = (-518, -1024)
+            const_i = 128;
+            const_q = -512;
+            start_stream(SRC_CONST, GAP_FULL);
+            core_cycles(8300);
+            stop_stream();
+            word = model.bin_exact(39 * 64, $realtime);
+            expect_equal(word[19:0], 20'd2048, "model count held at the Q sum overflow");
+            expect_equal(word[63:42], 22'h200000, "model Q sum held at -2^21");
+            bin_check(39, 0, "after the Q sum overflow");
+            bin_check(0, 0, "unchanged by other hits");
+            bin_check(32, 32, "first symbols of each stream");
+            reg_check(A_SYMBOLS);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // phase: both sample phases and single gaps, tap NTAPS-1 included
+    // ------------------------------------------------------------------------
+    task automatic run_phase;
+        integer p;
+        integer spacing;
+        begin
+            initial_reset();
+            configure(ctrl_word(1, 1, 1, 2), gains_word(4, 2, 1));
+            wait_sweep();
+
+            for (p = 0; p < 4; p = p + 1) begin
+                for (spacing = GAP_FULL; spacing <= GAP_SINGLE; spacing = spacing + 1) begin
+                    align = p;
+                    start_stream(SRC_RANDOM, spacing);
+                    core_cycles(900);
+                    stop_stream();
+                    // keep pairs whole, so the next alignment holds for the second sample
+                    if (taken % 2 == 1) begin
+                        start_stream(SRC_RANDOM, GAP_FULL);
+                        while (taken % 2 == 1)
+                            @(negedge clk_core);
+                        stop_stream();
+                    end
+                    reg_check(A_TAP + 2 * (NTAPS - 1));
+                    reg_check(A_TAP + 2 * (NTAPS - 1) + 1);
+                end
+            end
+            start_stream(SRC_RANDOM, GAP_RANDOM);
+            core_cycles(2000);
+            stop_stream();
+            for (p = 0; p < 4; p = p + 1) begin
+                $display("phase: second samples in slot cycle %0d: %0d, followed at full rate: %0d",
+                         p, pair_phase[p], pair_phase_lagged[p]);
+                expect_true(pair_phase_lagged[p] > 20, $sformatf("slot phase %0d not covered", p));
+            end
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // registers: map, reset values, masks, loop registers, largest gains
+    // ------------------------------------------------------------------------
+    task automatic run_registers;
+        reg [31:0] data;
+        integer    k;
+        integer    a;
+        reg [15:0] unlisted [0:7];
+        begin
+            initial_reset();
+            reg_read(A_STATUS, data);
+            expect_equal(data[ST_SWEEP], 1'b1, "STATUS.SWEEP_BUSY right after reset");
+            expect_equal(model.reg_read(A_ID), {16'h51AE, 8'(NTAPS), 8'h01}, "model ID");
+            for (a = 0; a <= 12; a = a + 1)
+                if (a != A_STATUS)
+                    reg_check(a);
+            for (k = 0; k < 2 * NTAPS; k = k + 1)
+                reg_check(A_TAP + k);
+
+            // masks of every writable register
+            for (a = 1; a <= 7; a = a + 1) begin
+                if (a != A_STATUS) begin
+                    reg_write(a, 32'hFFFF_FFFF);
+                    reg_check(a);
+                    reg_write(a, 32'h0000_0000);
+                    reg_check(a);
+                end
+            end
+            reg_write(A_ID, 32'h0);
+            reg_write(A_SYMBOLS, 32'h1234);
+            reg_write(A_BIST_FAIL, 32'hFFFF);
+            reg_write(A_BIST_SIG, 32'hFFFF);
+            for (a = 0; a <= 12; a = a + 1)
+                if (a != A_STATUS)
+                    reg_check(a);
+
+            // unlisted addresses read zero and ignore writes
+            unlisted[0] = 16'h000D;
+            unlisted[1] = 16'h00FF;
+            unlisted[2] = A_TAP + 2 * NTAPS;
+            unlisted[3] = 16'h1FFF;
+            unlisted[4] = 16'h4000;
+            unlisted[5] = 16'hFFFF;
+            unlisted[6] = 16'h0010;
+            unlisted[7] = 16'h1000;
+            for (k = 0; k < 8; k = k + 1) begin
+                reg_write(unlisted[k], 32'hFFFF_FFFF);
+                reg_check(unlisted[k]);
+            end
+
+            // taps with sign extension
+            for (k = 0; k < 2 * NTAPS; k = k + 1)
+                reg_write(A_TAP + k, draw());
+            for (k = 0; k < 2 * NTAPS; k = k + 1)
+                reg_check(A_TAP + k);
+            reg_write(A_FREQ, 32'h00_80_0001);
+            reg_check(A_FREQ);
+            reg_write(A_PHASE, 32'hAB_C0_FFEE);
+            reg_check(A_PHASE);
+            wait_sweep();
+
+            // largest gains from the edges of the tap and frequency ranges
+            reg_write(A_LOCK, 32'h0000_0810);
+            configure(ctrl_word(2, 1, 1, 3), gains_word(7, 7, 7));
+            reg_write(A_FREQ, 32'h7F_FF00);
+            for (k = 0; k < NTAPS; k = k + 1) begin
+                reg_write(A_TAP + 2 * k, (k % 2) ? 32'h0007_FF00 : 32'hFFF8_0100);
+                reg_write(A_TAP + 2 * k + 1, (k % 3) ? 32'h0007_FFF0 : 32'hFFF8_0010);
+            end
+            start_stream(SRC_RANDOM, GAP_SINGLE);
+            core_cycles(1500);
+            stop_stream();
+            loop_state_check();
+            reg_write(A_FREQ, 32'h80_0040);
+            configure(ctrl_word(0, 1, 1, 6), gains_word(7, 7, 7));
+            start_stream(SRC_RANDOM, GAP_FULL);
+            core_cycles(1500);
+            stop_stream();
+            loop_state_check();
+            for (a = 1; a <= 4; a = a + 1)
+                reg_check(a);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_core: core reset alone, in traffic and across one transfer
+    // ------------------------------------------------------------------------
+    task automatic run_reset_core;
+        reg [31:0] data;
+        reg [31:0] value;
+        realtime   t_req;
+        realtime   t_ack;
+        bit        acked;
+        integer    k;
+        integer    transfer;
+        realtime   released;
+        reg [31:0] low;
+        begin
+            initial_reset();
+            configure(ctrl_word(1, 1, 1, 2), gains_word(3, 2, 1));
+            wait_sweep();
+
+            // in traffic, with a bin read waiting across the reset
+            start_stream(SRC_RANDOM, GAP_FULL);
+            core_cycles(700 + draw_below(200));
+            reg_access_start(1'b0, bin_address(32, 32, 0), 32'd0, t_req);
+            core_reset(RESET_NS);
+            reg_access_wait(low, t_ack, acked);
+            released = core_release_time;
+            expect_true(acked, "bin read across a core reset acknowledged");
+            expect_true(t_ack - released > 1016 * core_period, "bin read answered before the init sweep ended");
+            checks = checks + 1;
+            if (!model.bin_match(32 * 64 + 32, t_req, t_ack, {32'd0, low}, {32'd0, {32{1'b1}}}))
+                fail($sformatf("bin (32,32) read across a core reset: 0x%08h", low));
+            reg_check(A_CTRL);
+            reg_check(A_GAINS);
+            core_cycles(400);
+            stop_stream();
+            loop_state_check();
+            check_after_core_reset();
+
+            // a sample in the first core cycle after release, and a request
+            // in the first clk_reg cycle after it
+            start_stream(SRC_RANDOM, GAP_SINGLE);
+            core_cycles(300);
+            core_reset(RESET_NS);
+            wait_core_release();
+            reg_read(A_STATUS, data);
+            expect_equal(data[ST_SWEEP], 1'b1, "STATUS.SWEEP_BUSY in the init sweep");
+            core_cycles(300);
+            stop_stream();
+            expect_true(model.sample_total > 0, "no samples after the release");
+            loop_state_check();
+
+            // measure one transfer, then put the reset in each of its core cycles
+            reg_access(1'b1, A_LOCK, 32'h0000_1010, data, t_req, t_ack);
+            model.reg_write(A_LOCK, 32'h0000_1010);
+            transfer = $rtoi((t_ack - t_req) / core_period) + 3;
+            $display("reset_core: one write takes %0d core cycles", transfer);
+            for (k = 0; k <= transfer; k = k + 1) begin
+                value = 32'h0000_3000 + k;
+                fork
+                    begin
+                        reg_access_start(1'b1, A_LOCK, value, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #1;
+                        core_cycles(k);
+                        core_reset(RESET_NS);
+                    end
+                join
+                expect_true(acked, $sformatf("write %0d across a core reset acknowledged", k));
+                wait_core_release();
+                reg_read(A_LOCK, data);
+                if (t_ack < core_assert_time)
+                    expect_equal(data, 32'h0000_2040, $sformatf("LOCK when the ack came before reset %0d", k));
+                else if (t_ack > core_release_time + 3 * core_period)
+                    expect_equal(data, value, $sformatf("LOCK when the write came after reset %0d", k));
+                else
+                    expect_true(data == value || data == 32'h0000_2040,
+                                $sformatf("LOCK 0x%0h after reset %0d", data, k));
+                model.reg_write(A_LOCK, data);
+
+                // a read in flight across the reset
+                reg_write(A_CTRL, ctrl_word(2, 0, 1, 4));
+                fork
+                    begin
+                        reg_access_start(1'b0, A_CTRL, 32'd0, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #1;
+                        core_cycles(k);
+                        core_reset(RESET_NS);
+                    end
+                join
+                wait_core_release();
+                expect_true(acked, $sformatf("read %0d across a core reset acknowledged", k));
+                if (t_ack < core_assert_time)
+                    expect_equal(data, ctrl_word(2, 0, 1, 4), $sformatf("CTRL read before reset %0d", k));
+                else if (t_ack > core_release_time + 3 * core_period)
+                    expect_equal(data, 32'h1C, $sformatf("CTRL read after reset %0d", k));
+                else
+                    expect_true(data == 32'h1C || data == ctrl_word(2, 0, 1, 4),
+                                $sformatf("CTRL 0x%0h read across reset %0d", data, k));
+            end
+            wait_sweep();
+            reg_check(A_CTRL);
+            start_stream(SRC_RANDOM, GAP_RANDOM);
+            core_cycles(400);
+            stop_stream();
+            loop_state_check();
+        end
+    endtask
+
+    // configuration at reset values after a core reset
+    task automatic check_after_core_reset;
+        integer a;
+        begin
+            for (a = 1; a <= 4; a = a + 1)
+                reg_check(a);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_reg: register reset alone, in traffic and across one transfer
+    // ------------------------------------------------------------------------
+    task automatic run_reset_reg;
+        reg [31:0] data;
+        reg [31:0] previous;
+        reg [31:0] value;
+        realtime   t_req;
+        realtime   t_ack;
+        bit        acked;
+        integer    k;
+        integer    transfer;
+        begin
+            initial_reset();
+            configure(ctrl_word(1, 1, 1, 3), gains_word(3, 1, 1));
+            reg_write(A_CMA_R2, 32'h0018_0000);
+            wait_sweep();
+
+            // in traffic, with reads in flight
+            start_stream(SRC_RANDOM, GAP_RANDOM);
+            for (k = 0; k < 3; k = k + 1) begin
+                core_cycles(200 + draw_below(300));
+                fork
+                    begin
+                        reg_access_start(1'b0, A_SYMBOLS, 32'd0, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        core_cycles(draw_below(12));
+                        reg_reset(RESET_NS);
+                    end
+                join
+                // the first clk_reg cycle after the synchronized release
+                wait_reg_release();
+                reg_access(1'b0, A_SYMBOLS, 32'd0, data, t_req, t_ack);
+                expect_true(data >= req_symbols && data <= ack_symbols,
+                            $sformatf("SYMBOLS %0d after a register reset, model %0d to %0d",
+                                      data, req_symbols, ack_symbols));
+                reg_check(A_CTRL);
+                reg_check(A_GAINS);
+                reg_check(A_CMA_R2);
+            end
+            stop_stream();
+            loop_state_check();
+
+            // measure one transfer, then put the reset in each of its core cycles
+            reg_access(1'b1, A_LOCK, 32'h0000_1010, data, t_req, t_ack);
+            model.reg_write(A_LOCK, 32'h0000_1010);
+            transfer = $rtoi((t_ack - t_req) / core_period) + 3;
+            $display("reset_reg: one write takes %0d core cycles", transfer);
+            for (k = 0; k <= transfer; k = k + 1) begin
+                value  = 32'h0000_3000 + k;
+                previous = model.reg_read(A_LOCK);
+                acked  = 1'b0;
+                fork
+                    begin
+                        reg_access_start(1'b1, A_LOCK, value, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #1;
+                        core_cycles(k);
+                        reg_reset(RESET_NS);
+                    end
+                join
+                wait_reg_release();
+                reg_access(1'b0, A_LOCK, 32'd0, data, t_req, t_ack);
+                if (acked)
+                    expect_equal(data, value, $sformatf("LOCK after a write acknowledged before reset %0d", k));
+                else
+                    expect_true(data == value || data == previous,
+                                $sformatf("LOCK 0x%0h after a write cut by reset %0d", data, k));
+                core_cycles(40);
+                reg_access(1'b0, A_LOCK, 32'd0, value, t_req, t_ack);
+                expect_equal(value, data, $sformatf("LOCK changed late after reset %0d", k));
+                model.reg_write(A_LOCK, data);
+            end
+            reg_check(A_CTRL);
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_both: both resets together at the minimum length
+    // ------------------------------------------------------------------------
+    task automatic run_reset_both;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        integer    k;
+        begin
+            // from the power-up state, with samples presented during the reset
+            start_stream(SRC_RANDOM, GAP_SINGLE);
+            power_up_reset(RESET_NS);
+            wait_reg_release();
+            reg_access(1'b0, A_ID, 32'd0, data, t_req, t_ack);
+            expect_equal(data, model.reg_read(A_ID), "ID in the first cycle after release");
+            core_cycles(200);
+            stop_stream();
+            loop_state_check();
+            configure(ctrl_word(1, 1, 1, 2), gains_word(3, 2, 2));
+            wait_sweep();
+            start_stream(SRC_RANDOM, GAP_FULL);
+            core_cycles(300);
+            stop_stream();
+            loop_state_check();
+            bin_check(32, 32, "after the power-up reset");
+
+            for (k = 0; k < 3; k = k + 1) begin
+                start_stream(SRC_RANDOM, GAP_RANDOM);
+                core_cycles(300 + draw_below(300));
+                fork
+                    begin
+                        reg_access_start(1'b1, A_GAINS, 32'h777, t_req);
+                        reg_access_wait(data, t_ack, acked_dummy);
+                    end
+                    begin
+                        core_cycles(draw_below(16));
+                        both_reset(RESET_NS);
+                    end
+                join
+                wait_reg_release();
+                reg_access(1'b0, A_GAINS, 32'd0, data, t_req, t_ack);
+                expect_equal(data, 32'h2, "GAINS at reset value after both resets");
+                wait_sweep();
+                stop_stream();
+                loop_state_check();
+                bin_check(32, 32, "after both resets");
+                configure(ctrl_word(1, 1, 1, 2), gains_word(3, 2, 2));
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+    initial begin : watchdog
+        #(1.0);
+        #(limit_ns);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin : main
+        integer k;
+        errors       = 0;
+        checks       = 0;
+        judge_core   = 1'b0;
+        judge_reg    = 1'b0;
+        rst_core_n   = 1'b1;
+        rst_reg_n    = 1'b1;
+        smp_valid    = 1'b0;
+        smp_i        = 10'd0;
+        smp_q        = 10'd0;
+        reg_req      = 1'b0;
+        reg_we       = 1'b0;
+        reg_addr     = 16'd0;
+        reg_wdata    = 32'd0;
+        scan_en      = 1'b0;
+        test_mode    = 1'b0;
+        scan_in      = 8'd0;
+        stream_on    = 1'b0;
+        source       = SRC_RANDOM;
+        gap_mode     = GAP_FULL;
+        align        = -1;
+        since_last   = 100;
+        next_gap     = 2;
+        const_i      = 0;
+        const_q      = 0;
+        hot_noise    = 16;
+        taken        = 0;
+        last_second_cycle = -100;
+        for (k = 0; k < 4; k = k + 1) begin
+            pair_phase[k]        = 0;
+            pair_phase_lagged[k] = 0;
+        end
+        for (k = 0; k < 8; k = k + 1) begin
+            hist_r[k] = 0.0;
+            hist_i[k] = 0.0;
+        end
+        set_channel(0);
+        ch_amp       = 190.0;
+        ch_angle     = 0.0;
+        ch_step      = 0.0;
+        ch_noise     = 2;
+        ch_index     = 0;
+        core_cycle   = -1;
+        run_cycle    = 0;
+        symbols_seen = 0;
+        symbol_errors = 0;
+        measuring    = 1'b0;
+        measured_symbols = 0;
+        first_symbol_cycle = 0;
+        last_symbol_cycle  = 0;
+        banks_hit    = 16'd0;
+        error_sum    = 0;
+        error_count  = 0;
+        locked_symbols = 0;
+        seen_locked  = 1'b0;
+        seen_unlock  = 1'b0;
+        seen_relock  = 1'b0;
+        req_pending  = 1'b0;
+        ack_prev     = 1'b0;
+        held_rdata   = 32'd0;
+        ack_data     = 32'd0;
+        ack_time     = 0.0;
+        acks         = 0;
+        req_symbols  = 32'd0;
+        ack_symbols  = 32'd0;
+        acked_dummy  = 1'b0;
+        start_now    = 1'b0;
+        core_assert_time  = 0.0;
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "none";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 7.518;
+        rng        = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h5A5A_1234);
+        reg_offset = 1.0 + (draw() % 1700) / 100.0;
+        case (test_name)
+            "workload": limit_ns = 200000.0;
+            "overflow": limit_ns = 200000.0;
+            "dd":       limit_ns = 450000.0;
+            default:    limit_ns = 300000.0;
+        endcase
+        $display("run %s, seed %0d, clk_core %0.3f ns, clk_reg %0.1f ns from %0.2f ns",
+                 test_name, seed, core_period, REG_PERIOD, reg_offset);
+
+        // judge nothing until the first reset has acted
+        #1.0;
+        fork
+            begin
+                @(negedge rst_core_n);
+                @(posedge clk_core);
+                judge_core = 1'b1;
+            end
+            begin
+                @(negedge rst_reg_n);
+                @(negedge clk_reg);
+                judge_reg = 1'b1;
+            end
+        join_none
+        #0.5;
+
+        case (test_name)
+            "workload":   run_workload();
+            "mbist":      run_mbist();
+            "cma":        run_cma();
+            "dd":         run_dd();
+            "clear":      run_clear();
+            "bist":       run_bist();
+            "overflow":   run_overflow();
+            "phase":      run_phase();
+            "registers":  run_registers();
+            "reset_core": run_reset_core();
+            "reset_reg":  run_reset_reg();
+            "reset_both": run_reset_both();
+            default:      fail($sformatf("unknown run '%s'", test_name));
+        endcase
+
+        core_cycles(8);
+        expect_true(checks > 100, "too few checks made");
+        $display("run %s: %0d checks, %0d symbols compared, %0d register acknowledges, %0d errors",
+                 test_name, checks, symbols_seen, acks, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
