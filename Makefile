@@ -1,0 +1,99 @@
+# ==============================================================================
+# Makefile   Build, flow and checks of the quail_aeq block
+# ==============================================================================
+
+SHELL         := /bin/bash
+FLOW_HOME     ?= /opt/orfs/flow
+OPENROAD      ?= openroad
+WORK          ?= build/flow
+FLOW_VARIANT  ?= base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=$(FLOW_VARIANT)
+
+RESULTS = $(WORK)/results/ihp-sg13g2/quail_aeq/$(FLOW_VARIANT)
+REPORTS = $(WORK)/reports/ihp-sg13g2/quail_aeq/$(FLOW_VARIANT)
+PLACED  = $(WORK)/placed.odb
+CHECKS  = $(WORK)/checks
+
+# Flow settings the checks read, exported the way ORFS exports them
+SETTING_NAMES = PLATFORM_DIR BLOCK_WIDTH BLOCK_HEIGHT BLOCK_MARGIN_X BLOCK_MARGIN_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
+FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) $(addprefix print-,$(SETTING_NAMES)) 2>/dev/null \
+                  | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
+
+.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan \
+        check-floorplan-selftest cells timing clean
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Global placement with stitched scan chains, then repair and legalization
+place:
+	$(ORFS) place
+	cp $(RESULTS)/3_place.odb $(PLACED)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+ci-flow: place
+	$(MAKE) --no-print-directory check-constraints check-floorplan
+
+check-constraints:
+	mkdir -p $(CHECKS)
+	env $(FLOW_SETTINGS) DATABASE=$(PLACED) MODE=func SDC=constraints/func.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit flow/ci_checks.tcl 2>&1 | tee $(CHECKS)/func.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	env $(FLOW_SETTINGS) DATABASE=$(PLACED) MODE=shift SDC=constraints/shift.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit flow/ci_checks.tcl 2>&1 | tee $(CHECKS)/shift.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-floorplan:
+	mkdir -p $(CHECKS)
+	env $(FLOW_SETTINGS) DATABASE=$(PLACED) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on a copy with one bank rotated and on one with a
+# sample pin moved to the south edge.
+check-floorplan-selftest:
+	mkdir -p $(CHECKS)
+	for fault in rotated_macro moved_pin; do \
+	  env $(FLOW_SETTINGS) DATABASE=$(PLACED) FAULT=$$fault BROKEN=$(CHECKS)/broken_$$fault.odb \
+	    $(OPENROAD) -no_init -no_splash -exit flow/break_floorplan.tcl > $(CHECKS)/break_$$fault.log 2>&1 || exit 1; \
+	  if env $(FLOW_SETTINGS) DATABASE=$(CHECKS)/broken_$$fault.odb \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/selftest_$$fault.log 2>&1; then \
+	    echo "check-floorplan-selftest: the check passed a database with a $$fault"; exit 1; \
+	  fi; \
+	  grep -h "^FAIL" $(CHECKS)/selftest_$$fault.log; \
+	done
+	@echo "check-floorplan-selftest: the check failed on every broken copy"
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+cells: $(RESULTS)/1_synth.odb
+	env $(FLOW_SETTINGS) DATABASE=$(RESULTS)/1_synth.odb \
+	  $(OPENROAD) -no_init -no_splash -exit flow/cell_count.tcl 2>&1 | tee $(REPORTS)/cell_count.txt
+
+$(RESULTS)/1_synth.odb:
+	$(ORFS) synth
+
+timing:
+	env $(FLOW_SETTINGS) DATABASE=$(PLACED) SDC=constraints/func.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit flow/report_timing.tcl 2>&1 | tee $(REPORTS)/timing_placed.txt
+
+clean:
+	rm -rf build/flow build/scratch_flow

@@ -1,0 +1,118 @@
+# ==============================================================================
+# config.mk   ORFS settings of the quail_aeq block
+# ==============================================================================
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = quail_aeq
+export DESIGN_NICKNAME = quail_aeq
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/func.sdc
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+
+# Outline, re-derived at RTL freeze; every hook reads it from here
+export BLOCK_WIDTH     = 2450
+export BLOCK_HEIGHT    = 1750
+# Margins put the core's corner on the site and row grids (0.48 x 3.78 um)
+export BLOCK_MARGIN_X  = 10.08
+export BLOCK_MARGIN_Y  = 11.34
+
+export OR_SEED         = 42
+export NUM_CORES       = 8
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+SRAM_NAME    = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_VIEWS   = $(WORK_HOME)/lib
+
+# The SRAM's Liberty views give A_DOUT a max_capacitance of 6.4e-14 under a pF
+# unit, which stops the resizer (RSZ-0169). The flow reads run-time copies
+# with 0.064 pF, the end of the views' own load tables.
+SRAM_COPIES := $(shell mkdir -p $(SRAM_VIEWS) && for corner in slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C; do \
+  test -s $(SRAM_VIEWS)/$(SRAM_NAME)_$$corner.lib || \
+  sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' \
+    $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(SRAM_NAME)_$$corner.lib > $(SRAM_VIEWS)/$(SRAM_NAME)_$$corner.lib; done)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_VIEWS)/$(SRAM_NAME)_typ_1p20V_25C.lib
+# Synthesis maps against the slow corner, where the clock is signed off
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The slang frontend reads the wrappers' immediate assertions, which the
+# built-in Verilog reader rejects, and drops them from the netlist.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+
+# Every register maps to sg13g2_dfrbpq_1, which the scan swap turns into
+# sg13g2_sdfrbpq_1 with the same D, CLK, RESET_B and Q. The platform's own
+# list (clock gates among it) is appended; the RTL's sg13g2_slgcp_1 instances
+# are placed by hand and stay, since dont_use only steers mapping and sizing.
+export DONT_USE_CELLS         = sg13g2_dfrbp_1 sg13g2_dfrbpq_2
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+export CORE_AREA = $(BLOCK_MARGIN_X) $(BLOCK_MARGIN_Y) \
+                   $(shell echo "$(BLOCK_WIDTH) - $(BLOCK_MARGIN_X)" | bc) \
+                   $(shell echo "$(BLOCK_HEIGHT) - $(BLOCK_MARGIN_Y)" | bc)
+
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/guides.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pads.tcl
+
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+# In routability mode the placer stopped near 20% overflow on this floorplan,
+# with its estimate over capacity in 43% of the tiles. Without it placement
+# converges to 10% overflow with about the same slack.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE   = 8
+export CTS_BUF_DISTANCE   = 100
+export HOLD_SLACK_MARGIN  = 0.05
+export SKIP_REPORT_METRICS = 1

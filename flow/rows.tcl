@@ -1,0 +1,35 @@
+# ==============================================================================
+# rows.tcl   Row cutting at macros and the keep-out
+# ==============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+
+cut_rows -halo_width_x 2.0 -halo_width_y 0.5
+
+# Rows reaching into the keep-out are shortened to start east of it, so that
+# neither cells nor followpins enter the square.
+set keepout [plan::dbu $plan::keepout]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout || [$box xMin] >= $keepout} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set x_end [$box xMax]
+  set x_start [expr {[$box xMin] + int(ceil(double($keepout - [$box xMin]) / $site_width)) * $site_width}]
+  set sites [expr {($x_end - $x_start) / $site_width}]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x_start $y $orient $direction $sites $site_width
+  }
+  incr cut
+}
+puts "rows: $cut rows shortened at the keep-out"
