@@ -4,6 +4,7 @@
 
 SHELL         := /bin/bash
 FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
 OPENROAD      ?= openroad
 WORK          ?= build/flow
 FLOW_VARIANT  ?= base
@@ -27,6 +28,9 @@ FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory 
         check-floorplan-selftest cells timing clean
 
 all: place
+
+include tb/bench.mk
+include ci.mk
 
 # ------------------------------------------------------------------------------
 # Flow stages

@@ -35,14 +35,14 @@ the top-level testbench.
      - The line keeps NTAPS + 9 samples and x_k is found by the count of
        samples taken since the window (Block Specification, sections 4.1,
        4.2 and 4.8).
-     - pending
+     - ``+test=cma``, ``+test=dd``, ``+test=phase``
    * - R2
      - With the update c + mu csgn(e) conj(x), a main tap that is slightly
        high grows on every symbol, and CMA diverges the same way.
      - high
      - The update is c - mu csgn(e) conj(x) for the DD and the CMA error
        (section 4.7).
-     - pending
+     - ``+test=cma``, ``+test=dd``
    * - R3
      - A clear at edge 1 or 2 loses against the update in flight, which
        writes old + 1 at edge 3. A readout followed by a clear counts hits
@@ -51,7 +51,7 @@ the top-level testbench.
      - The clear wins and the hit is added to zero. A readout returns the
        value before the hit in flight, and the low-half read captures all
        64 bits (sections 5.4 and 7.3).
-     - pending
+     - ``+test=clear``
    * - R4
      - BIST started by a register write switches A_BIST_EN within one cycle
        of a bin access, which the SRAM datasheet forbids, and timing has no
@@ -60,7 +60,7 @@ the top-level testbench.
      - BIST enters and leaves in idle slots with both enables low around
        the change, no hit is counted during BIST and March C- leaves every
        bin at zero (section 6). An assertion in aeq_sram holds the rule.
-     - pending
+     - aeq_sram assertion in every run, ``+test=bist``
    * - R5
      - Toggle handshakes reset per domain raise a stray acknowledge, lose a
        request made during a core reset, or start a false access after a
@@ -68,7 +68,7 @@ the top-level testbench.
      - high
      - Four-phase level handshake with held crossing registers that have no
        reset, each reset at least 80 ns (sections 3.2 and 7.1).
-     - pending
+     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``
    * - R6
      - The east feed pads cannot be both 20 um inside the edge and 60 um
        apart in x, and two pads 60 um apart in y would land on one
@@ -105,7 +105,7 @@ the top-level testbench.
      - medium
      - A hit that would overflow any field leaves the whole word unchanged
        (section 5.2).
-     - pending
+     - ``+test=overflow`` (sums); the count field is listed as not covered
    * - C2
      - An asynchronous core reset can fall inside an SRAM write and corrupt
        a bin, and a reset during BIST breaks the A_BIST_EN rule. The plan
@@ -113,7 +113,7 @@ the top-level testbench.
      - medium
      - The init sweep clears every bin after each core reset, and bin reads
        wait for it (section 5.6).
-     - pending
+     - ``+test=reset_core``
    * - C3
      - A clear acknowledged at once is still sweeping when the next read
        arrives, and a bin read during BIST has no defined result.
@@ -121,7 +121,7 @@ the top-level testbench.
      - A clear is acknowledged after its last write, and bin reads, clears
        and BIST start wait while a sweep or BIST runs. A waiting request is
        dropped when its level falls (Interface Specification, section 5).
-     - pending
+     - ``+test=clear``, ``+test=bist``
    * - C4
      - With samples arriving off the slot phase, the taps are updated when
        one sample more than NTAPS + 8 has entered, so tap NTAPS-1 is
@@ -130,4 +130,4 @@ the top-level testbench.
      - The line is derived from the last read, NTAPS + 9 entries for the
        schedule of section 4.8, where sample b_n enters up to three cycles
        before its slot.
-     - pending
+     - ``+test=phase``

@@ -1,0 +1,36 @@
+# ==============================================================================
+# ci.mk   Checks run on every landing
+# ==============================================================================
+
+# Included from the Makefile at the project root.
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/quail_aeq.toml
+CI_DIR         := build/ci
+
+.PHONY: ci ci-function ci-early
+
+# Bench, coverage and mutants on the RTL, with the lock and design.json
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Constraints and taps of the placed database, in every mode and corner
+ci-early: $(PLACED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff_early
+
+# Each step runs even when an earlier one failed; the summary counts them.
+ci:
+	@mkdir -p $(CI_DIR); \
+	passed=0; failed=0; \
+	for step in ci-function ci-flow check-floorplan-selftest ci-early; do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-4s %-26s %5d s\n' $$result $$step $$(( $$(date +%s) - start )); \
+	  tail -n 25 $(CI_DIR)/$$step.log | sed 's/^/     | /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,97 @@
+==============================
+QUAIL-AEQ Verification
+==============================
+
+1. Testbench and Model
+======================
+
+The self-checking testbench ``tb/quail_aeq_tb.sv`` drives the ports of
+``quail_aeq`` and compares every symbol output, in every core cycle, and
+every register read with the reference model ``model/aeq_model.v``. Both
+were written from the block and interface specifications without reading
+the RTL. The model is cycle-exact at the ports. The clocks run at 7.518 ns
+and 20.0 ns, and every reset is held for the minimum of 80 ns.
+
+The register port is asynchronous, so the bench cannot see in which slot a
+register access lands. It therefore writes loop state and configuration only
+while no samples flow, and it checks a bin readout during traffic against
+the model's history of that bin: the value read must be one that the bin
+held between the request and the acknowledge. After a clear during traffic
+every bin must lie between its hits after the acknowledge and its hits after
+the request. Without traffic every comparison is exact.
+
+2. Runs
+=======
+
+The runs are listed below. Each has a watchdog and ends with BENCH PASS only
+when every check passed.
+
+=================== ===========================================================
+Run                 What it checks
+=================== ===========================================================
+workload            Power virus: full-scale uncorrelated samples at full rate,
+                    1024-QAM, CMA at TAP_GAIN, KP and KI of 7, symbols spread
+                    over every bank, under 20,000 cycles. Prints
+                    FIGURE symbol_cycles and the window of the sustained part.
+mbist               BIST after reset, waiting for the init sweep, with STATUS,
+                    BIST_FAIL, the signature 0xC401 and zero bins checked.
+cma                 CMA on a fixed multipath channel with gaps in smp_valid;
+                    the decision error must fall below 80 and to half.
+dd                  Automatic switch to DD at lock, loss of lock after a fade,
+                    return to CMA and relock.
+clear               Readouts and clears during full-rate traffic on hot bins,
+                    half-reads, bin (63,63) right after a clear acknowledge.
+bist                BIST during traffic, bin reads and clears waiting for it,
+                    a waiting clear dropped by a register reset.
+overflow            Back-to-back hits on one bin and the whole-word overflow
+                    rule through the error sums.
+phase               All four sample phases against the slot, single and
+                    random gaps, with tap NTAPS-1 read back.
+registers           Reset values, field masks, read-only, write-only and
+                    unlisted addresses, tap and FREQ edges at the largest gains.
+reset_core          Core reset in traffic and in every core cycle of a write
+                    and a read, a sample in the first cycle after release,
+                    a bin read waiting for the init sweep.
+reset_reg           Register reset in traffic and over a write, a request in
+                    the first clk_reg cycle after release.
+reset_both          Both resets from a random power-up state, then in traffic
+                    with a write in flight.
+=================== ===========================================================
+
+3. Coverage and Mutants
+=======================
+
+Coverage and mutants are run by ``signoff run signoff/quail_aeq.toml --only
+coverage,mutants`` in CI on every landing. The run's figures are in runs/.
+
+The surviving mutants that no test can reach are listed below with the
+reason. Each was read against the RTL and the specification.
+
+=============================== ================================================
+Mutant                          Reason no port can see it
+=============================== ================================================
+A bank's address register with  The register feeds only the SRAM's port A
+one bit inverted                address, so every port-A access of that bank is
+                                renamed alike. The only other path into the
+                                words, the BIST port, leaves every word at zero.
+A bank's BIST read enable       Reads become idle cycles and writes become
+inverted                        write-throughs, and the compare follows the
+                                same enable, so a fault-free memory still
+                                passes. Only a faulty cell would show it.
+A bank's BIST clock-gate enable A power-saving enable: the registers behind it
+stuck at 1                      only take values that they already hold.
+The raster's readout-valid flag The flag only matters while a readout is in
+never cleared by a new readout  flight, and the register port carries one
+                                request at a time, so no high-half read can
+                                arrive in that window.
+=============================== ================================================
+
+4. Not Covered
+==============
+
+The 20-bit hit count reaches its limit only after about 2^20 hits on one bin,
+or 4.2 million core cycles, far beyond the bench's time budget. The overflow
+rule is covered through both error sums. A tap, FREQ or PHASE write that
+lands in the same slot as a loop update, and a configuration write during
+traffic, are not checked, because the bench cannot choose the slot in which
+the write lands. These rows stand in ``tb/pending``.
