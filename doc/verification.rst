@@ -94,4 +94,4 @@ or 4.2 million core cycles, far beyond the bench's time budget. The overflow
 rule is covered through both error sums. A tap, FREQ or PHASE write that
 lands in the same slot as a loop update, and a configuration write during
 traffic, are not checked, because the bench cannot choose the slot in which
-the write lands. These rows stand in ``tb/pending``.
+the write lands. These rows stand in ``signoff/pending``.

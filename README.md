@@ -1,0 +1,77 @@
+# QUAIL-AEQ
+
+QUAIL-AEQ is the adaptive equalizer and constellation rasterizer of a cable
+and microwave test receiver, on IHP SG13G2 at 133 MHz. It equalizes T/2-spaced
+complex samples with a 12-tap fractionally spaced FFE on three complex MAC
+lanes, adapts on CMA until the carrier loop locks and then on decision-directed
+LMS, recovers the carrier, slices square QAM of 4 to 1024 points and sends one
+symbol every four core cycles to the FEC decoder. Every symbol also updates a
+bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
+port on its own 50 MHz clock configures the block, reads the taps and bins and
+runs memory BIST. The block is one flat level, `quail_aeq`.
+
+![Placed layout](runs/layout.png)
+
+**The block is not signed off.** It has been placed on its floorplan. Clock
+tree, routing, GDS and the full sign-off run are the next stage of work.
+
+## Targets and Results
+
+The specification's targets are listed below with the figure measured so far
+and the run that gave it (run records in `runs/`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16), bit-exact with the model | bench, all runs |
+| Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
+| Size | about 32,000 cells | 56,550 logic cells at NTAPS = 12 | synth-12 |
+| Setup, slow corner, 133 MHz | closed after routing | WNS -0.194 ns at placement, ideal clocks | place-6 |
+| Hold, both corners | closed after routing | not run yet | |
+| Utilization | 54% after routing | 59.8% at placement | place-6 |
+| Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
+| Memory BIST | passes on the final netlist | passes on the RTL | bench `+test=mbist` |
+| Line coverage | at least 90% | 100% | CI sign-off run |
+| Branch coverage | at least 90% | 99.5% | CI sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 70% | CI sign-off run |
+
+## Using the Repository
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys, OpenROAD, Verilator and the `signoff` command, which is
+the project's sign-off. The test command is:
+
+    make ci
+
+It runs, on the RTL, the sign-off groups lock, design, bench, coverage and
+mutants, then synthesis, floorplan and placement (`make ci-flow`) with the
+constraint, macro and supply checks, the floorplan and scan rules check and
+its self-test, and `signoff run --early` on the placed database.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make bench` | all testbench runs on the RTL, logs in `build/bench` |
+| `make synth`, `make cells` | synthesis and logic cells per unit |
+| `make place` | floorplan, grid, placement and scan stitching, `build/flow/placed.odb` |
+| `make timing` | worst paths of the placed database |
+| `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
+
+## Documents
+
+- `doc/specification.rst`: the block specification, with the number formats,
+  the loop schedule, the histogram, BIST, resets, clocks, floorplan and grid.
+- `doc/interface.rst`: ports, register map and the outcome of every pair of
+  requests that can meet.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/verification.rst`: the testbench runs, coverage and mutants.
+- `runs/`: the run table and the records of the runs that decided something.
+
+## Open Items
+
+Open sign-off items stand in `signoff/pending`, each with its reason. The main ones
+are the clock tree, routing, GDS and the full sign-off, the size above the
+estimate (see `runs/synth.rst`), the outline to be fixed at RTL freeze from
+the routed area, and the unit regions of the plan, which placement does not
+enforce (see `runs/place.rst`).
