@@ -24,13 +24,14 @@ FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory 
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) $(addprefix print-,$(SETTING_NAMES)) 2>/dev/null \
                   | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
 
-.PHONY: all synth floorplan place ci-flow check-constraints check-floorplan \
+.PHONY: all synth floorplan place cts grt route finish ci-flow check-constraints check-floorplan \
         check-floorplan-selftest cells timing clean
 
 all: place
 
 include tb/bench.mk
 include ci.mk
+-include checks.mk
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -46,6 +47,22 @@ floorplan:
 place:
 	$(ORFS) place
 	cp $(RESULTS)/3_place.odb $(PLACED)
+
+# Clock tree with the SRAM clock schedule, then setup and hold repair
+cts:
+	$(ORFS) cts
+
+# Global route with repair and antenna diodes
+grt:
+	$(ORFS) grt
+
+# Detailed route and filler cells
+route:
+	$(ORFS) route
+
+# Final reports and the merged GDS
+finish:
+	$(ORFS) finish
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -43,14 +43,16 @@ clear               Readouts and clears during full-rate traffic on hot bins,
                     half-reads, bin (63,63) right after a clear acknowledge.
 bist                BIST during traffic, bin reads and clears waiting for it,
                     a waiting clear dropped by a register reset.
-overflow            Back-to-back hits on one bin and the whole-word overflow
-                    rule through the error sums.
+overflow            Back-to-back hits on one bin, the whole-word overflow
+                    rule through the error sums, and a bin in every bank
+                    driven past overflow and read back exactly.
 phase               All four sample phases against the slot, single and
                     random gaps, with tap NTAPS-1 read back.
 registers           Reset values, field masks, read-only, write-only and
                     unlisted addresses, tap and FREQ edges at the largest gains.
 reset_core          Core reset in traffic and in every core cycle of a write
-                    and a read, a sample in the first cycle after release,
+                    and a read, symbol outputs cleared at once by a reset
+                    between edges, a sample in the first cycle after release,
                     a bin read waiting for the init sweep.
 reset_reg           Register reset in traffic and over a write, a request in
                     the first clk_reg cycle after release.
@@ -91,7 +93,11 @@ never cleared by a new readout  flight, and the register port carries one
 
 The 20-bit hit count reaches its limit only after about 2^20 hits on one bin,
 or 4.2 million core cycles, far beyond the bench's time budget. The overflow
-rule is covered through both error sums. A tap, FREQ or PHASE write that
+rule is covered through the error sums, with one bin in every bank read back
+exactly after it has overflowed. In banks 1, 2, 4, 7, 11, 13 and 14 the I and
+Q errors of a bin cannot bring both sums to their limits together, so those
+banks overflow one sum alone, and some sums overflow only toward the negative
+limit. A tap, FREQ or PHASE write that
 lands in the same slot as a loop update, and a configuration write during
 traffic, are not checked, because the bench cannot choose the slot in which
 the write lands. These rows stand in ``signoff/pending``.

@@ -40,6 +40,7 @@ module quail_aeq_tb;
     localparam integer SRC_CONST   = 1;
     localparam integer SRC_HOT     = 2;
     localparam integer SRC_CHANNEL = 3;
+    localparam integer SRC_PLAN    = 4;
     localparam integer GAP_FULL    = 0;
     localparam integer GAP_SINGLE  = 1;
     localparam integer GAP_RANDOM  = 2;
@@ -374,6 +375,8 @@ module quail_aeq_tb;
                 end
                 SRC_CHANNEL:
                     channel_sample(out_i, out_q);
+                SRC_PLAN:
+                    plan_sample(out_i, out_q);
                 default: begin
                     out_i = $signed(bits[9:0]);
                     out_q = $signed(bits[25:16]);
@@ -435,6 +438,85 @@ module quail_aeq_tb;
             since_last = since_last + 1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Planned bin programs, one hit per sample pair in round robin
+    // ------------------------------------------------------------------------
+    localparam integer PLAN_PROGRAMS = 20;
+    localparam integer PLAN_SEGMENTS = 100;
+
+    integer    plan_programs;
+    integer    plan_segments;
+    integer    plan_bin_i  [0:PLAN_PROGRAMS-1];
+    integer    plan_bin_q  [0:PLAN_PROGRAMS-1];
+    reg [1:0]  plan_tests  [0:PLAN_PROGRAMS-1];
+    integer    plan_first  [0:PLAN_PROGRAMS-1];
+    integer    plan_length [0:PLAN_PROGRAMS-1];
+    integer    plan_hits   [0:PLAN_PROGRAMS-1];
+    integer    seg_count   [0:PLAN_SEGMENTS-1];
+    integer    seg_i       [0:PLAN_SEGMENTS-1];
+    integer    seg_q       [0:PLAN_SEGMENTS-1];
+    integer    plan_turn;
+    integer    plan_left;
+    integer    plan_flush;
+    integer    plan_i;
+    integer    plan_q;
+
+    // tests: bit 0 for the I sum, bit 1 for the Q sum
+    task automatic plan_program(input integer i, input integer q, input [1:0] tests);
+        begin
+            plan_bin_i[plan_programs]  = i;
+            plan_bin_q[plan_programs]  = q;
+            plan_tests[plan_programs]  = tests;
+            plan_first[plan_programs]  = plan_segments;
+            plan_length[plan_programs] = 0;
+            plan_hits[plan_programs]   = 0;
+            plan_programs = plan_programs + 1;
+        end
+    endtask
+
+    task automatic plan_segment(input integer count, input integer smp_r, input integer smp_q);
+        begin
+            seg_count[plan_segments] = count;
+            seg_i[plan_segments]     = smp_r;
+            seg_q[plan_segments]     = smp_q;
+            plan_segments = plan_segments + 1;
+            plan_length[plan_programs - 1] = plan_length[plan_programs - 1] + count;
+            plan_left = plan_left + count;
+        end
+    endtask
+
+    // Both samples of a pair are equal. With the reset taps only the
+    // second one reaches a symbol, three pairs later.
+    task automatic plan_sample(output integer out_i, output integer out_q);
+        integer s;
+        integer h;
+        begin
+            if (taken % 2 == 0) begin
+                if (plan_left == 0) begin
+                    plan_i     = 0;
+                    plan_q     = 0;
+                    plan_flush = plan_flush + 1;
+                end else begin
+                    plan_turn = (plan_turn + 1) % plan_programs;
+                    while (plan_hits[plan_turn] == plan_length[plan_turn])
+                        plan_turn = (plan_turn + 1) % plan_programs;
+                    s = plan_first[plan_turn];
+                    h = plan_hits[plan_turn];
+                    while (h >= seg_count[s]) begin
+                        h = h - seg_count[s];
+                        s = s + 1;
+                    end
+                    plan_i = seg_i[s];
+                    plan_q = seg_q[s];
+                    plan_hits[plan_turn] = plan_hits[plan_turn] + 1;
+                    plan_left = plan_left - 1;
+                end
+            end
+            out_i = plan_i;
+            out_q = plan_q;
+        end
+    endtask
 
     task automatic start_stream(input integer from_source, input integer spacing);
         begin
@@ -743,6 +825,35 @@ module quail_aeq_tb;
             #1.0;
             rst_core_n = 1'b0;
             #(length);
+            rst_core_n = 1'b1;
+        end
+    endtask
+
+    // Asserts the core reset a quarter period after the rising edge that
+    // put out a symbol, so the symbol outputs can only clear through the
+    // asynchronous reset before the next edge.
+    task automatic core_reset_on_symbol(input real length);
+        integer waited;
+        bit     found;
+        begin
+            waited = 0;
+            found  = 1'b0;
+            while (!found && waited < 800) begin
+                @(posedge clk_core);
+                #(core_period / 4.0);
+                found  = sym_valid === 1'b1 && sym_locked === 1'b1 && sym_i !== 12'd0 && sym_q !== 12'd0
+                         && sym_dec_i !== 5'd0 && sym_dec_q !== 5'd0;
+                waited = waited + 1;
+            end
+            expect_true(found, "no symbol with every output nonzero to reset on");
+            rst_core_n = 1'b0;
+            #1.0;
+            expect_equal({sym_valid, sym_locked}, 2'b00, "sym_valid, sym_locked 1 ns into a core reset");
+            expect_equal({sym_i, sym_q}, 24'd0, "sym_i, sym_q 1 ns into a core reset");
+            expect_equal({sym_dec_i, sym_dec_q}, 10'd0, "sym_dec_i, sym_dec_q 1 ns into a core reset");
+            #(length);
+            @(negedge clk_core);
+            #1.0;
             rst_core_n = 1'b1;
         end
     endtask
@@ -1233,6 +1344,223 @@ module quail_aeq_tb;
             bin_check(0, 0, "unchanged by other hits");
             bin_check(32, 32, "first symbols of each stream");
             reg_check(A_SYMBOLS);
+
+            run_overflow_every_bank();
+        end
+    endtask
+
+    // One bin in every bank, and a second one in bank 8. The samples follow
+    // from the slicer arithmetic at phase zero with B = 1, where z is about
+    // four times the sample. A two-sum program (tests 2'b11) brings both sums
+    // to within one hit of their limits, then sends a hit that overflows the
+    // I sum alone, one that overflows the Q sum alone and one that overflows
+    // both. A one-sum program repeats one hit until that sum alone overflows.
+    // Where i[1:0] and q[1:0] put the two errors in magnitude ranges that do
+    // not overlap, the sums cannot be brought level, so that bin tests one.
+    // A sum tested alone grows toward the positive limit wherever the bank
+    // allows it, because only then does every input of the same-sign test
+    // decide the outcome.
+    task automatic load_overflow_plan;
+        begin
+            plan_programs = 0;
+            plan_segments = 0;
+            plan_left     = 0;
+            plan_flush    = 0;
+            plan_turn     = 0;
+
+            // bank 0
+            plan_program( 0, 32, 2'b11);
+            plan_segment(1676, -512,   -1);
+            plan_segment( 137, -510,   -1);
+            plan_segment( 239, -510,    0);
+            plan_segment(   1, -512,   14);
+            plan_segment(   1, -497,   -1);
+            plan_segment(   1, -512,   -1);
+
+            // bank 1
+            plan_program( 8, 61, 2'b10);
+            plan_segment(2345, -370,  479);
+
+            // bank 2
+            plan_program( 8, 62, 2'b10);
+            plan_segment(2188, -370,  495);
+
+            // bank 3
+            plan_program( 0, 31, 2'b11);
+            plan_segment(1676, -512,   -2);
+            plan_segment( 137, -510,   -2);
+            plan_segment( 239, -510,   -3);
+            plan_segment(   1, -512,  -17);
+            plan_segment(   1, -497,   -2);
+            plan_segment(   1, -512,   -2);
+
+            // bank 4
+            plan_program(29,  4, 2'b01);
+            plan_segment(2345,  -31, -433);
+
+            // bank 5
+            plan_program(61, 29, 2'b11);
+            plan_segment(1730,  480,  -31);
+            plan_segment( 586,  479,  -31);
+            plan_segment(  29,  479,  -32);
+            plan_segment(   1,  480,  -46);
+            plan_segment(   1,  465,  -31);
+            plan_segment(   1,  480,  -31);
+
+            // bank 6
+            plan_program( 1, 30, 2'b11);
+            plan_segment(1814, -496,  -18);
+            plan_segment( 172, -494,  -18);
+            plan_segment( 203, -494,  -19);
+            plan_segment(   1, -496,  -33);
+            plan_segment(   1, -481,  -18);
+            plan_segment(   1, -496,  -18);
+
+            // bank 7
+            plan_program( 1, 63, 2'b10);
+            plan_segment(2052, -482,  511);
+
+            // bank 8
+            plan_program(30,  4, 2'b01);
+            plan_segment(2188,  -15, -433);
+
+            // bank 8
+            plan_program(10, 60, 2'b10);
+            plan_segment(2525, -338,  463);
+
+            // bank 9
+            plan_program(30,  1, 2'b11);
+            plan_segment(1814,  -15, -496);
+            plan_segment( 172,  -15, -494);
+            plan_segment( 203,  -16, -494);
+            plan_segment(   1,  -15, -481);
+            plan_segment(   1,  -30, -496);
+            plan_segment(   1,  -15, -496);
+
+            // bank 10
+            plan_program(30, 62, 2'b11);
+            plan_segment(1814,  -18,  496);
+            plan_segment( 172,  -18,  494);
+            plan_segment( 203,  -19,  494);
+            plan_segment(   1,  -18,  481);
+            plan_segment(   1,  -33,  496);
+            plan_segment(   1,  -18,  496);
+
+            // bank 11
+            plan_program(30,  3, 2'b01);
+            plan_segment(2188,  -15, -449);
+
+            // bank 12
+            plan_program(31,  0, 2'b11);
+            plan_segment(1676,    1, -512);
+            plan_segment( 137,    1, -510);
+            plan_segment( 239,    0, -510);
+            plan_segment(   1,    1, -497);
+            plan_segment(   1,  -14, -512);
+            plan_segment(   1,    1, -512);
+
+            // bank 13
+            plan_program(31,  5, 2'b01);
+            plan_segment(2052,    1, -417);
+
+            // bank 14
+            plan_program(11, 62, 2'b10);
+            plan_segment(2188, -322,  495);
+
+            // bank 15
+            plan_program(31, 31, 2'b11);
+            plan_segment(1823,   -1,   -1);
+            plan_segment( 233,   -2,   -2);
+            plan_segment(   1,   -1,  -16);
+            plan_segment(   1,  -16,   -1);
+            plan_segment(   1,   -1,   -1);
+        end
+    endtask
+
+    // the bin word field by field; exact with no symbol in flight
+    task automatic bin_check_exact(input integer i, input integer q);
+        reg [31:0] low;
+        reg [31:0] high;
+        reg [63:0] want;
+        realtime   t0;
+        realtime   t1;
+        realtime   t2;
+        realtime   t3;
+        begin
+            reg_access(1'b0, bin_address(i, q, 0), 32'd0, low, t0, t1);
+            reg_access(1'b0, bin_address(i, q, 1), 32'd0, high, t2, t3);
+            want = model.bin_exact(i * 64 + q, $realtime);
+            expect_equal(model.hits_between(i * 64 + q, t0, $realtime), 0,
+                         $sformatf("hits on bin (%0d,%0d) while it was read", i, q));
+            expect_equal(low[19:0], want[19:0], $sformatf("bin (%0d,%0d) count", i, q));
+            expect_equal({high[9:0], low[31:20]}, want[41:20], $sformatf("bin (%0d,%0d) I sum", i, q));
+            expect_equal(high[31:10], want[63:42], $sformatf("bin (%0d,%0d) Q sum", i, q));
+        end
+    endtask
+
+    // held hits of one bin since a time, by the sum that alone overflowed
+    task automatic held_hits(input integer bin, input realtime from_time,
+                             output integer i_only, output integer q_only);
+        reg [63:0] word;
+        integer    h;
+        integer    e_r;
+        integer    e_i;
+        begin
+            word   = model.bin_exact(bin, from_time);
+            i_only = 0;
+            q_only = 0;
+            for (h = 0; h < model.hit_total; h = h + 1) begin
+                if (model.hit_bin[h] == bin && model.hit_time[h] >= from_time) begin
+                    e_r = model.hit_e_r[h];
+                    e_i = model.hit_e_i[h];
+                    if (model.add_hit(word, e_r, e_i) != word)
+                        word = model.add_hit(word, e_r, e_i);
+                    else if (model.add_hit(word, 0, e_i) != word)
+                        i_only = i_only + 1;
+                    else if (model.add_hit(word, e_r, 0) != word)
+                        q_only = q_only + 1;
+                end
+            end
+        end
+    endtask
+
+    task automatic run_overflow_every_bank;
+        realtime started;
+        integer  first_cycle;
+        integer  p;
+        integer  i_only;
+        integer  q_only;
+        begin
+            load_overflow_plan();
+
+            // the programs start on a pair boundary
+            if (taken % 2 == 1) begin
+                start_stream(SRC_CONST, GAP_FULL);
+                while (taken % 2 == 1)
+                    @(negedge clk_core);
+                stop_stream();
+            end
+
+            started     = $realtime;
+            first_cycle = core_cycle;
+            start_stream(SRC_PLAN, GAP_FULL);
+            while (plan_left > 0 || plan_flush < 3 || taken % 2 == 1)
+                @(negedge clk_core);
+            stop_stream();
+            $display("overflow: %0d programs, %0d hits, %0d core cycles of traffic",
+                     plan_programs, model.hits_between(-1, started, $realtime), core_cycle - first_cycle);
+
+            for (p = 0; p < plan_programs; p = p + 1) begin
+                bin_check_exact(plan_bin_i[p], plan_bin_q[p]);
+                held_hits(plan_bin_i[p] * 64 + plan_bin_q[p], started, i_only, q_only);
+                if (plan_tests[p][0])
+                    expect_true(i_only > 0, $sformatf("no hit on bin (%0d,%0d) overflowed the I sum alone",
+                                                      plan_bin_i[p], plan_bin_q[p]));
+                if (plan_tests[p][1])
+                    expect_true(q_only > 0, $sformatf("no hit on bin (%0d,%0d) overflowed the Q sum alone",
+                                                      plan_bin_i[p], plan_bin_q[p]));
+            end
+            $display("overflow: %0d core cycles with the readout", core_cycle - first_cycle);
         end
     endtask
 
@@ -1397,11 +1725,13 @@ module quail_aeq_tb;
             loop_state_check();
             check_after_core_reset();
 
-            // a sample in the first core cycle after release, and a request
-            // in the first clk_reg cycle after it
+            // reset between two edges with a locked symbol out, then a sample
+            // in the first core cycle after release and a request in the
+            // first clk_reg cycle after it
+            reg_write(A_LOCK, 32'h0000_0000);
             start_stream(SRC_RANDOM, GAP_SINGLE);
             core_cycles(300);
-            core_reset(RESET_NS);
+            core_reset_on_symbol(RESET_NS);
             wait_core_release();
             reg_read(A_STATUS, data);
             expect_equal(data[ST_SWEEP], 1'b1, "STATUS.SWEEP_BUSY in the init sweep");
@@ -1697,6 +2027,13 @@ module quail_aeq_tb;
         acked_dummy  = 1'b0;
         start_now    = 1'b0;
         core_assert_time  = 0.0;
+        plan_programs     = 0;
+        plan_segments     = 0;
+        plan_left         = 0;
+        plan_flush        = 0;
+        plan_turn         = 0;
+        plan_i            = 0;
+        plan_q            = 0;
 
         if (!$value$plusargs("test=%s", test_name))
             test_name = "none";
@@ -1708,7 +2045,7 @@ module quail_aeq_tb;
         reg_offset = 1.0 + (draw() % 1700) / 100.0;
         case (test_name)
             "workload": limit_ns = 200000.0;
-            "overflow": limit_ns = 200000.0;
+            "overflow": limit_ns = 1500000.0;
             "dd":       limit_ns = 450000.0;
             default:    limit_ns = 300000.0;
         endcase
