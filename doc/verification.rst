@@ -64,7 +64,23 @@ reset_both          Both resets from a random power-up state, then in traffic
 =======================
 
 Coverage and mutants are run by ``signoff run signoff/quail_aeq.toml --only
-coverage,mutants`` in CI on every landing. The run's figures are in runs/.
+coverage,mutants`` in CI on every landing. The figures of the run at commit
+38e4493 are listed below.
+
+=================== ===================================================
+Figure              Result
+=================== ===================================================
+Lines               100%, 592 of 592
+Branches            99.5%, 215 of 216; the test_mode arm of the reset
+                    synchronizer, which only scan reaches, is not hit
+Mutants, all        28 of 30 caught (93.3%)
+Mutants, control    18 of 20 caught (90%)
+=================== ===================================================
+
+The first mutation run, at commit 22950a1, caught 26 of 30 and 14 of 20. Its
+survivors that a test could reach (a symbol output without its asynchronous
+reset, and count, word and overflow faults in banks whose bins no run read
+back) led to the reset and overflow checks of runs reset_core and overflow.
 
 The surviving mutants that no test can reach are listed below with the
 reason. Each was read against the RTL and the specification.

@@ -31,9 +31,9 @@ and the run that gave it (run records in `runs/`).
 | Utilization | 54% after routing | 59.8% at placement | place-6 |
 | Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
 | Memory BIST | passes on the final netlist | passes on the RTL | bench `+test=mbist` |
-| Line coverage | at least 90% | 100% | CI sign-off run |
-| Branch coverage | at least 90% | 99.5% | CI sign-off run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 70% | CI sign-off run |
+| Line coverage | at least 90% | 100% | CI sign-off run at 38e4493 |
+| Branch coverage | at least 90% | 99.5% | CI sign-off run at 38e4493 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | CI sign-off run at 38e4493 |
 
 ## Using the Repository
 
