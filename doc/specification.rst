@@ -79,6 +79,12 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 also at the fast corner. Every input is driven by sg13g2_buf_4 and every output
 drives 20 fF. Port budgets count from the mean clock arrival at the registers.
 
+Every sample input goes straight into a register, so 7.518 - 2.7 - 0.225 =
+4.6 ns remain for the input buffer, the wire from the west edge and the
+register's setup. Every symbol output comes straight from a register, which
+leaves 7.518 - 3.4 - 0.225 = 3.9 ns for clock-to-output and the wire to the
+east edge. The register port has 20.0 - 9.0 - 0.6 = 10.4 ns on either side.
+
 The only crossing between the clocks is the register handshake of section 7.
 It carries two levels through ``aeq_sync`` and held address, data and read
 data registers that are qualified by those levels.
@@ -504,7 +510,11 @@ TopMetal1. Nothing of the block is on TopMetal2.
 The SRAMs stand in two columns of eight at the southeast, with a vertical
 spine of about 60 um between the columns. Each column is four back-to-back
 pairs. An MX bank and an R0 bank face each other across a logic channel of
-about 100 um that holds their two ``aeq_bank`` instances under the pins.
+about 100 um that holds their two ``aeq_bank`` instances under the pins. A
+pair is 2 x 118.78 + 100 = 338 um high, so a column of four pairs is about
+1,350 um high, and the two columns with the spine are 2 x 784.48 + 60 =
+1,629 um wide. That leaves about 820 um of width west of the columns and
+400 um of height above them for the equalizer and the control units.
 
 The units are placed along the data flow, as listed below.
 
