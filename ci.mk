@@ -22,7 +22,7 @@ ci-early: $(PLACED)
 ci:
 	@mkdir -p $(CI_DIR); \
 	passed=0; failed=0; \
-	for step in ci-function ci-flow check-floorplan-selftest ci-early; do \
+	for step in ci-function ci-flow check-floorplan-selftest ci-early check-scan check-xreset check-xreset-selftest check-loop check-loop-selftest; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    result=PASS; passed=$$((passed + 1)); \

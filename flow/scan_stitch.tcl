@@ -184,12 +184,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$chain"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_q_$chain"]
       [$latch findITerm Q] connect $latch_net
       lassign [centre_of $previous_inst] px py
       place_near $latch [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]
