@@ -24,7 +24,7 @@ ci:
 	passed=0; failed=0; \
 	for step in ci-function ci-flow check-floorplan-selftest ci-early check-scan check-xreset check-xreset-selftest check-loop check-loop-selftest; do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -s $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    result=PASS; passed=$$((passed + 1)); \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \

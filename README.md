@@ -23,7 +23,7 @@ and the run that gave it (run records in `runs/`).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16), bit-exact with the model | bench, all runs |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop` |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells | 56,550 logic cells at NTAPS = 12 | synth-12 |
 | Setup, slow corner, 133 MHz | closed after routing | WNS -0.194 ns at placement, ideal clocks | place-6 |
@@ -31,6 +31,8 @@ and the run that gave it (run records in `runs/`).
 | Utilization | 54% after routing | 59.8% at placement | place-6 |
 | Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
 | Memory BIST | passes on the final netlist | passes on the RTL | bench `+test=mbist` |
+| Scan | eight chains within one flop | 7 x 656 and 655, every chain shifts a flush and a random pattern | `make check-scan` on place-6 |
+| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
 | Line coverage | at least 90% | 100% | CI sign-off run at 38e4493 |
 | Branch coverage | at least 90% | 99.5% | CI sign-off run at 38e4493 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | CI sign-off run at 38e4493 |
@@ -46,7 +48,9 @@ the project's sign-off. The test command is:
 It runs, on the RTL, the sign-off groups lock, design, bench, coverage and
 mutants, then synthesis, floorplan and placement (`make ci-flow`) with the
 constraint, macro and supply checks, the floorplan and scan rules check and
-its self-test, and `signoff run --early` on the placed database.
+its self-test, `signoff run --early` on the placed database, the scan shift
+simulation of every chain, the four-state reset check and the tap-update loop
+latency, with the self-tests of the last two. It takes about 20 minutes.
 
 Other targets:
 
@@ -57,6 +61,7 @@ Other targets:
 | `make place` | floorplan, grid, placement and scan stitching, `build/flow/placed.odb` |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
+| `make check-scan`, `check-xreset`, `check-loop` | scan shift, four-state reset and loop latency checks, each with a `-selftest` target that must see it fail on a broken copy |
 
 ## Documents
 
