@@ -25,7 +25,7 @@ FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory 
                   | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
 
 .PHONY: all synth floorplan place cts grt route finish ci-flow check-constraints check-floorplan \
-        check-floorplan-selftest cells timing clean
+        check-floorplan-selftest cells timing layout-image clean
 
 all: place
 
@@ -115,6 +115,15 @@ $(RESULTS)/1_synth.odb:
 timing:
 	env $(FLOW_SETTINGS) DATABASE=$(PLACED) SDC=constraints/func.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit flow/report_timing.tcl 2>&1 | tee $(REPORTS)/timing_placed.txt
+
+# Picture of the furthest database, reduced to a small palette
+LAYOUT_STAGE ?= $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+
+layout-image:
+	mkdir -p runs
+	DATABASE=$(LAYOUT_STAGE) IMAGE=$(abspath $(WORK))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl
+	convert $(WORK)/layout_full.png -colors 48 runs/layout.png
 
 clean:
 	rm -rf build/flow build/scratch_flow

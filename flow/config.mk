@@ -112,7 +112,33 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect.tcl
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 100
-export HOLD_SLACK_MARGIN  = 0.05
-export SKIP_REPORT_METRICS = 1
+# Liberty's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+
+# Repair waits for the hook, which reads the constraints again with the built
+# tree. SDC_FILE is no longer set by then, so the hook takes its own path.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(FLOW_DIR)/flow.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Antenna repair runs in the hook with a ratio margin, in place of the stock one
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
+
+# Decap cells break Metal1 spacing, so fill uses filler cells alone
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_post.tcl

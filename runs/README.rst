@@ -19,9 +19,19 @@ place-3    global placement, unit centres  -0.978   -149.5   -     -        -   
 place-4    detailed placement              -0.181   -0.381   -     0.199    -     885,516
 place-5    detailed placement              -0.194   -0.443   -     0.099    -     877,197
 place-6    make ci-flow, clean build       -0.194   -0.443   -     0.099    -     877,197
+cts2       clock tree and repair           -0.000   -        0.049 -        -     -
+grt2       global route, stopped           -        -        -     > 62,290 -     -
+grt3       global route, density 0.45      -        -        -     > 68,240 -     -
+cts4       clock tree, split-cut grid      +0.004   0.000    0.046 -        -     -
+grt4       global route, stopped           -        -        -     > 20,934 -     -
 ========== =============================== ======== ======== ===== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
+- ``route.rst``: the clock tree and the first global routes.
+
+After the clock tree, WNS is the slow corner's and Hold the worse of the
+slow and fast corners' worst hold slack, with placement parasitics. Global
+route overflow is a lower bound from the first congestion report.

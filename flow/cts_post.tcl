@@ -1,0 +1,192 @@
+# ==============================================================================
+# cts_post.tcl   Clock schedule, constraints and repair after the tree
+# ==============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+set block [ord::get_db_block]
+
+# The two clocks have no common period; every such warning says the same.
+suppress_message STA 1010
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock schedule
+# ------------------------------------------------------------------------------
+
+# Each SRAM is clocked from the net that feeds its own bank's clock gates.
+# The gate and the gated subtree below it take about 0.5 ns at the slow
+# corner, so the macro is clocked that much ahead of the channel registers.
+# That covers half of the inputs' hold and lends the DOUT path the same time.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set bank [plan::bank_of [$inst getName]]
+    if {$bank >= 0} {
+      dict lappend gate_nets $bank [[$inst findITerm CLK] getNet]
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $plan::sram_master} {
+    continue
+  }
+  set bank [plan::bank_of [$inst getName]]
+  set chosen NULL
+  foreach net [dict get $gate_nets $bank] {
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    if {$fanout + 2 <= 8 && ($chosen eq "NULL" || $fanout < [llength [$chosen getITerms]] - 1)} {
+      set chosen $net
+    }
+  }
+  if {$chosen eq "NULL"} {
+    error "clock schedule: no clock gate net of bank $bank can take two more pins"
+  }
+  [$inst findITerm A_CLK] connect $chosen
+  [$inst findITerm A_BIST_CLK] connect $chosen
+  puts "clock schedule: bank $bank SRAM on [$chosen getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Register clock insertion delay
+# ------------------------------------------------------------------------------
+
+# Mode shift drives both clock pins from one tester clock and times the
+# crossings between them, so clk_reg gets delay cells at its root until its
+# registers are clocked with those of clk_core.
+set core_pins [register_clock_pins clk_core]
+set reg_pins [register_clock_pins clk_reg]
+set port_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set port_x [plan::um [$port_box xMin]]
+set port_y [plan::um [$port_box yMin]]
+
+set stage_delay 0.3
+set gap [expr {[mean_arrival $core_pins] - [mean_arrival $reg_pins]}]
+puts [format "clock schedule: clk_reg registers %.3f ns before clk_core registers" $gap]
+for {set stage 0} {$gap > $stage_delay / 2.0 && $stage < 16} {incr stage} {
+  insert_buffer -net clk_reg -buffer_cell sg13g2_dlygate4sd3_1 \
+    -buffer_name clk_reg_delay_$stage -net_name clk_reg_delay \
+    -location [list [expr {$port_x + 4.8 * $stage}] [expr {$port_y - 20.0}]]
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [expr {[mean_arrival $core_pins] - [mean_arrival $reg_pins]}]
+  set stage_delay [expr {$previous - $gap}]
+  puts [format "clock schedule: delay cell %d, clk_reg registers %.3f ns before clk_core registers" $stage $gap]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints with the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Placement saw scan_en as a constant and left its net unbuffered, so the
+# electrical repair runs again now that the pin is released.
+repair_design_helper
+estimate_parasitics -placement
+timing_summary tree
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ------------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+timing_summary repair
+
+# ------------------------------------------------------------------------------
+# Clock tree and hold cell report
+# ------------------------------------------------------------------------------
+
+report_clock_skew -setup
+report_clock_latency
+
+# Cells added by repair, counted against the bank whose pins they finally
+# drive, through chains of other added cells.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set added [$inst getName] $inst
+  }
+}
+set per_bank {}
+dict for {name inst} $added {
+  set owner other
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 32 && [llength $frontier] && $owner eq "other"} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {$load_inst eq $cell} {
+            continue
+          }
+          if {[dict exists $added [$load_inst getName]]} {
+            lappend next $load_inst
+          } elseif {[plan::bank_of [$load_inst getName]] >= 0} {
+            set owner "bank [plan::bank_of [$load_inst getName]]"
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict incr per_bank $owner
+}
+foreach owner [lsort -dictionary [dict keys $per_bank]] {
+  puts [format "repair cells: %-8s %5d" $owner [dict get $per_bank $owner]]
+}
+
+# SRAM clock arrival against the mean of its bank's registers, slow corner
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $plan::sram_master} {
+    continue
+  }
+  set bank [plan::bank_of [$inst getName]]
+  set bank_pins {}
+  foreach pin $core_pins {
+    if {[plan::bank_of [get_full_name $pin]] == $bank} {
+      lappend bank_pins $pin
+    }
+  }
+  set sram_arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"] arrival_max_rise]
+  puts [format "clock schedule: bank %2d SRAM at %.3f ns, its %3d registers at %.3f ns, %.3f ns ahead" \
+    $bank $sram_arrival [llength $bank_pins] [mean_arrival $bank_pins] [expr {[mean_arrival $bank_pins] - $sram_arrival}]]
+}

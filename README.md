@@ -10,10 +10,13 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Placed layout](runs/layout.png)
+![Layout at the clock tree stage, run cts4](runs/layout.png)
 
-**The block is not signed off.** It has been placed on its floorplan. Clock
-tree, routing, GDS and the full sign-off run are the next stage of work.
+**The block is not signed off.** It has been placed on its floorplan and
+taken through the clock tree with timing repaired at both corners. Global
+routing does not converge yet (runs/route.rst names the cause, the readout
+multiplexer of the histogram), so there is no routed database, GDS or full
+sign-off run.
 
 ## Targets and Results
 
@@ -27,7 +30,8 @@ and the run that gave it (run records in `runs/`).
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells (ceiling 64,000) | 56,550 logic cells at NTAPS = 12, 59,809 cells with buffers; signoff size passes | synth-12 |
 | Setup, slow corner, 133 MHz | closed after routing | WNS -0.194 ns at placement, ideal clocks | place-6 |
-| Hold, both corners | closed after routing | not run yet | |
+| Setup and hold after the clock tree | closed | setup +0.004 ns slow, hold +0.046 ns slow and +0.050 ns fast, placement parasitics | cts4 |
+| Hold, both corners | closed after routing | no routed database yet | |
 | Utilization | 54% after routing | 59.8% at placement | place-6 |
 | Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
 | Memory BIST | passes on the final netlist | passes on the RTL | bench `+test=mbist` |
@@ -59,6 +63,7 @@ Other targets:
 | `make bench` | all testbench runs on the RTL, logs in `build/bench` |
 | `make synth`, `make cells` | synthesis and logic cells per unit |
 | `make place` | floorplan, grid, placement and scan stitching, `build/flow/placed.odb` |
+| `make cts`, `make grt` | clock tree with repair at both corners, global route |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
 | `make check-scan`, `check-xreset`, `check-loop` | scan shift, four-state reset and loop latency checks, each with a `-selftest` target that must see it fail on a broken copy |
@@ -76,7 +81,7 @@ Other targets:
 ## Open Items
 
 Open sign-off items stand in `signoff/pending`, each with its reason. The main ones
-are the clock tree, routing, GDS and the full sign-off, the size above the
+are routing (global routing overflows over the SRAMs), GDS and the full sign-off, the size above the
 estimate (see `runs/synth.rst`), the outline to be fixed at RTL freeze from
 the routed area, and the unit regions of the plan, which placement does not
 enforce (see `runs/place.rst`).
