@@ -22,7 +22,7 @@ place-6    make ci-flow, clean build       -0.194   -0.443   -     0.099    -   
 cts2       clock tree and repair           -0.000   -        0.049 -        -     -
 grt2       global route, stopped           -        -        -     > 62,290 -     -
 grt3       global route, density 0.45      -        -        -     > 68,240 -     -
-cts4       clock tree, split-cut grid      +0.004   0.000    0.046 -        -     -
+cts4       tree, 0.45, split-cut grid      +0.004   0.000    0.046 -        -     -
 grt4       global route, stopped           -        -        -     > 20,934 -     -
 ========== =============================== ======== ======== ===== ======== ===== ==========
 

@@ -50,7 +50,9 @@ change closes global routing without the RTL change below.
 3. Figures
 ==========
 
-The clock tree figures of cts4 (placement parasitics) are listed below.
+The clock tree figures of cts4 (placement density 0.45, split-cut grid,
+placement parasitics) are listed below. cts2, with the committed settings,
+ended at -0.000 ns of setup on one endpoint and +0.049 ns of hold.
 
 ======================== ========================================
 Figure                   cts4

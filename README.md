@@ -30,7 +30,7 @@ and the run that gave it (run records in `runs/`).
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells (ceiling 64,000) | 56,550 logic cells at NTAPS = 12, 59,809 cells with buffers; signoff size passes | synth-12 |
 | Setup, slow corner, 133 MHz | closed after routing | WNS -0.194 ns at placement, ideal clocks | place-6 |
-| Setup and hold after the clock tree | closed | setup +0.004 ns slow, hold +0.046 ns slow and +0.050 ns fast, placement parasitics | cts4 |
+| Setup and hold after the clock tree | closed | setup +0.004 ns slow, hold +0.046 ns slow and +0.050 ns fast, placement parasitics (run at density 0.45 with the split-cut grid; with the committed settings, cts2: setup -0.000 ns on one endpoint, hold +0.049 ns) | cts4, cts2 |
 | Hold, both corners | closed after routing | no routed database yet | |
 | Utilization | 54% after routing | 59.8% at placement | place-6 |
 | Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
