@@ -366,6 +366,16 @@ For symbol n, B = S_n + 16. The next symbol's read is at B+4, after the write,
 so back-to-back hits on one bin need no forwarding and one bin update per
 symbol is sustained. The SRAM's DOUT goes straight into a register at its pins.
 
+Readout data leaves the banks on two 64-bit OR buses, one for each SRAM
+column of the floorplan (banks 0 to 7 and 8 to 15, from the top channel down).
+Each bank registers, one cycle after the raster's read bin, whether that bin
+is its own, and ORs its registered word onto the bus gated by that select;
+the bus passes from bank to bank, and the raster captures the OR of the two
+column buses when the read returns. The read bin holds from the read's
+acceptance to its return four or more cycles later, so the select is settled
+by then. Only 64 wires pass between neighbouring channels, in place of all
+sixteen words converging on the raster.
+
 5.4 Clear and Readout Against Hits
 ----------------------------------
 

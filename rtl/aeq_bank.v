@@ -20,7 +20,9 @@ module aeq_bank #(
     input  wire        bist_write,
     input  wire        bist_read,
     input  wire        bist_data,
-    output wire [63:0] dout,
+    input  wire [3:0]  ret_bank,
+    input  wire [63:0] chain_in,
+    output wire [63:0] chain_out,
     output wire        fail
 );
 
@@ -150,7 +152,23 @@ module aeq_bank #(
         end
     end
 
-    assign dout = dout_q;
+    // Readout chain: the banks of one column pass a 64-bit OR bus from bank
+    // to bank, and only the bank of the bin being read puts its word on it.
+    // The select is registered here, one cycle after the raster's ret_bin,
+    // which holds from the read's acceptance to the return four or more
+    // cycles later, so only 64 wires cross from one bank's channel to the
+    // next instead of a 16-way bus into the raster.
+    reg ret_sel_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ret_sel_q <= 1'b0;
+        end else begin
+            ret_sel_q <= ret_bank == BANK;
+        end
+    end
+
+    assign chain_out = chain_in | (dout_q & {64{ret_sel_q}});
 
     // ------------------------------------------------------------------------
     // BIST port and compare

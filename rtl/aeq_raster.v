@@ -31,7 +31,8 @@ module aeq_raster (
     output reg           bank_write,
     output reg  [11:0]   bank_err_r,
     output reg  [11:0]   bank_err_i,
-    input  wire [1023:0] bank_dout
+    output wire [3:0]    ret_bank,
+    input  wire [127:0]  column_dout
 );
 
     // ------------------------------------------------------------------------
@@ -268,7 +269,9 @@ module aeq_raster (
 
     wire       ret_clk;
     wire       bin_clk;
-    wire [3:0] ret_bank = {ret_bin[7:6], ret_bin[1:0]};
+
+    // each bank registers its own select from ret_bank (aeq_bank)
+    assign ret_bank = {ret_bin[7:6], ret_bin[1:0]};
 
     aeq_clock_gate u_cg_ret (
         .clk       (clk),
@@ -290,7 +293,8 @@ module aeq_raster (
         if (!rst_n) begin
             ret_word <= 64'd0;
         end else begin
-            ret_word <= bank_dout[ret_bank*64 +: 64];
+            // one column bus carries the selected bank's word, the other zero
+            ret_word <= column_dout[63:0] | column_dout[127:64];
         end
     end
 

@@ -164,7 +164,9 @@ module quail_aeq #(
     wire         bank_write;
     wire [11:0]  bank_err_r;
     wire [11:0]  bank_err_i;
-    wire [1023:0] bank_dout;
+    wire [3:0]   ret_bank;
+    wire [1087:0] bank_chain;    // bank b drives bits (b+1)*64 +: 64
+    wire [127:0] column_dout;
     wire [15:0]  bank_fail;
 
     // ------------------------------------------------------------------------
@@ -421,8 +423,15 @@ module quail_aeq #(
         .bank_write    (bank_write),
         .bank_err_r    (bank_err_r),
         .bank_err_i    (bank_err_i),
-        .bank_dout     (bank_dout)
+        .ret_bank      (ret_bank),
+        .column_dout   (column_dout)
     );
+
+    // Readout chains, one per SRAM column of the floorplan (banks 0-7 and
+    // 8-15), in bank order from the top channel to the bottom one. Each
+    // column bus starts at zero and ends at the raster.
+    assign bank_chain[63:0] = 64'd0;
+    assign column_dout      = {bank_chain[16*64 +: 64], bank_chain[8*64 +: 64]};
 
     genvar b;
     generate
@@ -445,7 +454,9 @@ module quail_aeq #(
                 .bist_write (bist_write),
                 .bist_read  (bist_read),
                 .bist_data  (bist_data),
-                .dout       (bank_dout[b*64 +: 64]),
+                .ret_bank   (ret_bank),
+                .chain_in   ((b == 8) ? 64'd0 : bank_chain[b*64 +: 64]),
+                .chain_out  (bank_chain[(b+1)*64 +: 64]),
                 .fail       (bank_fail[b])
             );
         end
