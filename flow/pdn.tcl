@@ -81,8 +81,13 @@ puts "pdn: [dict size $straps] TopMetal1 straps, [llength [plan::supply_pads]] o
 
 # Metal1 to Metal5 joins each followpin to the strap right over it. Without
 # it the grid builder takes the rows between Metal5 straps for unconnected
-# channels and stops.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# channels and stops. The stack runs the full width of the block, so its cuts
+# are split every six Metal2 tracks. As one array, its pads on Metal2 to
+# Metal4 walled off every vertical track at each strap, and global routing
+# overflowed on the vertical layers.
+set split_pitch [expr {6 * 0.48}]
+add_pdn_connect -grid core -layers {Metal1 Metal5} \
+  -split_cuts [list Metal2 $split_pitch Metal3 $split_pitch Metal4 $split_pitch]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

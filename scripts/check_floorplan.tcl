@@ -520,6 +520,13 @@ foreach net [$block getNets] {
         continue
       }
       set layer [[$sbox getTechLayer] getName]
+      # The grid's split via stacks from Metal1 to Metal5 leave short
+      # DRCFILL patches on Metal2 to Metal4 that join the cuts of one stack;
+      # they are part of the vias, not straps.
+      if {$supply && [$sbox getWireShapeType] eq "DRCFILL" &&
+          [lsearch -exact {Metal2 Metal3 Metal4} $layer] >= 0} {
+        continue
+      }
       if {$layer eq "TopMetal2" || ($supply && [lsearch -exact $supply_layers $layer] < 0)} {
         fail "[$net getName] has a strap on $layer"
         incr layer_faults
