@@ -367,7 +367,8 @@ so back-to-back hits on one bin need no forwarding and one bin update per
 symbol is sustained. The SRAM's DOUT goes straight into a register at its pins.
 
 Readout data leaves the banks on two 64-bit OR buses, one for each SRAM
-column of the floorplan (banks 0 to 7 and 8 to 15, from the top channel down).
+column of the floorplan (banks 0 to 7 and 8 to 15). Each runs from the
+bottom channel up to the top one, next to the raster.
 Each bank registers, one cycle after the raster's read bin, whether that bin
 is its own, and ORs its registered word onto the bus gated by that select;
 the bus passes from bank to bank, and the raster captures the OR of the two

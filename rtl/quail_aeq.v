@@ -165,7 +165,7 @@ module quail_aeq #(
     wire [11:0]  bank_err_r;
     wire [11:0]  bank_err_i;
     wire [3:0]   ret_bank;
-    wire [1087:0] bank_chain;    // bank b drives bits (b+1)*64 +: 64
+    wire [1023:0] bank_chain;    // bank b drives bits b*64 +: 64
     wire [127:0] column_dout;
     wire [15:0]  bank_fail;
 
@@ -428,14 +428,21 @@ module quail_aeq #(
     );
 
     // Readout chains, one per SRAM column of the floorplan (banks 0-7 and
-    // 8-15), in bank order from the top channel to the bottom one. Each
-    // column bus starts at zero and ends at the raster.
-    assign bank_chain[63:0] = 64'd0;
-    assign column_dout      = {bank_chain[16*64 +: 64], bank_chain[8*64 +: 64]};
+    // 8-15). Each runs from the bottom channel (banks 6-7, 14-15) up to the
+    // top one (banks 0-1, 8-9), so it climbs the spine one channel at a time
+    // and leaves the column next to the raster in the northeast.
+    assign column_dout = {bank_chain[8*64 +: 64], bank_chain[0*64 +: 64]};
 
     genvar b;
     generate
         for (b = 0; b < 16; b = b + 1) begin : g_bank
+            // the bottom bank of each column starts its chain at zero
+            wire [63:0] chain_in;
+            if (b % 8 == 7) begin : g_chain_start
+                assign chain_in = 64'd0;
+            end else begin : g_chain_link
+                assign chain_in = bank_chain[(b+1)*64 +: 64];
+            end
             aeq_bank #(
                 .BANK (b)
             ) u_bank (
@@ -455,8 +462,8 @@ module quail_aeq #(
                 .bist_read  (bist_read),
                 .bist_data  (bist_data),
                 .ret_bank   (ret_bank),
-                .chain_in   ((b == 8) ? 64'd0 : bank_chain[b*64 +: 64]),
-                .chain_out  (bank_chain[(b+1)*64 +: 64]),
+                .chain_in   (chain_in),
+                .chain_out  (bank_chain[b*64 +: 64]),
                 .fail       (bank_fail[b])
             );
         end
