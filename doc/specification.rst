@@ -513,6 +513,29 @@ and an estimated 0.70 mm2 of cells after tree and repair:
 (1.49 + 0.70) / 0.54 = 4.06 mm2, plus the keep-out of 0.24 mm2, gives 4.30 mm2.
 The outline is fixed at RTL freeze from the measured area.
 
+RTL freeze is declared at commit 14c4933 (the readout chains of section
+5.3). The outline is sized from the area measured on the trial outline after
+the clock tree and hold repair, which add the last cells of the flow (run r1:
+999,818 um2 of standard cells, 1,490,889 um2 of SRAM; global routing adds
+only antenna diodes). ``scripts/derive_outline.py`` solves W = 1.4 H with the
+core inset by the grid margins and the W/5 keep-out taken from the core, for
+54%, and rounds H up to 5 um:
+
+=========================== ===================================================
+Outline                     W = 2,646 um, H = 1,890 um, die 5.001 mm2
+Keep-out                    529.2 x 529.2 um at the southwest corner
+Core                        (10.08, 11.34) to (2,635.92, 1,878.66)
+Core less keep-out          4.634 mm2, utilization 53.7% on the measured area
+VDD feed pads               (411, 1870), (1293, 1870), (2175, 1870),
+                            (2626, 472.5), (2626, 1417.5)
+VSS feed pads               (471, 1870), (1353, 1870), (2235, 1870),
+                            (2566, 472.5), (2566, 1417.5)
+=========================== ===================================================
+
+The routed figure is checked by ``make check-utilization`` against 54% with a
+tolerance of one point. A later RTL change needs a reason from a report, a
+review or a failing test.
+
 A square keep-out of side W/5 at the southwest corner is reserved for the
 sampling clock's PLL. It holds no cells, routes or straps on Metal1 to
 TopMetal1. Signals use Metal2 to Metal5 and power uses Metal1, Metal5 and
@@ -524,8 +547,14 @@ pairs. An MX bank and an R0 bank face each other across a logic channel of
 about 100 um that holds their two ``aeq_bank`` instances under the pins. A
 pair is 2 x 118.78 + 100 = 338 um high, so a column of four pairs is about
 1,350 um high, and the two columns with the spine are 2 x 784.48 + 60 =
-1,629 um wide. That leaves about 820 um of width west of the columns and
-400 um of height above them for the equalizer and the control units.
+1,629 um wide. The SRAMs block Metal2 and Metal4 over their whole area, so
+every net between two channels of one column climbs beside the column: in
+the spine, west of the west column, or in a routing corridor of 40 um left
+between the east column and the core's east edge. The spine below the BIST
+controller holds no placed logic (repair buffers only), and the corridor has
+no rows. On
+the frozen outline that leaves about 960 um of width west of the columns and
+500 um of height above them for the equalizer and the control units.
 
 The units are placed along the data flow, as listed below.
 

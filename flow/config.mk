@@ -18,8 +18,8 @@ export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/func.sdc
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 
 # Outline, re-derived at RTL freeze; every hook reads it from here
-export BLOCK_WIDTH     = 2450
-export BLOCK_HEIGHT    = 1750
+export BLOCK_WIDTH     = 2646
+export BLOCK_HEIGHT    = 1890
 # Margins put the core's corner on the site and row grids (0.48 x 3.78 um)
 export BLOCK_MARGIN_X  = 10.08
 export BLOCK_MARGIN_Y  = 11.34
@@ -105,7 +105,7 @@ export GPL_TIMING_DRIVEN      = 1
 # with its estimate over capacity in 43% of the tiles. Without it placement
 # converges to 10% overflow with about the same slack.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect.tcl
 
 # ------------------------------------------------------------------------------
@@ -131,6 +131,9 @@ export SKIP_REPORT_METRICS    = 1
 
 # Antenna repair runs in the hook with a ratio margin, in place of the stock one
 export SKIP_ANTENNA_REPAIR    = 1
+# The layer settings are read at the floorplan; the region adjustments of the
+# spine and the corridor are set again here, ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
 

@@ -73,3 +73,17 @@ reason = "asynchronous resets released through aeq_reset_sync in their own domai
 what   = "unread_input"
 names  = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]"]
 reason = "no register has bits above 23, so the upper write data bits are ignored by the interface specification"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+
+# Each rail is fed only at its five 30 um TopMetal1 feed pads, at the centres
+# of the specification's table for the frozen outline (W = 2646, H = 1890 um);
+# the floorplan check holds the pads to the same table.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 411.0, 1870.0], ["TopMetal1", 1293.0, 1870.0], ["TopMetal1", 2175.0, 1870.0],
+               ["TopMetal1", 2626.0, 472.5], ["TopMetal1", 2626.0, 1417.5]]
+sources.VSS = [["TopMetal1", 471.0, 1870.0], ["TopMetal1", 1353.0, 1870.0], ["TopMetal1", 2235.0, 1870.0],
+               ["TopMetal1", 2566.0, 472.5], ["TopMetal1", 2566.0, 1417.5]]
