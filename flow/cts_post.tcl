@@ -106,8 +106,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # Placement saw scan_en as a constant and left its net unbuffered, so the
-# electrical repair runs again now that the pin is released.
-repair_design_helper
+# electrical repair runs again now that the pin is released. Each scan chain
+# ends where its band of the placement ends, up to 1.8 mm from its port on
+# the south edge, and nothing had buffered that wire (run r2: scan_out[7]
+# at -0.637 ns in the func budget, 0.53 pF on one register's Q). A wire
+# length limit of 1 mm makes repair split such nets.
+log_cmd repair_design -max_wire_length 1000 -verbose -match_cell_footprint
 estimate_parasitics -placement
 timing_summary tree
 

@@ -15,10 +15,13 @@ proc box_dbu {box} {
 # Channel and spine blockages
 # ------------------------------------------------------------------------------
 
-# The spine below the BIST controller carries wires only. A soft blockage
-# keeps the placer out while repair buffers may still land there.
-lassign [plan::spine_box] spine_x1 spine_y1 spine_x2 spine_y2
-set spine [odb::dbBlockage_create $block {*}[box_dbu [list $spine_x1 $spine_y1 $spine_x2 [expr {[plan::sram_top] - 250.0}]]]]
+# The spine carries wires only, up to the top of the columns; the BIST
+# controller sits at its top end, above the columns. A soft blockage keeps
+# the placer out while repair buffers may still land there. (Ending 250 um
+# lower, it let the placer fill the spine's top, where the bank bus, the
+# clock trunk and the fail lines all enter, and global routing overflowed
+# there in run r6.)
+set spine [odb::dbBlockage_create $block {*}[box_dbu [plan::spine_box]]]
 $spine setSoft
 
 # The one-row gaps between back-to-back banks take no cells.

@@ -13,6 +13,11 @@ namespace eval plan {
   variable keepout      [expr {$width / 5.0}]
   variable sram_master  RM_IHPSG13_1P_256x64_c2_bm_bist
   variable spine        60.0
+  # Routing corridor between the east column and the core's east edge. The
+  # SRAMs block Metal2 and Metal4 over their whole area, so every net between
+  # two channels of a column leaves the column at its sides; flush with the
+  # edge, the east column had only the spine (runs r1 to r3).
+  variable corridor     40.0
   variable channel      100.0
   variable pair_gap     3.78
   variable site_width   0.48
@@ -89,9 +94,10 @@ proc plan::sram_columns {} {
   variable core_x2
   variable core_x1
   variable spine
+  variable corridor
   variable site_width
   lassign [sram_size] sram_w sram_h
-  set east [snap_down [expr {$core_x2 - $sram_w}] $core_x1 $site_width]
+  set east [snap_down [expr {$core_x2 - $corridor - $sram_w}] $core_x1 $site_width]
   set west [snap_down [expr {$east - $spine - $sram_w}] $core_x1 $site_width]
   return [list $west $east]
 }
@@ -137,6 +143,14 @@ proc plan::channel_box {channel_index} {
   set column [lindex [sram_columns] [expr {$channel_index / 4}]]
   lassign [lindex [sram_rows] [expr {3 - $channel_index % 4}]] lower upper
   return [list $column [expr {$lower + $sram_h}] [expr {$column + $sram_w}] $upper]
+}
+
+# The east corridor {x1 y1 x2 y2}, beside the east column up to its top.
+proc plan::corridor_box {} {
+  variable core_x2
+  variable core_y1
+  lassign [sram_size] sram_w sram_h
+  return [list [expr {[lindex [sram_columns] 1] + $sram_w}] $core_y1 $core_x2 [sram_top]]
 }
 
 proc plan::sram_top {} {

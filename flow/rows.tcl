@@ -33,3 +33,31 @@ foreach row [$block getRows] {
   incr cut
 }
 puts "rows: $cut rows shortened at the keep-out"
+
+# Rows beside the east column stop at the corridor, which carries wires only:
+# no cells, and no followpins that the grid would have to reach.
+lassign [plan::corridor_box] corridor_x1 corridor_y1 corridor_x2 corridor_y2
+set corridor_x1 [plan::dbu $corridor_x1]
+set corridor_y1 [plan::dbu $corridor_y1]
+set corridor_y2 [plan::dbu $corridor_y2]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $corridor_x1 || [$box yMax] <= $corridor_y1 || [$box yMin] >= $corridor_y2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set x_start [$box xMin]
+  set sites [expr {($corridor_x1 - $x_start) / $site_width}]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x_start $y $orient $direction $sites $site_width
+  }
+  incr cut
+}
+puts "rows: $cut rows cut at the east corridor"
