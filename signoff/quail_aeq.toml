@@ -70,6 +70,11 @@ reason = "asynchronous resets released through aeq_reset_sync in their own domai
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latch where a scan chain passes from clk_reg to clk_core registers (specification, Scan and Clock Gating); transparent while the launching clock is low, inserted by the scan stitch after placement"
+
+[[allow]]
 what   = "unread_input"
 names  = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]"]
 reason = "no register has bits above 23, so the upper write data bits are ignored by the interface specification"
