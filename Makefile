@@ -31,6 +31,7 @@ all: place
 
 include tb/bench.mk
 include ci.mk
+include release.mk
 -include checks.mk
 
 # ------------------------------------------------------------------------------

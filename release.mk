@@ -1,0 +1,80 @@
+# ==============================================================================
+# release.mk   make signoff: every stage to GDS, the sign-off and the project checks
+# ==============================================================================
+
+# Included from the Makefile at the project root. `make signoff` rebuilds the
+# block from the committed files (synthesis to the merged GDS), runs the whole
+# sign-off on the routed database and then every project check on it. Each
+# step runs even when an earlier one failed; the summary counts them, and the
+# target fails when any step failed. The sign-off verdict is the last line of
+# build/release/signoff.log.
+
+RELEASE_DIR    := build/release
+FINAL_ODB      := $(RESULTS)/6_final.odb
+UTIL_TARGET    := 54
+UTIL_TOLERANCE := 1
+
+RELEASE_STEPS := signoff-run check-floorplan-final check-utilization check-utilization-selftest \
+                 check-scan-final check-scan-selftest-final check-xreset check-xreset-selftest \
+                 check-loop check-loop-selftest check-floorplan-selftest
+
+.PHONY: signoff release-flow signoff-run check-floorplan-final check-utilization check-utilization-selftest \
+        check-scan-final check-scan-selftest-final
+
+signoff:
+	@mkdir -p $(RELEASE_DIR)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory release-flow > $(RELEASE_DIR)/flow.log 2>&1; then \
+	  echo "PASS release-flow $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "FAIL release-flow $$(( $$(date +%s) - start )) s"; tail -n 40 $(RELEASE_DIR)/flow.log; exit 1; \
+	fi
+	@passed=0; failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -s $$step > $(RELEASE_DIR)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-4s %-28s %6d s\n' $$result $$step $$(( $$(date +%s) - start )); \
+	  tail -n 12 $(RELEASE_DIR)/$$step.log | sed 's/^/     | /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Synthesis to the merged GDS; the placed copy feeds the placement-stage checks
+release-flow:
+	$(MAKE) --no-print-directory place
+	$(ORFS) finish
+
+# The whole sign-off: every group, both modes, both corners. SIGNOFF OPEN
+# (every failure pending) exits 0, SIGNOFF FAIL exits 1.
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | tee $(RELEASE_DIR)/signoff.log; test $${PIPESTATUS[0]} -eq 0
+
+check-floorplan-final:
+	mkdir -p $(CHECKS)
+	env $(FLOW_SETTINGS) DATABASE=$(FINAL_ODB) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-utilization:
+	env $(FLOW_SETTINGS) DATABASE=$(FINAL_ODB) UTIL_TARGET=$(UTIL_TARGET) UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_utilization.tcl 2>&1 | tee $(RELEASE_DIR)/utilization.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on the same database against a target of 40%.
+check-utilization-selftest:
+	if env $(FLOW_SETTINGS) DATABASE=$(FINAL_ODB) UTIL_TARGET=40 UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_utilization.tcl > $(RELEASE_DIR)/utilization_selftest.txt 2>&1; then \
+	  echo "check-utilization-selftest: FAIL the check passed against a target of 40%"; exit 1; \
+	fi
+	grep "check-utilization: FAIL utilization" $(RELEASE_DIR)/utilization_selftest.txt
+	@echo "check-utilization-selftest: PASS the check failed against a target of 40%"
+
+check-scan-final:
+	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FINAL_ODB)
+
+check-scan-selftest-final:
+	$(MAKE) --no-print-directory check-scan-selftest SCAN_DATABASE=$(FINAL_ODB)

@@ -56,6 +56,24 @@ its self-test, `signoff run --early` on the placed database, the scan shift
 simulation of every chain, the four-state reset check and the tap-update loop
 latency, with the self-tests of the last two. It takes about 20 minutes.
 
+The release command rebuilds the block from the committed files and signs
+it off:
+
+    make signoff
+
+It runs synthesis, floorplan, placement, clock tree, global and detailed
+routing, fill and the merged GDS (`build/flow/results/ihp-sg13g2/quail_aeq/base`),
+then the whole sign-off (`signoff run signoff/quail_aeq.toml`: every group,
+modes func and shift, slow and fast corners, on the routed database), then the
+project checks on the final database: floorplan and scan rules, utilization by
+the plan's definition (54% within one point) with its self-test, scan shift
+through every chain of the final netlist with its self-test, the four-state
+reset check and the tap-update loop latency with their self-tests. Each step
+runs even when an earlier one failed; logs are in `build/release`, the
+sign-off report in `build/signoff/quail_aeq`. The specification asks for a
+clock-pin slew script only where the SDC limits clock-path slew; neither SDC
+does, so there is none, and signoff's own clocks check judges clock-pin slew.
+
 Other targets:
 
 | Target | Result |
@@ -66,6 +84,7 @@ Other targets:
 | `make cts`, `make grt` | clock tree with repair at both corners, global route |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
+| `make check-utilization` | utilization of the final database by the plan's definition |
 | `make check-scan`, `check-xreset`, `check-loop` | scan shift, four-state reset and loop latency checks, each with a `-selftest` target that must see it fail on a broken copy |
 
 ## Documents
