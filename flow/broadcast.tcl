@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set x [expr {min(max([plan::um $x], $x_low), $x_high - 10.0)}]
-  set y [expr {$top + 6.0 + ($lifted % 10) * $plan::row_height}]
+  # above the 40 um mouth of the spine that guides.tcl keeps clear
+  set y [expr {$top + 45.0 + ($lifted % 10) * $plan::row_height}]
   $inst setLocation [plan::dbu $x] [plan::dbu $y]
   incr lifted
 }

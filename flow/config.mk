@@ -134,6 +134,9 @@ export SKIP_ANTENNA_REPAIR    = 1
 # The layer settings are read at the floorplan; the region adjustments of the
 # spine and the corridor are set again here, ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl
+# Run r12 was still falling (15, then 10 at the 15th extra iteration of its
+# second round) when the stock 30 iterations ran out at an overflow of 3.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
 

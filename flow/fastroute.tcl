@@ -17,7 +17,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 # and west of the west column. The spine and the corridor hold few cells (soft
 # blockages), so their vertical layers keep more of their tracks.
 source [file join [file dirname [info script]] plan.tcl]
+# Neither has rows, so no pin access takes tracks there.
 foreach box [list [plan::spine_box] [plan::corridor_box]] {
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.30
-  set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.10
+  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.10
+  set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.05
 }

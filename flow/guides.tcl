@@ -24,6 +24,15 @@ proc box_dbu {box} {
 set spine [odb::dbBlockage_create $block {*}[box_dbu [plan::spine_box]]]
 $spine setSoft
 
+# The spine's mouth above the columns is kept clear as well, 40 um high and
+# 30 um wider on each side: in runs r8 to r11 the placer packed error-path,
+# raster and clock cells right at it, and the last 70 of global route
+# overflow sat there.
+lassign [plan::spine_box] spine_x1 spine_y1 spine_x2 spine_y2
+set mouth [odb::dbBlockage_create $block {*}[box_dbu [list [expr {$spine_x1 - 30.0}] $spine_y2 \
+  [expr {$spine_x2 + 30.0}] [expr {$spine_y2 + 40.0}]]]]
+$mouth setSoft
+
 # The one-row gaps between back-to-back banks take no cells.
 lassign [plan::sram_size] sram_w sram_h
 foreach column [plan::sram_columns] {

@@ -61,3 +61,41 @@ foreach row [$block getRows] {
   incr cut
 }
 puts "rows: $cut rows cut at the east corridor"
+
+# The spine has no rows either. Its Metal1 followpins would bring a Metal1 to
+# TopMetal1 via stack under each of its two TopMetal1 straps at every row,
+# which took about 48 of its vertical Metal2 and Metal4 tracks where the bank
+# bus, the clock trunk and the fail lines enter the columns (run r7).
+lassign [plan::spine_box] spine_x1 spine_y1 spine_x2 spine_y2
+set spine_x1 [plan::dbu $spine_x1]
+set spine_x2 [plan::dbu $spine_x2]
+set spine_y1 [plan::dbu $spine_y1]
+set spine_y2 [plan::dbu $spine_y2]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $spine_x1 || [$box xMin] >= $spine_x2 || [$box yMax] <= $spine_y1 || [$box yMin] >= $spine_y2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set x_start [$box xMin]
+  set x_end [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  # the part west of the spine, and the part east of it
+  set west_sites [expr {($spine_x1 - $x_start) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block $name $site $x_start $y $orient $direction $west_sites $site_width
+  }
+  set east_start [expr {$x_start + int(ceil(double($spine_x2 - $x_start) / $site_width)) * $site_width}]
+  set east_sites [expr {($x_end - $east_start) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block "${name}_east" $site $east_start $y $orient $direction $east_sites $site_width
+  }
+  incr cut
+}
+puts "rows: $cut rows cut at the spine"
