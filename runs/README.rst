@@ -24,14 +24,31 @@ grt2       global route, stopped           -        -        -     > 62,290 -   
 grt3       global route, density 0.45      -        -        -     > 68,240 -     -
 cts4       tree, 0.45, split-cut grid      +0.004   0.000    0.046 -        -     -
 grt4       global route, stopped           -        -        -     > 20,934 -     -
+r1         tree; global route stopped      +0.001   0.000    0.049 2,243    -     999,818
+r2         tree; global route stopped      -0.637   -1.101   0.045 3,252    -     -
+r3         tree; global route stopped      +0.001   0.000    0.050 7,055    -     -
+r4         tree; global route stopped      -0.015   -0.030   0.049 6,622    -     -
+r5         tree; global route stopped      -0.019   -0.022   0.048 3,287    -     -
+r6         tree; global route stopped      -0.158   -0.345   0.050 1,952    -     -
+r7         tree; global route stopped      -0.235   -1.781   0.048 358      -     -
+r8         tree; global route stopped      -0.099   -0.932   0.047 74       -     -
+r12        tree; global route stopped      -0.132   -0.587   0.048 3        -     -
+r14        global route (r12's tree)       -0.459   -142.3   -     0        -     -
 ========== =============================== ======== ======== ===== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``route.rst``: the clock tree and the first global routes.
+- ``route.rst``: the clock tree and the global routes, with runs r1 to r14
+  of the first full pass (readout chains, frozen outline, routing around the
+  SRAM columns).
 
 After the clock tree, WNS is the slow corner's and Hold the worse of the
-slow and fast corners' worst hold slack, with placement parasitics. Global
-route overflow is a lower bound from the first congestion report.
+slow and fast corners' worst hold slack, with placement parasitics (r14:
+global route parasitics, after the flow's repair there). Global
+route overflow of grt2 to grt4 is a lower bound from the first congestion
+report; for r1 to r14 it is the lowest sum over a congestion report of the
+run (runs/route.rst names the iteration). Runs r2 to r14 are on the frozen
+outline of 2,646 x 1,890 um, r1 on the trial one. Area is given where the
+outline was derived from it.

@@ -77,16 +77,132 @@ Bank 0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15
 Hold 73 77 91 33 73 77 74 58 79 78 63 31 77 73 77 70
 ==== == == == == == == == == == == == == == == == ==
 
-4. Open
+4. Global Route After the Readout Change
+=========================================
+
+The readout multiplexer became two OR chains through the banks (one per SRAM
+column, specification 5.3), the split-cut grid came back with the floorplan
+check taught to read its DRCFILL patches as parts of the vias, and the
+outline was re-derived at RTL freeze (2,646 x 1,890 um). Each run below was
+taken from synthesis to global route (``make place cts grt`` with a work
+folder of its own). Overflow is the sum over the congestion report's edges
+at the named extra iteration of global routing.
+
+====== ======================================= ============== =================
+Run    Change                                  Overflow       Where
+====== ======================================= ============== =================
+r1     chains top channel down, trial outline  2,243 (it. 20) over SRAM bodies
+r2     chains bottom up, frozen outline        3,252 (it. 20) east column bodies
+r3     chain gates moved to the channel ends   7,055 (it. 15) both columns
+r4     40 um corridor east of the east column  6,622 (it. 15) west column
+r5     one buffer per channel on the bank bus  3,287 (it. 15) top channels
+r6     other units' cells out of the channels  1,952 to 4,999 top of the spine
+r7     spine blockage to the top, M2/M3 0.55/0.40 358 (it. 20)  spine entrance
+r8     no rows in the spine                    74 (it. 25)    spine mouth
+r9     r8's tree, channel Metal3 adjustment    1,187 (it. 10) channels
+r10    r8's tree, r8's settings again          74 (it. 25)    spine mouth
+r11    r8's tree, spine Metal2/Metal4 0.10/0.05 70 (it. 25)   spine mouth
+r12    spine mouth kept clear, 40 um           3 (final)      east bottom channel
+r14    r12's tree, 60 extra iterations         0 (it. 40)     -
+====== ======================================= ============== =================
+
+The diagnosis of each:
+
+- r1: 1,822 of the 2,635 overflowing edges at iteration 15 carried a
+  readout chain net. The chain hops run from one channel to the next, and
+  the return of each column bus from the bottom channel to the raster ran the
+  full height of the column. The SRAM LEF blocks Metal2 and Metal4 over the
+  whole macro (obstructions and supply pins leave gaps of 0.26 um), so the
+  vertical capacity over an SRAM is zero, and each such wire either detours
+  to the spine or overflows. Global route restarted its extra iterations
+  twice and was stopped.
+- r2: the chains climb from the bottom channel to the top one, so no bus
+  runs the full height. Overflow stayed on the east column's SRAMs, whose
+  only vertical escape is the 60 um spine: about 130 to 157 nets cross each
+  SRAM row of each column (counted on the placed database), against roughly
+  150 vertical tracks in the spine after the layer adjustments.
+- r3: the chain gates were moved to the ends of their channels
+  (``flow/readout_place.tcl``), so the hops no longer cross the SRAMs. The
+  overflow then showed the bank bus: repair had clustered the loads of
+  ``bank_addr``, ``bank_err_*``, the BIST bus, the reset and scan enable
+  into buffers that drive two or three stacked channels at one x.
+  r3 also buffered the scan outputs: r2's clock tree stage ended at
+  -0.637 ns because chain 7 ended 1.8 mm from ``scan_out[7]`` on an
+  unbuffered wire; repair with a wire length limit of 1 mm fixed it
+  (r3 tree stage: +0.001 ns setup, +0.050 ns hold at both corners).
+- r4: the east column was moved 40 um off the core's east edge, leaving a
+  corridor without rows, and the spine and the corridor keep more of their
+  vertical tracks in global routing (region adjustments). The east column's
+  overflow went away; the west column's remained, from the same bank-bus
+  buffers.
+- r5: after global placement, each net with loads in two or more channels
+  (the bank bus, the BIST bus, ``ret_bank``, the core reset and scan
+  enable: 58 nets) loses the placer's buffer tree (1,267 buffers) and gets
+  one buffer per channel at the channel's spine end (391 buffers), so that
+  the net's own pins meet in the spine (``flow/broadcast.tcl``). Placement
+  slack fell to -2.29 ns on the reset tree, which repair after the clock
+  tree closed (-0.019 ns on two endpoints, hold +0.048 ns). The overflow
+  moved to the top channels, where the placer had put 150 cells of
+  aeq_raster and 52 of aeq_csr.
+- r6: those cells are moved above the columns after global placement (210
+  cells). Global route oscillated between 1,952 and 4,999 over two rounds of
+  extra iterations, with the overflow at the top of the spine, where the
+  spine's soft blockage ended 250 um below the columns' top and the placer
+  had filled it, and over the east column's top row next to it.
+- r7: the spine's soft blockage reaches the columns' top, and the global
+  Metal2 and Metal3 adjustments were lowered from 0.65 and 0.50 to 0.55 and
+  0.40. Overflow fell to 1,605, 654, 527 and 358 at iterations 5 to 20, then
+  rose to 4,109 at iteration 25. The 358 sat in 14 gcells at the spine's
+  top entrance (x 1,742 to 1,793 um, y 1,353 to 1,375 um): the bank bus from
+  the raster above the columns to its channel buffers, the clock trunk and
+  ``ret_bank``. The spine's two TopMetal1 straps had a Metal1 to TopMetal1
+  via stack at every row of the spine, which took about 48 of its vertical
+  Metal2 and Metal4 tracks. Stopped.
+- r8: the spine has no rows, so no followpins and no via stacks there.
+  Overflow fell to 877, 333, 77, 77 and 74 at iterations 5 to 25 and stayed
+  there. About a third was one Metal3 track over along the top west channel
+  (x 1,346 um), most of the rest at the spine's mouth (x 1,728 to 1,822 um,
+  y 1,353 to 1,400 um), where vertical capacity is 5 or less per gcell.
+- r9 tried a region adjustment of 0.30 on Metal3 over the channels from r8's
+  tree. The router's resource table then gave Metal3 a derated capacity of
+  -1,367% (14,957,281 against 1,019,264 tracks), which is wrong, and the
+  overflow rose; the adjustment was dropped.
+- r10 repeated r8's global route and gave the same figures at every
+  iteration. r11 lowered the spine's and the corridor's adjustments to 0.10
+  on Metal2 and 0.05 on Metal4 (they have no rows): 400, 172, 73, 74 and 70.
+  The capacity at the mouth did not change, because the placer had packed
+  cells right above it (aeq_error's path, the raster's bank bus registers,
+  the raster's readout clock buffers: 40 cells in 60 x 20 um), whose pins
+  take the tracks.
+- r12: a soft blockage keeps the spine's mouth clear (40 um above the
+  columns, 30 um wider than the spine on each side), and the cells moved out
+  of the channels land above it. Overflow 307, 22 and 10 at iterations 5,
+  10 and 15 of the second round, and 3 at its end, when the router stopped:
+
+  ::
+
+     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+  The three edges are one Metal3 track over each in the east bottom channel,
+  beside the block of readout chain gates at its corridor end (x 2,470 to
+  2,484 um), where 128 words converge on 16 rows.
+
+- r13 spread the readout gates over 22 rows of each channel in place of 16
+  and was stopped at the clock tree when r14 converged; the committed flow
+  keeps r12's 16 rows.
+- r14: r12's clock tree database with 60 extra iterations in place of 30
+  (``GLOBAL_ROUTE_ARGS``). Overflow 554, 65, 56, 42, 15, 11 and 2 at
+  iterations 5 to 35, and none after. The flow's incremental repair at
+  global route then ran on global route parasitics: setup from -1.53 ns
+  (994 endpoints) to -0.459 ns (TNS -142.3 ns, 580 endpoints), worst on the
+  tap update (``u_taps/g_tap[1].g_part[0].coef_q[17]``). Setup reads about
+  0.6 ns worse with global route parasitics than after the tree and better
+  again once extracted, so detailed routing was started on r14 with its
+  overflow at zero and that miss open; the figures after extraction decide.
+
+5. Open
 =======
 
-Global routing does not converge, so there is no detailed route, DRC count,
-fill or GDS. The change that should close it is in the RTL: each aeq_bank
-drives its DOUT word onto a column readout bus only when selected, the
-channels of a column OR their buses with a register stage where 133 MHz
-needs one, and aeq_raster selects between the two column buses. About 128
-wires then reach the raster in place of 1,024, and the added latency falls
-inside the register handshake. With it the split-cut grid should be taken
-up again, with the floorplan check taught to skip fill patches. The hooks
-for antenna repair, fill before detailed routing and the final report have
-not run on the full design. The picture ``layout.png`` is of cts4.
+Global routing converges (r14). Detailed routing, fill, the GDS and the whole
+sign-off run have not been completed in this pass; ``make signoff`` is the
+command for them. The picture ``layout.png`` is of cts4.

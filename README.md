@@ -12,11 +12,13 @@ runs memory BIST. The block is one flat level, `quail_aeq`.
 
 ![Layout at the clock tree stage, run cts4](runs/layout.png)
 
-**The block is not signed off.** It has been placed on its floorplan and
-taken through the clock tree with timing repaired at both corners. Global
-routing does not converge yet (runs/route.rst names the cause, the readout
-multiplexer of the histogram), so there is no routed database, GDS or full
-sign-off run.
+**The block is not signed off.** RTL is frozen at commit 14c4933 and the
+outline is derived from the measured area (2,646 x 1,890 um). The design has
+been placed on the frozen floorplan and taken through the clock tree with
+timing repaired at both corners. Global routing comes within about 70
+overflowing edges of converging at the top of the spine between the SRAM
+columns (runs/route.rst, runs r1 to r12), so there is no routed database,
+GDS or whole sign-off run yet; `make signoff` is in place for it.
 
 ## Targets and Results
 
