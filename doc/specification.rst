@@ -550,9 +550,12 @@ pair is 2 x 118.78 + 100 = 338 um high, so a column of four pairs is about
 1,629 um wide. The SRAMs block Metal2 and Metal4 over their whole area, so
 every net between two channels of one column climbs beside the column: in
 the spine, west of the west column, or in a routing corridor of 40 um left
-between the east column and the core's east edge. The spine below the BIST
-controller holds no placed logic (repair buffers only), and the corridor has
-no rows. On
+between the east column and the core's east edge. Neither the spine nor the
+corridor has rows; the BIST controller sits above the spine's top end, whose
+mouth is kept clear of placed logic for 40 um. The bank bus, the BIST bus,
+the core reset and scan enable reach each channel through one buffer at the
+channel's spine end, and the readout chain gates sit at the channel's outer
+end (flow/broadcast.tcl, flow/readout_place.tcl). On
 the frozen outline that leaves about 960 um of width west of the columns and
 500 um of height above them for the equalizer and the control units.
 

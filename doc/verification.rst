@@ -65,7 +65,9 @@ reset_both          Both resets from a random power-up state, then in traffic
 
 Coverage and mutants are run by ``signoff run signoff/quail_aeq.toml --only
 coverage,mutants`` in CI on every landing. The figures of the run at commit
-38e4493 are listed below.
+38e4493 are listed below. The run on the frozen RTL (commit 14c4933, with the
+readout chains) and CI at 361cafa and 5e07896 gave the same percentages and
+the same four survivors.
 
 =================== ===================================================
 Figure              Result

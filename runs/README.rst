@@ -8,47 +8,50 @@ and TNS are setup slack at the slow corner (1.08 V, 125 C) with 5% OCV and
 Area is standard-cell area without fill. A dash marks a figure that the stage
 does not give.
 
-========== =============================== ======== ======== ===== ======== ===== ==========
-Run        Stage reached                   WNS (ns) TNS (ns) Hold  Overflow DRC   Area (um2)
-========== =============================== ======== ======== ===== ======== ===== ==========
-synth-16   synthesis, NTAPS = 16           -        -        -     -        -     889,303
-synth-12   synthesis, NTAPS = 12           -        -        -     -        -     774,533
-place-1    detailed placement              -0.083   -0.351   -     0.196    -     892,906
-place-2    global placement, unit seeds    -0.520   -27.5    -     0.173    -     -
-place-3    global placement, unit centres  -0.978   -149.5   -     -        -     -
-place-4    detailed placement              -0.181   -0.381   -     0.199    -     885,516
-place-5    detailed placement              -0.194   -0.443   -     0.099    -     877,197
-place-6    make ci-flow, clean build       -0.194   -0.443   -     0.099    -     877,197
-cts2       clock tree and repair           -0.000   -        0.049 -        -     -
-grt2       global route, stopped           -        -        -     > 62,290 -     -
-grt3       global route, density 0.45      -        -        -     > 68,240 -     -
-cts4       tree, 0.45, split-cut grid      +0.004   0.000    0.046 -        -     -
-grt4       global route, stopped           -        -        -     > 20,934 -     -
-r1         tree; global route stopped      +0.001   0.000    0.049 2,243    -     999,818
-r2         tree; global route stopped      -0.637   -1.101   0.045 3,252    -     -
-r3         tree; global route stopped      +0.001   0.000    0.050 7,055    -     -
-r4         tree; global route stopped      -0.015   -0.030   0.049 6,622    -     -
-r5         tree; global route stopped      -0.019   -0.022   0.048 3,287    -     -
-r6         tree; global route stopped      -0.158   -0.345   0.050 1,952    -     -
-r7         tree; global route stopped      -0.235   -1.781   0.048 358      -     -
-r8         tree; global route stopped      -0.099   -0.932   0.047 74       -     -
-r12        tree; global route stopped      -0.132   -0.587   0.048 3        -     -
-r14        global route (r12's tree)       -0.459   -142.3   -     0        -     -
-========== =============================== ======== ======== ===== ======== ===== ==========
+========== =============================== ======== ======== ====== ======== ===== ==========
+Run        Stage reached                   WNS (ns) TNS (ns) Hold   Overflow DRC   Area (um2)
+========== =============================== ======== ======== ====== ======== ===== ==========
+synth-16   synthesis, NTAPS = 16           -        -        -      -        -     889,303
+synth-12   synthesis, NTAPS = 12           -        -        -      -        -     774,533
+place-1    detailed placement              -0.083   -0.351   -      0.196    -     892,906
+place-2    global placement, unit seeds    -0.520   -27.5    -      0.173    -     -
+place-3    global placement, unit centres  -0.978   -149.5   -      -        -     -
+place-4    detailed placement              -0.181   -0.381   -      0.199    -     885,516
+place-5    detailed placement              -0.194   -0.443   -      0.099    -     877,197
+place-6    make ci-flow, clean build       -0.194   -0.443   -      0.099    -     877,197
+cts2       clock tree and repair           -0.000   -        0.049  -        -     -
+grt2       global route, stopped           -        -        -      > 62,290 -     -
+grt3       global route, density 0.45      -        -        -      > 68,240 -     -
+cts4       tree, 0.45, split-cut grid      +0.004   0.000    0.046  -        -     -
+grt4       global route, stopped           -        -        -      > 20,934 -     -
+r1         tree; global route stopped      +0.001   0.000    0.049  2,243    -     999,818
+r2         tree; global route stopped      -0.637   -1.101   0.045  3,252    -     -
+r3         tree; global route stopped      +0.001   0.000    0.050  7,055    -     -
+r4         tree; global route stopped      -0.015   -0.030   0.049  6,622    -     -
+r5         tree; global route stopped      -0.019   -0.022   0.048  3,287    -     -
+r6         tree; global route stopped      -0.158   -0.345   0.050  1,952    -     -
+r7         tree; global route stopped      -0.235   -1.781   0.048  358      -     -
+r8         tree; global route stopped      -0.099   -0.932   0.047  74       -     -
+r12        tree; global route stopped      -0.132   -0.587   0.048  3        -     -
+r14        global route (r12's tree)       -0.459   -142.3   -      0        -     -
+r15        global route, no repair         -3.387   -1,319   -1.531 0        -     -
+r16        tree; global route stopped      -0.134   -0.773   0.046  1,517    -     -
+========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``route.rst``: the clock tree and the global routes, with runs r1 to r14
+- ``route.rst``: the clock tree and the global routes, with runs r1 to r16
   of the first full pass (readout chains, frozen outline, routing around the
   SRAM columns).
 
 After the clock tree, WNS is the slow corner's and Hold the worse of the
-slow and fast corners' worst hold slack, with placement parasitics (r14:
-global route parasitics, after the flow's repair there). Global
+slow and fast corners' worst hold slack, with placement parasitics (r14
+and r15: global route parasitics, r14 after the flow's repair there, r15
+without it). Global
 route overflow of grt2 to grt4 is a lower bound from the first congestion
-report; for r1 to r14 it is the lowest sum over a congestion report of the
-run (runs/route.rst names the iteration). Runs r2 to r14 are on the frozen
+report; for r1 to r16 it is the lowest sum over a congestion report of the
+run (runs/route.rst names the iteration). Runs r2 to r16 are on the frozen
 outline of 2,646 x 1,890 um, r1 on the trial one. Area is given where the
 outline was derived from it.

@@ -97,11 +97,11 @@ r3     chain gates moved to the channel ends   7,055 (it. 15) both columns
 r4     40 um corridor east of the east column  6,622 (it. 15) west column
 r5     one buffer per channel on the bank bus  3,287 (it. 15) top channels
 r6     other units' cells out of the channels  1,952 to 4,999 top of the spine
-r7     spine blockage to the top, M2/M3 0.55/0.40 358 (it. 20)  spine entrance
+r7     spine blockage to top, M2/M3 0.55/0.40  358 (it. 20)   spine entrance
 r8     no rows in the spine                    74 (it. 25)    spine mouth
 r9     r8's tree, channel Metal3 adjustment    1,187 (it. 10) channels
 r10    r8's tree, r8's settings again          74 (it. 25)    spine mouth
-r11    r8's tree, spine Metal2/Metal4 0.10/0.05 70 (it. 25)   spine mouth
+r11    r8's tree, spine M2/M4 0.10/0.05        70 (it. 25)    spine mouth
 r12    spine mouth kept clear, 40 um           3 (final)      east bottom channel
 r14    r12's tree, 60 extra iterations         0 (it. 40)     -
 ====== ======================================= ============== =================
@@ -195,14 +195,46 @@ The diagnosis of each:
   iterations 5 to 35, and none after. The flow's incremental repair at
   global route then ran on global route parasitics: setup from -1.53 ns
   (994 endpoints) to -0.459 ns (TNS -142.3 ns, 580 endpoints), worst on the
-  tap update (``u_taps/g_tap[1].g_part[0].coef_q[17]``). Setup reads about
-  0.6 ns worse with global route parasitics than after the tree and better
-  again once extracted, so detailed routing was started on r14 with its
-  overflow at zero and that miss open; the figures after extraction decide.
+  tap update (``u_taps/g_tap[1].g_part[0].coef_q[17]``). Hold repair then
+  found 1,033 endpoints and stayed at -1.193 ns on
+  ``u_raster/ret_word[54]/SCD`` for 90 iterations, and r14 was stopped
+  before detailed routing.
+- r15 repeated r14's global route without the flow's incremental repair
+  (``SKIP_INCREMENTAL_REPAIR=1`` on the command line, a diagnostic run) to
+  read the timing of the routes themselves. With global route parasitics:
+
+  ::
+
+     timing route  slow  setup WNS   -3.387 ns  TNS  -1319.452 ns    1227 failing endpoints
+     timing route  slow  hold  WNS   -1.471 ns  TNS   -107.038 ns     290 failing endpoints
+     timing route  fast  hold  WNS   -1.531 ns  TNS   -271.974 ns     848 failing endpoints
+
+  The worst path starts at ``u_raster/bank_err_r[2]``, whose clock arrives
+  4.92 ns after the edge against 2.84 ns at the bank it feeds, and whose Q
+  drives 0.545 pF: global route converged by sending the bank bus and the
+  raster's gated clocks on long detours around the spine's top. The spine
+  is too narrow for the bank bus of both columns.
+- r16 fed the east column's channels from the corridor (the channel
+  buffers at each channel's east end), so that each climb would carry one
+  column's share of the bank bus. Overflow rose to 4,176, 2,363, 3,428,
+  1,517, 2,672 and 3,874 at iterations 5 to 30, mostly horizontal in the
+  east channels (words of ``dout_q`` to the chain gates and the channel
+  buffers now crowd the same corridor end). Stopped, and the change was not
+  kept.
 
 5. Open
 =======
 
-Global routing converges (r14). Detailed routing, fill, the GDS and the whole
-sign-off run have not been completed in this pass; ``make signoff`` is the
-command for them. The picture ``layout.png`` is of cts4.
+Global routing converges on the frozen floorplan (r14, r15), but only with
+detours that cost about 3.4 ns of setup and 1.5 ns of hold at the top of the
+spine. Both crowded places, the spine's top and the channels' outer ends,
+come from the same cause: every word and every bus bit of a channel has to
+leave it sideways, because the SRAMs have no vertical routing over them. The
+candidates for the next pass are a wider spine (the plan says about 60 um),
+a register stage for the bank bus per column so that its two trunks can be
+placed apart, and spreading the readout gates along the channel's height
+(r13, not yet judged). Detailed routing, fill, the GDS and the whole
+sign-off run (``make signoff``) have not been made. The picture
+``layout.png`` is of r15 at global route: the keep-out at the southwest, the
+two SRAM columns with the spine between them and the corridor east of them,
+and the ten feed pads on the north and east edges.

@@ -10,15 +10,17 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Layout at the clock tree stage, run cts4](runs/layout.png)
+![Layout at global route on the frozen floorplan, run r15](runs/layout.png)
 
 **The block is not signed off.** RTL is frozen at commit 14c4933 and the
 outline is derived from the measured area (2,646 x 1,890 um). The design has
-been placed on the frozen floorplan and taken through the clock tree with
-timing repaired at both corners. Global routing comes within about 70
-overflowing edges of converging at the top of the spine between the SRAM
-columns (runs/route.rst, runs r1 to r12), so there is no routed database,
-GDS or whole sign-off run yet; `make signoff` is in place for it.
+been placed on the frozen floorplan, taken through the clock tree with
+timing repaired at both corners, and global routing converges (runs r14
+and r15, overflow 0), but only with detours around the top of the spine
+between the SRAM columns that cost about 3.4 ns of setup at global route
+(runs/route.rst records runs r1 to r16). Detailed routing, the GDS and the
+whole sign-off run (`make signoff`) have not been made, so every layout and
+netlist check stands open in `signoff/pending`.
 
 ## Targets and Results
 
@@ -30,18 +32,18 @@ and the run that gave it (run records in `runs/`).
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
 | Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop` |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000) | 56,550 logic cells at NTAPS = 12, 59,809 cells with buffers; signoff size passes | synth-12 |
-| Setup, slow corner, 133 MHz | closed after routing | WNS -0.194 ns at placement, ideal clocks | place-6 |
-| Setup and hold after the clock tree | closed | setup +0.004 ns slow, hold +0.046 ns slow and +0.050 ns fast, placement parasitics (run at density 0.45 with the split-cut grid; with the committed settings, cts2: setup -0.000 ns on one endpoint, hold +0.049 ns) | cts4, cts2 |
+| Size | about 32,000 cells (ceiling 64,000) | 59,232 cells in the synthesized netlist of the frozen RTL (56,550 logic cells at NTAPS = 12 at first synthesis); signoff size passes | CI at 361cafa, synth-12 |
+| Setup, slow corner, 133 MHz | closed after routing | -0.459 ns (TNS -142.3 ns) with global route parasitics after the flow's repair (r14); -3.387 ns without it (r15); no extracted figure yet | r14, r15 |
+| Setup and hold after the clock tree | closed | setup -0.132 ns on 10 endpoints slow, hold +0.051 ns slow and +0.048 ns fast, placement parasitics | r12 |
 | Hold, both corners | closed after routing | no routed database yet | |
-| Utilization | 54% after routing | 59.8% at placement | place-6 |
+| Utilization | 54% after routing | 54.17% after the clock tree and hold repair on the frozen outline (50.8% to 51.5% at placement) | r12, `make check-utilization` |
 | Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
 | Memory BIST | passes on the final netlist | passes on the RTL | bench `+test=mbist` |
-| Scan | eight chains within one flop | 7 x 656 and 655, every chain shifts a flush and a random pattern | `make check-scan` on place-6 |
+| Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern (placed netlist) | `make check-scan` in CI at 361cafa |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
-| Line coverage | at least 90% | 100% | CI sign-off run at 38e4493 |
-| Branch coverage | at least 90% | 99.5% | CI sign-off run at 38e4493 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | CI sign-off run at 38e4493 |
+| Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
+| Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants at 14c4933 (RTL freeze) |
 
 ## Using the Repository
 
