@@ -36,22 +36,23 @@ r12        tree; global route stopped      -0.132   -0.587   0.048  3        -  
 r14        global route (r12's tree)       -0.459   -142.3   -      0        -     -
 r15        global route, no repair         -3.387   -1,319   -1.531 0        -     -
 r16        tree; global route stopped      -0.134   -0.773   0.046  1,517    -     -
+r17        global route, no repair         -5.747   -313.6   -1.137 0        -     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``route.rst``: the clock tree and the global routes, with runs r1 to r16
+- ``route.rst``: the clock tree and the global routes, with runs r1 to r17
   of the first full pass (readout chains, frozen outline, routing around the
   SRAM columns).
 
 After the clock tree, WNS is the slow corner's and Hold the worse of the
-slow and fast corners' worst hold slack, with placement parasitics (r14
-and r15: global route parasitics, r14 after the flow's repair there, r15
-without it). Global
+slow and fast corners' worst hold slack, with placement parasitics (r14,
+r15 and r17: global route parasitics, r14 after the flow's repair there,
+r15 and r17 without it). Global
 route overflow of grt2 to grt4 is a lower bound from the first congestion
-report; for r1 to r16 it is the lowest sum over a congestion report of the
-run (runs/route.rst names the iteration). Runs r2 to r16 are on the frozen
+report; for r1 to r17 it is the lowest sum over a congestion report of the
+run (runs/route.rst names the iteration). Runs r2 to r17 are on the frozen
 outline of 2,646 x 1,890 um, r1 on the trial one. Area is given where the
 outline was derived from it.

@@ -103,7 +103,9 @@ r9     r8's tree, channel Metal3 adjustment    1,187 (it. 10) channels
 r10    r8's tree, r8's settings again          74 (it. 25)    spine mouth
 r11    r8's tree, spine M2/M4 0.10/0.05        70 (it. 25)    spine mouth
 r12    spine mouth kept clear, 40 um           3 (final)      east bottom channel
-r14    r12's tree, 60 extra iterations         0 (it. 40)     -
+r14    r12's tree, 60 extra iterations         0 after it. 35 -
+r16    east channels fed from the corridor     1,517 (it. 20) east channels
+r17    readout gates over 22 rows, 60 iter.    0 after it. 40 -
 ====== ======================================= ============== =================
 
 The diagnosis of each:
@@ -221,6 +223,21 @@ The diagnosis of each:
   east channels (words of ``dout_q`` to the chain gates and the channel
   buffers now crowd the same corridor end). Stopped, and the change was not
   kept.
+- r17 spread the readout gates over 22 rows of six in each channel (r13's
+  change) on r12's flow, with 60 iterations and, as in r15, without the
+  flow's repair at global route. Overflow 653, 76, 62, 50, 22, 18, 9 and 2
+  at iterations 5 to 40, then none. With global route parasitics:
+
+  ::
+
+     timing route  slow  setup WNS   -5.747 ns  TNS   -313.567 ns     786 failing endpoints
+     timing route  slow  hold  WNS   -0.920 ns  TNS    -17.847 ns     126 failing endpoints
+     timing route  fast  hold  WNS   -1.137 ns  TNS   -113.692 ns     824 failing endpoints
+
+  Fewer endpoints fail than in r15, but the register read path
+  (``u_regif/req_addr[0]`` to ``u_csr/ack_rdata[22]``) now carries two
+  nets of 0.45 and 0.43 pF, again detours, and the BIST address to bank 15
+  misses by 1.87 ns. The change is not kept either.
 
 5. Open
 =======
@@ -232,8 +249,8 @@ come from the same cause: every word and every bus bit of a channel has to
 leave it sideways, because the SRAMs have no vertical routing over them. The
 candidates for the next pass are a wider spine (the plan says about 60 um),
 a register stage for the bank bus per column so that its two trunks can be
-placed apart, and spreading the readout gates along the channel's height
-(r13, not yet judged). Detailed routing, fill, the GDS and the whole
+placed apart; spreading the readout gates along the channel's height (r17)
+moved the detours elsewhere without removing them. Detailed routing, fill, the GDS and the whole
 sign-off run (``make signoff``) have not been made. The picture
 ``layout.png`` is of r15 at global route: the keep-out at the southwest, the
 two SRAM columns with the spine between them and the corridor east of them,

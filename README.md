@@ -18,7 +18,7 @@ been placed on the frozen floorplan, taken through the clock tree with
 timing repaired at both corners, and global routing converges (runs r14
 and r15, overflow 0), but only with detours around the top of the spine
 between the SRAM columns that cost about 3.4 ns of setup at global route
-(runs/route.rst records runs r1 to r16). Detailed routing, the GDS and the
+(runs/route.rst records runs r1 to r17). Detailed routing, the GDS and the
 whole sign-off run (`make signoff`) have not been made, so every layout and
 netlist check stands open in `signoff/pending`.
 
