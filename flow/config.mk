@@ -139,6 +139,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
+# Run r15d reached 43 violations at the router's fourth iteration and stayed
+# at 42 (Metal2 spacing to the ground grid's via stacks) through its tenth;
+# the stock 64 iterations would add about two hours without a gain.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Decap cells break Metal1 spacing, so fill uses filler cells alone
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

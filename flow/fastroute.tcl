@@ -12,13 +12,10 @@ set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The SRAMs block Metal2 and Metal4 over their whole area, so the nets between
-# the channels of a column climb beside it: in the spine, in the east corridor
-# and west of the west column. The spine and the corridor hold few cells (soft
-# blockages), so their vertical layers keep more of their tracks.
-source [file join [file dirname [info script]] plan.tcl]
-# Neither has rows, so no pin access takes tracks there.
-foreach box [list [plan::spine_box] [plan::corridor_box]] {
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.10
-  set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.05
-}
+# No region adjustments. The spine and the corridor once had their own (0.10
+# on Metal2, 0.05 on Metal4, runs r11 to r17), meant to keep more of their
+# tracks; the router instead derated them below the layer setting (4,086 fewer
+# Metal2 tracks in all), and the row of global-route cells across the spine's
+# top edge came out with a vertical capacity of 5 tracks a cell. The bank bus
+# then reached its channels by detours of up to 5 mm around the columns
+# (runs r15 and r18, runs/route.rst).

@@ -6,10 +6,15 @@ include = "signoff/quail_aeq.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's work folder; `make signoff` builds into build/flow, and a run
+# folder of the record is judged with -D work=build/rN.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/quail_aeq/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/quail_aeq/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/quail_aeq/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/quail_aeq/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/quail_aeq/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/quail_aeq/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
