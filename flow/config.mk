@@ -140,9 +140,10 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_ite
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
 # Run r15d reached 43 violations at the router's fourth iteration and stayed
-# at 42 (Metal2 spacing to the ground grid's via stacks) through its tenth;
-# the stock 64 iterations would add about two hours without a gain.
-export DETAILED_ROUTE_END_ITERATION = 20
+# at 42 (Metal2 spacing to the ground grid's via stacks) through its tenth.
+# Each "stubborn tiles" iteration after the fifth took 11 to 12 minutes at 8
+# threads and fixed none, so the router stops after the seventh (one of them).
+export DETAILED_ROUTE_END_ITERATION = 7
 
 # Decap cells break Metal1 spacing, so fill uses filler cells alone
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
