@@ -131,19 +131,25 @@ export SKIP_REPORT_METRICS    = 1
 
 # Antenna repair runs in the hook with a ratio margin, in place of the stock one
 export SKIP_ANTENNA_REPAIR    = 1
-# The layer settings are read at the floorplan; the region adjustments of the
-# spine and the corridor are set again here, ahead of global routing.
+# The layer settings are read at the floorplan and set again here, ahead of
+# global routing.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl
 # Run r12 was still falling (15, then 10 at the 15th extra iteration of its
 # second round) when the stock 30 iterations ran out at an overflow of 3.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_post.tcl
-export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
+# Filler cells go in after detailed routing (the flow's own fill stage), so
+# that the diodes of the antenna repair after routing find free sites: with
+# fillers placed ahead of routing, that repair's legalization failed in runs
+# r19 and rel1 (DPL-0036, 22 diodes).
 # Run r15d reached 43 violations at the router's fourth iteration and stayed
-# at 42 (Metal2 spacing to the ground grid's via stacks) through its tenth.
-# Each "stubborn tiles" iteration after the fifth took 11 to 12 minutes at 8
-# threads and fixed none, so the router stops after the seventh (one of them).
-export DETAILED_ROUTE_END_ITERATION = 7
+# at 42 (Metal2 spacing to the grid's via stacks) through its tenth; r19 had
+# 47 at its fourth and fifth. The "stubborn tiles" iterations (the sixth and
+# every second one after) took 11 to 20 minutes each and fixed none, so the
+# router stops after its sixth iteration, and each of at most two rounds of
+# antenna repair after it routes again with the same limit.
+export DETAILED_ROUTE_END_ITERATION = 6
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Decap cells break Metal1 spacing, so fill uses filler cells alone
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
