@@ -91,7 +91,7 @@ check-floorplan:
 # sample pin moved to the south edge.
 check-floorplan-selftest:
 	mkdir -p $(CHECKS)
-	for fault in rotated_macro moved_pin; do \
+	for fault in rotated_macro moved_pin keepout_wire topmetal2_wire; do \
 	  env $(FLOW_SETTINGS) DATABASE=$(PLACED) FAULT=$$fault BROKEN=$(CHECKS)/broken_$$fault.odb \
 	    $(OPENROAD) -no_init -no_splash -exit flow/break_floorplan.tcl > $(CHECKS)/break_$$fault.log 2>&1 || exit 1; \
 	  if env $(FLOW_SETTINGS) DATABASE=$(CHECKS)/broken_$$fault.odb \

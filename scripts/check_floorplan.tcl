@@ -58,6 +58,9 @@ foreach row [$block getRows] {
 }
 
 set shapes 0
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -68,9 +71,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps [$shape getBox] 0 0 $keepout $keepout]} {
-        incr shapes
+    # Routed segments and vias, path by path (dbWire has no shape list)
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_shape]} {
+        if {[overlaps [[$wire_shape cget -shape] getBox] 0 0 $keepout $keepout]} {
+          incr shapes
+        }
       }
     }
   }
@@ -324,7 +331,8 @@ proc driver_of {net} {
   return "NULL"
 }
 
-# Loads of a net, followed through buffers and inverters.
+# Loads of a net, followed through buffers, inverters and the delay cells of
+# hold repair.
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -332,7 +340,7 @@ proc loads_through_buffers {net} {
       continue
     }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
       set output [[$iterm getInst] findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[loads_through_buffers [$output getNet]]
@@ -356,7 +364,7 @@ proc source_through_buffers {net} {
       return [list none ""]
     }
     set inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
       continue
     }
@@ -378,7 +386,7 @@ proc clock_root {net} {
     set master [[$inst getMaster] getName]
     if {$master eq "sg13g2_slgcp_1"} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -535,16 +543,24 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && !$supply} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
+    set wrong ""
+    $wire_paths begin $wire
+    while {$wrong eq "" && [$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_shape]} {
+        set shape [$wire_shape cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {[lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5} $layer] < 0} {
+          set wrong $layer
+          break
+        }
       }
-      set layer [[$shape getTechLayer] getName]
-      if {[lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5} $layer] < 0} {
-        fail "signal net [$net getName] is routed on $layer"
-        incr layer_faults
-        break
-      }
+    }
+    if {$wrong ne ""} {
+      fail "signal net [$net getName] is routed on $wrong"
+      incr layer_faults
     }
   }
 }
