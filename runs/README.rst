@@ -37,20 +37,31 @@ r14        global route (r12's tree)       -0.459   -142.3   -      0        -  
 r15        global route, no repair         -3.387   -1,319   -1.531 0        -     -
 r16        tree; global route stopped      -0.134   -0.773   0.046  1,517    -     -
 r17        global route, no repair         -5.747   -313.6   -1.137 0        -     -
+r15d       detailed route of r15, stopped  -        -        -      0        42    -
+r18        global route, no region adj.    -0.880   -176.5   -0.310 0        -     -
+r19        global route and repair, r15    -0.376   -34.04   0.048  0        47    -
+rel1       make signoff, stopped at route  -0.376   -34.04   0.048  0        47    -
+r20        routed, fill, GDS (from rel1)   -1.855   -48.39   -0.141 0        85    1,027,331
+rel2       make signoff, signed off: no    -2.532   -101.7   -0.106 0        570   1,027,331
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``route.rst``: the clock tree and the global routes, with runs r1 to r17
-  of the first full pass (readout chains, frozen outline, routing around the
-  SRAM columns).
+- ``route.rst``: the clock tree and the global routes, with runs r1 to r20
+  and rel1 and rel2 of the first full pass (readout chains, frozen outline,
+  routing around the SRAM columns, detailed routing, the first whole
+  sign-off).
 
 After the clock tree, WNS is the slow corner's and Hold the worse of the
 slow and fast corners' worst hold slack, with placement parasitics (r14,
-r15 and r17: global route parasitics, r14 after the flow's repair there,
-r15 and r17 without it). Global
+r15, r17 to r19 and rel1: global route parasitics, r14, r19 and rel1 after
+the flow's repair there, the others without it; r20: the flow's final
+report with its own extraction; rel2: signoff's slack check, worst over the
+slow, typical and fast corners and both modes). DRC is the detailed
+router's count for r15d to r20 and the kit's deck for rel2 (46 M2.b and 524
+NW.b1; the router left 42). Global
 route overflow of grt2 to grt4 is a lower bound from the first congestion
 report; for r1 to r17 it is the lowest sum over a congestion report of the
 run (runs/route.rst names the iteration). Runs r2 to r17 are on the frozen

@@ -360,16 +360,38 @@ The diagnosis of each:
 5. Open
 =======
 
-Global routing converges on the frozen floorplan (r14, r15), but only with
-detours that cost about 3.4 ns of setup and 1.5 ns of hold at the top of the
-spine. Both crowded places, the spine's top and the channels' outer ends,
-come from the same cause: every word and every bus bit of a channel has to
-leave it sideways, because the SRAMs have no vertical routing over them. The
-candidates for the next pass are a wider spine (the plan says about 60 um),
-a register stage for the bank bus per column so that its two trunks can be
-placed apart; spreading the readout gates along the channel's height (r17)
-moved the detours elsewhere without removing them. Detailed routing, fill, the GDS and the whole
-sign-off run (``make signoff``) have not been made. The picture
-``layout.png`` is of r15 at global route: the keep-out at the southwest, the
-two SRAM columns with the spine between them and the corridor east of them,
-and the ten feed pads on the north and east edges.
+Global and detailed routing now complete on the frozen floorplan, and
+``make signoff`` builds the GDS from a clean checkout and runs the whole
+sign-off on it (rel2). What rel2 leaves open, with the cause as far as it
+was read, and the change each calls for:
+
+- Setup, -2.532 ns on the readout chains (210 endpoints). Each bank's
+  ``ret_sel_q`` drives 64 chain gates along its channel through a buffer
+  tree that placement built and nothing rebuilt after routing, and each
+  column's chain crosses eight banks, with hops of 0.10 to 0.20 pF between
+  channels. At global route the chains were not among the worst paths;
+  the difference after detailed routing was not traced further. Candidates:
+  repair after detailed routing (an ECO stage), a stronger drive for the
+  select tree, and, as an RTL change with a reason from this report, a
+  register stage in each column's chain or a two-cycle path with a bench
+  assertion.
+- Hold, -0.106 ns on SRAM A_DIN (33 to 49 endpoints), met at global route
+  with a margin of 0.05 ns: the routed clock and data wires moved it.
+- Slew (19 pins) and capacitance (18 pins): the chain hops and the DOUT
+  registers' Q nets to the readout gates at the channel end (up to about
+  780 um on ``sdfrbpq_1``), which repair before routing left at the limit.
+- Clock-pin slew at the typical corner: 301.95 ps against 150 on 31 pins
+  (worst ``g_bank[5].u_bank/read_issued``): gated branches in the channels.
+- Router and deck: 42 Metal2 spacing errors (46 M2.b in the deck), every one
+  on a row where a ground Metal5 strap lies over a ground followpin, next to
+  the Metal2 pads of the split-cut Metal1 to Metal5 via stacks, 36 of them in
+  the packed readout gates at the channels' outer ends; and 524 NW.b1 along
+  the top banks' edges, where rows start 0.5 um from the macro. Candidates:
+  keep the readout gates off the ground-strap rows or thin the stacks'
+  cuts there, and a row halo at the SRAM edges that leaves the 1.8 um of
+  PWell the rule asks for.
+
+The picture ``layout.png`` is of rel2's final database: the keep-out at the
+southwest, the two SRAM columns with the spine between them and the
+corridor east of them, the logic in the north and northwest, and the ten
+feed pads on the north and east edges.

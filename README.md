@@ -10,17 +10,19 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Layout at global route on the frozen floorplan, run r15](runs/layout.png)
+![Routed layout of run rel2 (make signoff from a clean checkout)](runs/layout.png)
 
 **The block is not signed off.** RTL is frozen at commit 14c4933 and the
-outline is derived from the measured area (2,646 x 1,890 um). The design has
-been placed on the frozen floorplan, taken through the clock tree with
-timing repaired at both corners, and global routing converges (runs r14
-and r15, overflow 0), but only with detours around the top of the spine
-between the SRAM columns that cost about 3.4 ns of setup at global route
-(runs/route.rst records runs r1 to r17). Detailed routing, the GDS and the
-whole sign-off run (`make signoff`) have not been made, so every layout and
-netlist check stands open in `signoff/pending`.
+outline is derived from the measured area (2,646 x 1,890 um). `make signoff`
+from a clean checkout (run rel2, commit b809748) built the routed database
+and the merged GDS in 71 minutes and ran the whole sign-off and the project
+checks on it. LVS, antennas, the power grid, IR drop, power, equivalence,
+gate-level simulation, crossings, constraints and scan pass; setup misses by
+2.53 ns on the readout chains, hold by 0.106 ns on SRAM inputs, 19 pins break
+slew and 18 capacitance limits, 31 clock pins break the clock-slew limit at
+the typical corner, the router left 42 Metal2 spacing errors and the kit's
+deck finds 570 violations. Each stands in `signoff/pending` with its figure;
+`runs/route.rst` records runs r1 to r20 and rel1 and rel2.
 
 ## Targets and Results
 
@@ -30,16 +32,18 @@ and the run that gave it (run records in `runs/`).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop` |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel2 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000) | 59,232 cells in the synthesized netlist of the frozen RTL (56,550 logic cells at NTAPS = 12 at first synthesis); signoff size passes | CI at 361cafa, synth-12 |
-| Setup, slow corner, 133 MHz | closed after routing | -0.459 ns (TNS -142.3 ns) with global route parasitics after the flow's repair (r14); -3.387 ns without it (r15); no extracted figure yet | r14, r15 |
-| Setup and hold after the clock tree | closed | setup -0.132 ns on 10 endpoints slow, hold +0.051 ns slow and +0.048 ns fast, placement parasitics | r12 |
-| Hold, both corners | closed after routing | no routed database yet | |
-| Utilization | 54% after routing | 54.17% after the clock tree and hold repair on the frozen outline (50.8% to 51.5% at placement) | r12, `make check-utilization` |
-| Static IR drop | 24 mV at 1.25 x workload power | not run yet | |
-| Memory BIST | passes on the final netlist | passes on the RTL | bench `+test=mbist` |
-| Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern (placed netlist) | `make check-scan` in CI at 361cafa |
+| Size | about 32,000 cells (ceiling 64,000) | 59,232 cells in the synthesized netlist of the frozen RTL (56,083 logic cells); 71,959 placed cells in the final database; signoff size passes | signoff size, rel2 |
+| Setup, 133 MHz | closed at every corner and mode | func: -2.532 ns slow (210 endpoints, TNS -101.7 ns, readout chain), +1.607 ns typ, +3.502 ns fast; shift: +17.383 ns slow | signoff, rel2 |
+| Hold | closed at every corner and mode | -0.106 ns slow, -0.095 ns typ, -0.086 ns fast in func and shift (33 to 49 endpoints, SRAM A_DIN) | signoff, rel2 |
+| Setup and hold after the clock tree | closed | setup -0.132 ns on 10 endpoints slow, hold +0.051 ns slow and +0.048 ns fast, placement parasitics | r12, rel2 (same figures) |
+| Utilization | 54% after routing | 54.34% of the core less the keep-out (cells 1,027,331 um2, macros 1,490,889 um2) | `make check-utilization`, rel2 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6%) | VSS 5.86 mV (0.488%), VDD 5.42 mV (0.452%) at the workload's 48.65 mW; 7.3 and 6.8 mV if scaled linearly to 1.25 x (not run) | signoff ir, rel2 |
+| Power | workload (power virus) | 48.65 mW on `+test=workload` at 133 MHz, typical corner (clock 17.2 mW, macros 2.8 mW) | signoff power, rel2 |
+| DRC and LVS | clean, no waiver | LVS clean (240,476 instances, 72,873 nets, 164 ports; the SRAMs are black boxes); DRC 570 (46 M2.b, 524 NW.b1); router 42 | signoff, rel2 |
+| Memory BIST | passes on the final netlist | passes on the synthesized and the final netlist from three random starts and all ones | signoff gatesim, rel2 |
+| Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
 | Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
 | Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
@@ -68,13 +72,16 @@ it off:
 It runs synthesis, floorplan, placement, clock tree, global and detailed
 routing, fill and the merged GDS (`build/flow/results/ihp-sg13g2/quail_aeq/base`),
 then the whole sign-off (`signoff run signoff/quail_aeq.toml`: every group,
-modes func and shift, slow and fast corners, on the routed database), then the
+modes func and shift, slow, typical and fast corners, on the routed database), then the
 project checks on the final database: floorplan and scan rules, utilization by
 the plan's definition (54% within one point) with its self-test, scan shift
 through every chain of the final netlist with its self-test, the four-state
 reset check and the tap-update loop latency with their self-tests. Each step
 runs even when an earlier one failed; logs are in `build/release`, the
-sign-off report in `build/signoff/quail_aeq`. The specification asks for a
+sign-off report in `build/signoff/quail_aeq`. Run rel2 took 113 minutes from a
+clean checkout (71 to the GDS, 37 for the sign-off, 5 for the project
+checks). A run folder of the record is judged again with
+`signoff run signoff/quail_aeq.toml -D work=build/rN`. The specification asks for a
 clock-pin slew script only where the SDC limits clock-path slew; neither SDC
 does, so there is none, and signoff's own clocks check judges clock-pin slew.
 
@@ -103,8 +110,21 @@ Other targets:
 
 ## Open Items
 
-Open sign-off items stand in `signoff/pending`, each with its reason. The main ones
-are routing (global routing overflows over the SRAMs), GDS and the full sign-off, the size above the
-estimate (see `runs/synth.rst`), the outline to be fixed at RTL freeze from
-the routed area, and the unit regions of the plan, which placement does not
-enforce (see `runs/place.rst`).
+Open sign-off items stand in `signoff/pending`, each with its figure from
+run rel2. By class:
+
+- Timing: the readout chains (setup -2.53 ns; each column's bank select
+  fans out to 64 gates through four buffers and the chain crosses eight
+  banks), SRAM A_DIN hold (-0.106 ns), and the slew, capacitance and
+  clock-slew misses on the same nets. The flow has no repair stage after
+  detailed routing yet: a scratch round of resizing and hold buffers on
+  r20's routed database (r21, runs/route.rst) reached the figures given
+  there, but it is not part of `make signoff`.
+- Routing and DRC: 42 Metal2 spacing errors (46 M2.b in the deck) beside the
+  Metal2 pads of the ground straps' via stacks, and 524 NW.b1 where rows
+  start 0.5 um from the top banks' edges.
+- The record: `runs/signoff.csv` was written from rel2's database by a
+  second sign-off run with the rewritten pending list (rel2's own run read
+  the old list, whose rows for then-unbuilt checks failed as stale).
+- Size above the estimate (`runs/synth.rst`), and the plan's unit regions,
+  which placement does not enforce (`runs/place.rst`).
