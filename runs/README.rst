@@ -49,6 +49,11 @@ Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
+- ``signoff.csv``: the main figures of the whole sign-off of rel2's final
+  database, written by ``signoff run signoff/quail_aeq.toml -D
+  work=<rel2's flow folder> --record`` (verdict SIGNOFF OPEN: 24 checks
+  passed, routing, drc, slack, clocks and electrical open); signoff's record
+  check compares later runs with it.
 - ``route.rst``: the clock tree and the global routes, with runs r1 to r20
   and rel1 and rel2 of the first full pass (readout chains, frozen outline,
   routing around the SRAM columns, detailed routing, the first whole

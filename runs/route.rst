@@ -357,6 +357,64 @@ The diagnosis of each:
   judged again with it (``signoff run ... -D work=<rel2's flow folder>
   --record``), which wrote ``runs/signoff.csv``.
 
+  rel2's clock tree stage (``4_1_cts.log``, placement parasitics, slow
+  corner) equals r12's: setup -0.132 ns on 10 endpoints, hold +0.051 ns
+  slow and +0.048 ns fast after repair; three delay cells at the root of
+  clk_reg bring its registers from 2.234 to 0.151 ns before clk_core's.
+  Each SRAM is clocked from its own bank's clock-gate net, ahead of the
+  bank's 159 registers by:
+
+  ==== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  Bank 0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15
+  ==== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  ns   0.529 0.553 0.494 0.445 0.466 0.768 0.454 0.852 0.459 0.449 0.473 0.458 0.470 0.767 0.427 0.473
+  Hold 90    76    81    95    84    76    88    14    82    80    85    81    85    52    84    84
+  ==== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+  "Hold" counts the cells that repair after the tree added, each counted
+  against the bank whose pins it finally drives (146 more drive other
+  units). On the final database, signoff's clocks check gives the mean
+  register clock arrival of clk_core as 2.859, 1.859 and 1.295 ns and of
+  clk_reg as 2.867, 1.814 and 1.234 ns at the slow, typical and fast
+  corners, a clock skew figure of 0.944 ns (its ``clock_skew_ns``), and port-register skew
+  of 0.294 ns (clk_core) and 0.020 ns (clk_reg) at the slow corner.
+
+- r21 tried timing repair on r20's routed database in a scratch script
+  (4 threads), reading the final SPEF. With ``global_route
+  -start_incremental`` and no global route in the session, repair_timing
+  stopped at once:
+
+  ::
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_taps/_17031_/Y' and net 'u_taps/_08947_' at grid (918000, 1810800): found route to 1 pins, expected 2
+
+  Without the incremental global route it crashed in the first resize
+  (``grt::GlobalRouter::addDirtyNet``, signal 11); with a full global
+  route first and then the incremental one, buffering stopped on the same
+  RSZ-0074. The round that worked: a full global route, the SPEF read
+  again, ``global_route -start_incremental``, setup repair with resizing
+  and pin swaps only (``-sequence "sizeup,swap"``: 112 cells upsized, 9
+  pin swaps), hold repair (79 hold buffers), detailed placement, the wires
+  of the 1,826 touched nets removed, ``global_route -end_incremental``,
+  detailed route (5,629 violations at the first iteration, 41 after the
+  seventh, of the same kind as before), fill and OpenROAD's own
+  extraction:
+
+  ::
+
+     timing after  slow  setup WNS   -0.086 ns  TNS     -0.343 ns      14 failing endpoints
+     timing after  slow  hold  WNS    0.008 ns  TNS      0.000 ns       0 failing endpoints
+     timing after  fast  setup WNS    3.134 ns  TNS      0.000 ns       0 failing endpoints
+     timing after  fast  hold  WNS    0.023 ns  TNS      0.000 ns       0 failing endpoints
+
+  against -1.855 ns and -0.150 ns before it, in the flow's figures (rel2's
+  sign-off read -2.532 ns for the same database before repair, with its
+  own extraction and maximum RC). The readout chains no longer lead; the
+  worst path is the tap update (``u_taps/same_sign_q`` to
+  ``u_taps/g_tap[1].g_part[0].coef_q[15]``). That round is now the
+  scripted stage ``make eco`` (``flow/eco.tcl``), which writes the
+  flow variant "eco" and runs the flow's final report and GDS on it.
+
 5. Open
 =======
 

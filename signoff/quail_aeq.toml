@@ -6,15 +6,17 @@ include = "signoff/quail_aeq.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The flow's work folder; `make signoff` builds into build/flow, and a run
-# folder of the record is judged with -D work=build/rN.
+# The flow's work folder and variant; `make signoff` builds into build/flow,
+# variant base. A run folder of the record is judged with -D work=build/rN,
+# the result of make eco with -D variant=eco.
 [vars]
-work = "build/flow"
+work    = "build/flow"
+variant = "base"
 
 [files]
-synth = "$work/results/ihp-sg13g2/quail_aeq/base/1_2_yosys.v"
-odb   = "$work/results/ihp-sg13g2/quail_aeq/base/6_final.odb"
-gds   = "$work/results/ihp-sg13g2/quail_aeq/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/quail_aeq/$variant/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/quail_aeq/$variant/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/quail_aeq/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -93,6 +93,7 @@ Other targets:
 | `make synth`, `make cells` | synthesis and logic cells per unit |
 | `make place` | floorplan, grid, placement and scan stitching, `build/flow/placed.odb` |
 | `make cts`, `make grt` | clock tree with repair at both corners, global route |
+| `make eco` | timing repair on the routed database (resizing, pin swaps, hold buffers), the changed nets routed again, final report and GDS as flow variant `eco`; not yet part of `make signoff` |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
 | `make check-utilization` | utilization of the final database by the plan's definition |
