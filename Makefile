@@ -19,12 +19,13 @@ CHECKS  = $(WORK)/checks
 
 # Flow settings the checks read, exported the way ORFS exports them
 SETTING_NAMES = PLATFORM_DIR BLOCK_WIDTH BLOCK_HEIGHT BLOCK_MARGIN_X BLOCK_MARGIN_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
+                SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
+                FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION
 FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) $(addprefix print-,$(SETTING_NAMES)) 2>/dev/null \
                   | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
 
-.PHONY: all synth floorplan place cts grt route finish ci-flow check-constraints check-floorplan \
+.PHONY: all synth floorplan place cts grt route finish eco ci-flow check-constraints check-floorplan \
         check-floorplan-selftest cells timing layout-image clean
 
 all: place
@@ -64,6 +65,26 @@ route:
 # Final reports and the merged GDS
 finish:
 	$(ORFS) finish
+
+# Timing repair on the routed database, as the flow variant "eco": resizing,
+# pin swaps and hold buffers, the changed nets routed again, then the flow's
+# own final report and GDS on the result (flow/eco.tcl). Not yet part of
+# make signoff; judge it with signoff run ... -D variant=eco.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
+ECO_LOGS    = $(WORK)/logs/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
+
+eco:
+	test -s $(RESULTS)/6_final.odb -a -s $(RESULTS)/6_final.spef
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/clock_period.txt $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	env $(FLOW_SETTINGS) IN_ODB=$(RESULTS)/6_final.odb IN_SDC=$(RESULTS)/6_final.sdc IN_SPEF=$(RESULTS)/6_final.spef \
+	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) \
+	  FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Checks
