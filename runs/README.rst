@@ -43,6 +43,8 @@ r19        global route and repair, r15    -0.376   -34.04   0.048  0        47 
 rel1       make signoff, stopped at route  -0.376   -34.04   0.048  0        47    -
 r20        routed, fill, GDS (from rel1)   -1.855   -48.39   -0.141 0        85    1,027,331
 rel2       make signoff, signed off: no    -2.532   -101.7   -0.106 0        570   1,027,331
+r21        scratch ECO on r20's database   -0.086   -0.343   0.008  -        41    -
+r22        make eco on rel2's database     -0.086   -0.343   0.008  -        41    -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -63,9 +65,10 @@ After the clock tree, WNS is the slow corner's and Hold the worse of the
 slow and fast corners' worst hold slack, with placement parasitics (r14,
 r15, r17 to r19 and rel1: global route parasitics, r14, r19 and rel1 after
 the flow's repair there, the others without it; r20: the flow's final
-report with its own extraction; rel2: signoff's slack check, worst over the
+report with its own extraction, as for r21 and r22 (repair on the routed
+database); rel2: signoff's slack check, worst over the
 slow, typical and fast corners and both modes). DRC is the detailed
-router's count for r15d to r20 and the kit's deck for rel2 (46 M2.b and 524
+router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524
 NW.b1; the router left 42). Global
 route overflow of grt2 to grt4 is a lower bound from the first congestion
 report; for r1 to r17 it is the lowest sum over a congestion report of the

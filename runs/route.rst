@@ -415,6 +415,33 @@ The diagnosis of each:
   scripted stage ``make eco`` (``flow/eco.tcl``), which writes the
   flow variant "eco" and runs the flow's final report and GDS on it.
 
+- r22 is ``make eco`` with the committed ``flow/eco.tcl`` on rel2's final
+  database (8 threads, 1,530 s with the final report and GDS of variant
+  eco): 112 cells upsized, 9 pin swaps, 79 hold buffers, 934 cells
+  resized, added or moved by legalization, 1,826 nets touched and 1,109
+  wires removed and routed again (5,629, 1,633, 1,540, 85, 42, 42 and 41
+  violations at iterations 0 to 6). The flow's final report on it:
+
+  ::
+
+     timing final  slow  setup WNS   -0.086 ns  TNS     -0.343 ns      14 failing endpoints
+     timing final  slow  hold  WNS    0.008 ns  TNS      0.000 ns       0 failing endpoints
+     timing final  fast  setup WNS    3.142 ns  TNS      0.000 ns       0 failing endpoints
+     timing final  fast  hold  WNS    0.009 ns  TNS      0.000 ns       0 failing endpoints
+
+  The whole sign-off on variant eco (``-D variant=eco``, a preview, not
+  recorded) read setup -0.509 ns in func at the slow corner (201 of 13,056
+  endpoints, TNS -30.2 ns; worst ``g_bank[6].u_bank/ret_sel_q`` to
+  ``u_raster/ret_word[61]``), every other setup and every hold item met;
+  slew over on 23 pins and capacitance on 17 (slow), clock-pin slew 288.1
+  ps at typ on 31 pins, 41 Metal2 spacing errors, and a new failure: 11
+  nets break the antenna rule, all rerouted readout chain nets
+  (``bank_chain[131]`` on Metal4, ratio 357.75 against 200), since the ECO
+  round had no antenna repair. The stage needs the flow's antenna repair
+  after its detailed route; r23, ``make eco`` with that change on a copy
+  of rel2's database, was still routing when this record was written, and
+  the committed ``flow/eco.tcl`` is r22's.
+
 5. Open
 =======
 

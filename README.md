@@ -22,7 +22,7 @@ gate-level simulation, crossings, constraints and scan pass; setup misses by
 slew and 18 capacitance limits, 31 clock pins break the clock-slew limit at
 the typical corner, the router left 42 Metal2 spacing errors and the kit's
 deck finds 570 violations. Each stands in `signoff/pending` with its figure;
-`runs/route.rst` records runs r1 to r20 and rel1 and rel2.
+`runs/route.rst` records runs r1 to r22 and rel1 and rel2.
 
 ## Targets and Results
 
@@ -116,11 +116,14 @@ run rel2. By class:
 
 - Timing: the readout chains (setup -2.53 ns; each column's bank select
   fans out to 64 gates through four buffers and the chain crosses eight
-  banks), SRAM A_DIN hold (-0.106 ns), and the slew, capacitance and
-  clock-slew misses on the same nets. The flow has no repair stage after
-  detailed routing yet: a scratch round of resizing and hold buffers on
-  r20's routed database (r21, runs/route.rst) reached the figures given
-  there, but it is not part of `make signoff`.
+  banks), SRAM A_DIN hold (-0.106 ns), slew and capacitance on the chain
+  hops and the DOUT registers' long Q nets, and clock-pin slew at the
+  typical corner on gated branches. `make eco` (repair on the routed
+  database) took rel2's database to setup -0.509 ns (201 endpoints) with
+  every hold item met in a whole sign-off of its result (run r22), but that
+  round left 11 antenna violations on rerouted chain nets: the stage still
+  needs the flow's antenna repair after its routing, and it is not yet part
+  of `make signoff`.
 - Routing and DRC: 42 Metal2 spacing errors (46 M2.b in the deck) beside the
   Metal2 pads of the ground straps' via stacks, and 524 NW.b1 where rows
   start 0.5 um from the top banks' edges.
