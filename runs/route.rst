@@ -434,10 +434,12 @@ The diagnosis of each:
   endpoints, TNS -30.2 ns; worst ``g_bank[6].u_bank/ret_sel_q`` to
   ``u_raster/ret_word[61]``), every other setup and every hold item met;
   slew over on 23 pins and capacitance on 17 (slow), clock-pin slew 288.1
-  ps at typ on 31 pins, 41 Metal2 spacing errors, and a new failure: 11
+  ps at typ on 31 pins, 41 Metal2 spacing errors (the deck: 45 M2.b and
+  the same 524 NW.b1), LVS clean, and a new failure: 11
   nets break the antenna rule, all rerouted readout chain nets
   (``bank_chain[131]`` on Metal4, ratio 357.75 against 200), since the ECO
-  round had no antenna repair. The stage needs the flow's antenna repair
+  round had no antenna repair (verdict SIGNOFF FAIL: antenna, and the
+  record check, whose figures are rel2's). The stage needs the flow's antenna repair
   after its detailed route; r23, ``make eco`` with that change on a copy
   of rel2's database, was still routing when this record was written, and
   the committed ``flow/eco.tcl`` is r22's.
