@@ -441,8 +441,10 @@ The diagnosis of each:
   round had no antenna repair (verdict SIGNOFF FAIL: antenna, and the
   record check, whose figures are rel2's). The stage needs the flow's antenna repair
   after its detailed route; r23, ``make eco`` with that change on a copy
-  of rel2's database, was still routing when this record was written, and
-  the committed ``flow/eco.tcl`` is r22's.
+  of rel2's database, found the same 11 nets, and its reroute stood at 679,
+  123, 133, 82 and 82 router violations at iterations 0 to 4 (41 without
+  the antenna round) when it was stopped at the end of the session. The
+  committed ``flow/eco.tcl`` is r22's.
 
 5. Open
 =======
