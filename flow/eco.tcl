@@ -117,7 +117,17 @@ puts "eco: router markers of the input: [llength $markers_in] ([$input_category 
 # Repair
 # ------------------------------------------------------------------------------
 
-remove_fillers
+# Only the filler cells go. remove_fillers takes every CORE SPACER cell, the
+# decaps placed before routing too (5,976 in rel3), and the fill at the end
+# puts back no decap.
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "eco: $fill_removed filler cells removed"
 
 set before {}
 foreach inst [$block getInsts] {
