@@ -251,6 +251,34 @@ puts "eco: $changed cells resized, added or moved, $removed removed; [dict size 
 
 global_route -end_incremental
 
+# Every signal net is then routed again, globally and in detail. With the
+# other wires kept, the incremental route of the touched nets overflowed at
+# the east end of channel 5 (40 with 1,213 nets routed, run e3), where the
+# base route had already detoured nets by up to 2 mm, and the router
+# stalled there: 9,553 markers after its first iteration on rel3, 9,750
+# with the decaps kept (run e1), and 3,624 of e1's 4,791 markers after two
+# iterations lay in one 100 um square (x 2,500, y 800). Routed in detail from
+# the same guides without the old wires, it stalled as well (2,606 after
+# seven iterations, run e2). A new global route of every net, with the
+# reserve of flow/fastroute.tcl, had no overflow on the same database
+# (run e6, and run e8 in this stage's own session), and the detailed route
+# from it took the base route's course: 21,108, 6,610, 6,420, 174, 32, 25,
+# 25, 8 and 7 markers in 21 minutes on eight threads (run e7), six of the
+# seven at the input's places beside grid via pads.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+  }
+}
+puts "eco: every signal wire removed ($cleared more), global route of every net"
+global_route -congestion_iterations 60 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file [file rootname $::env(DRC_REPORT)]_congestion.rpt
+
 set route_arguments [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route -output_drc $::env(DRC_REPORT) {*}$route_arguments
 set markers_routed [report_markers $::env(DRC_REPORT)]
