@@ -69,13 +69,16 @@ route:
 finish:
 	$(ORFS) finish
 
-# Repair on the routed database, as the flow variant "eco": parasitics
-# extracted per corner as at sign-off (flow/extract.tcl), slew and
-# capacitance repair, resizing, pin swaps and hold buffers, the changed nets
-# routed again, diodes on the nets that then break the antenna rule, and the
-# flow's own final report and GDS on the result (flow/eco.tcl). The stage
-# fails on an antenna violation or on more router markers than it started
-# with. Judge it with signoff run ... -D variant=eco.
+# Repair on the routed database, as the flow variant "eco", in two rounds
+# (flow/eco.tcl). Each round extracts parasitics per corner as at sign-off
+# (flow/extract.tcl), repairs slew and capacitance, resizes, swaps pins and
+# adds hold buffers, and puts diodes on nets that then break the antenna
+# rule. The first round routes the whole block again, globally and in
+# detail; the second, on the first round's parasitics, routes again only
+# the nets it touched. Then the flow's own final report and GDS. The stage
+# fails on an antenna violation, or when its result has more router markers
+# than the routed database, or one at a new place. Judge it with signoff
+# run ... -D variant=eco.
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
 ECO_LOGS    = $(WORK)/logs/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
@@ -94,6 +97,14 @@ eco:
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/spef_in \
 	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract.log; test $${PIPESTATUS[0]} -eq 0
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/spef_in \
+	  ECO_REROUTE=all MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt \
+	  OUT_ODB=$(ECO_RESULTS)/eco_round1.odb OUT_SDC=$(ECO_RESULTS)/eco_round1.sdc \
+	  DRC_REPORT=$(ECO_REPORTS)/eco_round1_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_round1_antennas.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round1.log; test $${PIPESTATUS[0]} -eq 0
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(ECO_RESULTS)/eco_round1.odb SPEF_DIR=$(ECO_RESULTS)/spef_round1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round1.log; test $${PIPESTATUS[0]} -eq 0
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round1.odb SPEF_DIR=$(ECO_RESULTS)/spef_round1 \
+	  ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt \
 	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_antennas.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log; test $${PIPESTATUS[0]} -eq 0

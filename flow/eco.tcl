@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 suppress_message STA 1010
 
 foreach name {SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR IN_ODB SPEF_DIR OUT_ODB OUT_SDC
-              DRC_REPORT ANTENNA_REPORT FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION} {
+              DRC_REPORT ANTENNA_REPORT FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION ECO_REROUTE MARKERS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
@@ -112,6 +112,20 @@ if {$input_category eq "NULL"} {
 }
 set markers_in [database_markers $input_category]
 puts "eco: router markers of the input: [llength $markers_in] ([$input_category getMarkerCount] listed)"
+
+# The stage runs in two rounds (Makefile, eco). The first writes the routed
+# database's markers to MARKERS_FILE; the second judges its result against
+# them, so that the stage as a whole is held to the routed database.
+if {$::env(ECO_REROUTE) eq "all"} {
+  set markers_file [open $::env(MARKERS_FILE) w]
+  puts $markers_file [join $markers_in "\n"]
+  close $markers_file
+} else {
+  set markers_file [open $::env(MARKERS_FILE) r]
+  set markers_in [lsearch -all -inline -not [split [read $markers_file] "\n"] ""]
+  close $markers_file
+  puts "eco: router markers of the routed database before the first round: [llength $markers_in]"
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -265,19 +279,25 @@ global_route -end_incremental
 # from it took the base route's course: 21,108, 6,610, 6,420, 174, 32, 25,
 # 25, 8 and 7 markers in 21 minutes on eight threads (run e7), six of the
 # seven at the input's places beside grid via pads.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+# A second round (ECO_REROUTE = touched) on a database that the first round
+# routed anew keeps the other wires and routes only the touched nets again.
+if {$::env(ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      $net clearGuides
     }
-    $net clearGuides
   }
+  puts "eco: every signal wire removed ($cleared more), global route of every net"
+  global_route -congestion_iterations 60 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file [file rootname $::env(DRC_REPORT)]_congestion.rpt
+} elseif {$::env(ECO_REROUTE) ne "touched"} {
+  error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or touched"
 }
-puts "eco: every signal wire removed ($cleared more), global route of every net"
-global_route -congestion_iterations 60 -congestion_report_iter_step 5 -verbose \
-  -congestion_report_file [file rootname $::env(DRC_REPORT)]_congestion.rpt
 
 set route_arguments [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route -output_drc $::env(DRC_REPORT) {*}$route_arguments
@@ -345,6 +365,10 @@ foreach marker $markers_new {
 }
 if {$antenna_nets > 0} {
   error "eco: $antenna_nets nets break the antenna rule ($::env(ANTENNA_REPORT))"
+}
+# The first round's markers are judged with the second round's result.
+if {$::env(ECO_REROUTE) eq "all"} {
+  exit 0
 }
 if {[llength $markers_routed] > [llength $markers_in] || [llength $markers_new] > 0} {
   error "eco: [llength $markers_routed] router markers, [llength $markers_new] of them at new places,\
