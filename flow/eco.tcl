@@ -363,12 +363,15 @@ puts "eco: antenna nets $antenna_nets, router markers [llength $markers_routed],
 foreach marker $markers_new {
   puts "eco: new router marker $marker"
 }
-if {$antenna_nets > 0} {
-  error "eco: $antenna_nets nets break the antenna rule ($::env(ANTENNA_REPORT))"
-}
-# The first round's markers are judged with the second round's result.
+# The first round's markers and antennas are judged with the second round's
+# result, whose antenna rounds also take the nets that the first left (rel5:
+# 107 nets after the first round's reroute, 6 after one antenna round, 1
+# after two).
 if {$::env(ECO_REROUTE) eq "all"} {
   exit 0
+}
+if {$antenna_nets > 0} {
+  error "eco: $antenna_nets nets break the antenna rule ($::env(ANTENNA_REPORT))"
 }
 if {[llength $markers_routed] > [llength $markers_in] || [llength $markers_new] > 0} {
   error "eco: [llength $markers_routed] router markers, [llength $markers_new] of them at new places,\
