@@ -9,7 +9,8 @@ The plan was reviewed against the requirements in independent reads by
 readers who had no part in it. Each read worked concrete cases through the
 plan and reported only faults that it could show. A second review of the plan
 added the cases C1 to C4, and a review of the first full pass to GDS (run
-rel2) added L1 to L11. The findings are listed below with the failing case,
+rel2) added L1 to L11; runs rel3 and e1 to e9 of the closure showed L12
+and L13. The findings are listed below with the failing case,
 the fix now in the specification or the flow and the test or run that covers
 it. The outcome of each L finding on the release run is given in
 ``runs/closure.rst``.
@@ -208,3 +209,22 @@ the top-level testbench.
        expects its fail bit through the register port, on the RTL and the
        final netlist; a planted fault must fail the sign-off's bench.
      - ``make bench``, ``make bench-netlist``, signoff faults
+   * - L12
+     - Setup on the routed database misses by up to 7.379 ns (rel3) on
+       short nets routed through 2 mm detours out of the east end of
+       channel 5, the last place of global-route overflow, where the ECO's
+       reroute later stalled.
+     - high
+     - Less reserve on Metal3 and Metal5 in global routing (no overflow in
+       the proxy run px-m3, 1.6% less wire); rel5's base route then read
+       -2.129 ns.
+     - ``runs/closure.rst`` (px runs, rel5); signoff slack on the release run
+   * - L13
+     - The ECO stage's incremental routing stalls at thousands of markers
+       and its repair loses the decaps.
+     - high
+     - Only filler cells are removed; the first round routes the whole
+       block again from a new global route, a second round routes only what
+       it touched, and the stage's result is held to the routed database's
+       markers.
+     - ``runs/closure.rst`` (e1 to e9, rel5); signoff routing on the release run

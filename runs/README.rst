@@ -48,20 +48,28 @@ r22        make eco on rel2's database     -0.086   -0.343   0.008  -        41 
 s1         routed, stopped (readout stage) -1.558   -7.722   -0.017 0        17    -
 eco-rel2   make eco with sign-off RC       -0.284   -        0.050  -        52    -
 rel3-base  make signoff, before the ECO    -7.379   -101.4   -0.249 0        6     -
+rel4       make signoff, stopped (= rel3) -7.379   -101.4   -0.249 0        6     -
+px-base    global route of rel3, again     -        -        -      7        -     -
+px-m3      the same, less H-layer reserve  -        -        -      0        -     -
+e7         ECO reroute of rel3, one round  -1.577   -14.47   -0.020 0        7     -
+rel5-base  make signoff, before the ECO    -2.129   -39.72   -0.146 0        5     1,050,380
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``signoff.csv``: the main figures of the whole sign-off of rel2's final
-  database, written by ``signoff run signoff/quail_aeq.toml -D
-  work=<rel2's flow folder> --record`` (verdict SIGNOFF OPEN: 24 checks
-  passed, routing, drc, slack, clocks and electrical open); signoff's record
+- ``signoff.csv``: the main figures of the whole sign-off of rel5's base
+  database (before its ECO stage), written by ``signoff run
+  signoff/quail_aeq.toml -D variant=base --record`` in rel5's clone (verdict
+  SIGNOFF FAIL: 24 checks passed, lvs failed, routing, drc, slack, clocks,
+  electrical and rebuilt open; rel2's figures before it); signoff's record
   check compares later runs with it.
 - ``closure.rst``: the closure of the first full pass (timing correlation,
   the readout register stage, grid joins and row halo, clock leaves, the
-  ECO stage inside ``make signoff``), with runs s1, eco-rel2 and rel3.
+  ECO stage inside ``make signoff``), with runs s1, eco-rel2 and rel3; then
+  the east end of channel 5, the ECO stage's routing (e1 to e9, px-base to
+  px-m3), the via-stack markers, and runs rel4 and rel5.
 - ``route.rst``: the clock tree and the global routes, with runs r1 to r20
   and rel1 and rel2 of the first full pass (readout chains, frozen outline,
   routing around the SRAM columns, detailed routing, the first whole
@@ -74,11 +82,15 @@ the flow's repair there, the others without it; r20: the flow's final
 report with its own extraction, as for r21 and r22 (repair on the routed
 database); rel2: signoff's slack check, worst over the
 slow, typical and fast corners and both modes; s1: global route parasitics
-after the flow's repair there; eco-rel2 and rel3-base: the sign-off's
-extraction and one session for each mode and corner (make
-signoff-timing), setup at the slow corner and hold the worst of the
-corners). DRC of s1, eco-rel2 and rel3-base is the router's count of
-markers (eco-rel2 counted once per layer and box). DRC is the detailed
+after the flow's repair there; eco-rel2, rel3-base, rel4, e7 and
+rel5-base: the sign-off's extraction and one session for each mode and
+corner (make signoff-timing), setup at the slow corner and hold the worst
+of the corners; rel5-base agrees with its whole sign-off). DRC of s1,
+eco-rel2, rel3-base, rel4, e7 and rel5-base is the router's count of
+markers (eco-rel2 and rel5-base counted once per layer and box; the kit's
+deck found 3 M2.b on rel5-base). Overflow of px-base and px-m3 is the
+global route's after 20 extra iterations on rel3's netlist after its
+repair at global route. rel5-base's area is the sign-off's cell area. DRC is the detailed
 router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524
 NW.b1; the router left 42). Global
 route overflow of grt2 to grt4 is a lower bound from the first congestion

@@ -204,7 +204,7 @@ variant and no whole sign-off. One difference from the rel2 trial is that
 the ECO's ``remove_fillers`` also removed the 5,976 decap cells (72,612
 components were left for the router); whether that, the 282 cells moved up
 to 253.6 um by legalization, or the base database's own congestion drove the
-count was not read.
+count is read in section 3.6: the congestion at the east end of channel 5.
 
 3.3 ECO stage on rel2's database
 --------------------------------
@@ -261,20 +261,198 @@ check-abstract`` were built and checked on the same database (abstract
 check PASS; its self-test failed the copies with a moved pad and with an
 obstruction in the keep-out, as it must).
 
+3.5 The east end of channel 5
+-----------------------------
+
+rel3's base database missed setup by -7.379 ns on nets that were short on
+the floor but long in the wiring: ``g_bank[11].u_bank/_0197_`` joins three
+pins within 67 um at x 2,499 to 2,566 um and y 856 to 877 um, yet its
+routed wire ran on Metal5 west to x 1,806 um, down between the columns,
+back east along the gap above bank 13 and up the corridor, and the
+sign-off's extraction gave it 0.342 pF (0.415 pF for ``g_bank[10]``'s
+``_0211_``). The guides that the global route left in the database after its
+repair held the same detour, so it was made by the incremental global route
+after the repair at global route, not by the detailed router. The place is
+the east end of channel 5 (between banks 10 and 11): the readout gates of
+both banks, the chain stage beside it in the corridor, the high bits of both
+banks' error sums, 38 ``buf_16`` cells of the clock tree and 63 hold cells
+placed at global route lie in 200 x 150 um. It was the last overflow of the base global route (congestion
+reports at the 10th and 15th extra iterations: every remaining box at x
+2,500 to 2,700 um, y 800 to 1,000 um).
+
+Proxy runs px-base, px-ndr, px-spread and px-m3 routed rel3's netlist after
+global-route repair globally again (20 extra iterations, four threads each):
+
+============ =============================================== ======== ===========
+Run          Change                                          Overflow Wire (um)
+============ =============================================== ======== ===========
+px-base      none                                            7        5,221,749
+px-ndr       clock nets without their non-default rules      11       5,202,043
+px-spread    channel 5's gates in 16 x 8 instead of 8 x 16   21       5,269,939
+px-m3        Metal3 reserve 0.30 and Metal5 0.10             0        5,139,741
+============ =============================================== ======== ===========
+
+Every remaining overflow of px-base lay at the same place. The reserve on
+the two horizontal layers is now 0.30 and 0.10 (``flow/fastroute.tcl``,
+f79d858); the other two changes were not taken.
+
+3.6 The ECO stage's routing
+---------------------------
+
+Runs e1 to e9 worked on rel3's base database and the ECO repair of its
+session (282 cells resized, added or moved):
+
+- e1: the stage as in 49625e5, with the decaps kept (``remove_fillers``
+  removes every CORE SPACER cell, the 5,976 decaps too; the stage now
+  removes only the filler cells). The router began at 9,750 markers, against
+  rel3's 9,553 without the decaps, and stood at 4,791 after two iterations.
+  3,624 of them lay in one 100 um square at x 2,500 um and y 800 um, and
+  3,017 involved no net that the repair had touched, among them 427 Metal1
+  spacings at clock nets.
+- e3: the global route of the same database with its wires kept routed the
+  1,213 nets without wires and ended at an overflow of 40, at that place.
+- e2: every signal wire removed, detailed route from the same guides:
+  25,432, 9,754, 8,998, 3,172, 3,001, 2,792 and 2,606 markers in seven
+  iterations (stopped).
+- e4: every signal wire removed and a new global route of every net with
+  the old reserve: overflow 79, every box at x 2,500 to 2,650 um and y 750
+  to 1,000 um (GRT-0116).
+- e6 and e8: the same with the new reserve, in a session of its own (e6)
+  and inside the stage (e8): no overflow, 73,336 nets, 5,193,172 and
+  5,183,301 um.
+- e7: detailed route of e6 (eight threads, limit 10): 21,108, 6,610, 6,420,
+  174, 32, 25, 25, 8, 7, 7 and 7 markers in 21 minutes. Six of the seven sit
+  at the base database's places, the seventh at the same kind of place
+  (``g_bank[11].u_bank/_0208_``, Metal3 against VSS at (2,563.58, 880.64)).
+  ``make signoff-timing``: func setup -1.577 / +2.054 / +3.365 ns (slow,
+  typical, fast; 35 endpoints at the slow corner), hold +0.087 / +0.079 /
+  -0.020 ns (2 endpoints); shift setup +17.161 ns slow, hold as func. The
+  repair had estimated -0.756 ns before the route; the new worst path is the
+  reset's recovery into ``g_bank[10].u_bank/word_q[25]`` through ``buf_1``
+  fanout cells.
+- e9: a second round on e7's result (``ECO_REROUTE=touched``, the first
+  round's parasitics): repair to -1.015 ns (2 endpoints), 44 cells and 151
+  nets; the router, keeping the other wires, went 2,169, 949, 860, 177, 77,
+  9, 9, 7 and 7.
+
+The stage now runs in two rounds (``Makefile``, ``eco``; 7d02e13): the first
+routes the whole block again, globally and in detail, the second repairs on
+the first round's parasitics and routes only what it touched. The stage's
+check holds the second round's result to the routed database's markers,
+which the first round writes to a file.
+
+3.7 Router markers beside the grid's via stacks
+-----------------------------------------------
+
+The six markers that every route since s1 left are each at an
+``sg13g2_a21o_1`` whose top-right corner lies under a Metal1 to Metal5 via
+stack of VSS (a split cut every 60 tracks where a Metal5 ground strap
+crosses a ground followpin): for example ``g_bank[2].u_bank/_0771_`` spans
+x 1,698.24 to 1,701.60 um and the stack's pads x 1,700.975 to 1,701.265 um at
+its top edge (857.805 um), the marker of net ``_0182_`` beside them. The
+same holds at (981.1, 555.3), (688.3, 1,099.4), (400.3, 1,159.9),
+(2,548.8, 1,190.2) and (2,577.6, 1,220.4). A keep-out for that cell's pin
+beside the stacks is not yet in the flow.
+
+3.8 rel4 and rel5
+-----------------
+
+rel4 was ``make signoff`` in a clean clone of ceedad9. Its base flow
+repeated rel3's exactly (the same router marker count at every iteration,
+20,506 to 6 and the antenna rounds after it), so it was stopped at its final
+report, ahead of the ECO stage that e1 had shown would stall.
+
+rel5 is ``make signoff`` in a clean clone of f79d858 (the new reserve on
+Metal3 and Metal5, the decaps kept by the ECO stage). Commits a1e7a77 and
+7d02e13 (the ECO stage's routing and its second round) were pulled into the
+clone before its ECO stage began; they change only ``flow/eco.tcl`` and the
+``eco`` target. The tree was the same as rel3's (setup +0.007 ns, hold
++0.048 ns slow and +0.051 ns fast). Global route:
+
+- no overflow after 15 extra iterations, 5,064,768 um of wire (rel3:
+  5,119,092 um), 58 s;
+- repair at global route in 313 s (rel3 spent 2,488 s on hold alone), 197
+  buffers and 27 hold cells, 106 diodes; the whole step took 9 minutes;
+
+::
+
+   timing route  slow  setup WNS   -0.215 ns  TNS     -4.003 ns      54 failing endpoints
+   timing route  slow  hold  WNS    0.090 ns  TNS      0.000 ns       0 failing endpoints
+   timing route  fast  hold  WNS   -0.146 ns  TNS     -0.696 ns      12 failing endpoints
+
+against -4.182 ns setup and -0.731 ns fast hold in rel3. The detailed route
+fell from 21,013 to 5 markers in its ten iterations; the antenna rounds
+after it ended at 15 listed, 5 places, the same as rel3's but for
+``g_bank[9]``'s. The base database, timed as the sign-off times:
+
+::
+
+   signoff_timing func  slow setup WNS    -2.129 ns  TNS    -39.722 ns      80 failing endpoints
+   signoff_timing func  typ  setup WNS     1.773 ns  TNS      0.000 ns       0 failing endpoints
+   signoff_timing func  fast setup WNS     3.406 ns  TNS      0.000 ns       0 failing endpoints
+   signoff_timing func  slow hold  WNS    -0.031 ns  TNS     -0.055 ns       2 failing endpoints
+   signoff_timing func  typ  hold  WNS    -0.070 ns  TNS     -0.282 ns       7 failing endpoints
+   signoff_timing func  fast hold  WNS    -0.146 ns  TNS     -1.022 ns      22 failing endpoints
+
+(rel3: -7.379, -0.881 and +2.606 ns setup). The worst path runs from
+``g_bank[4].u_bank/fail`` through ``u_mbist/_168_`` (``nor4_2``, 0.217 pF,
+2.82 ns of slew) and ``_170_`` (``nand3_1``, 0.136 pF) to
+``u_csr/ack_rdata[4]``: the BIST fail lines' gather at the spine's top.
+
+The ECO stage's first round repaired to -1.456 ns (one endpoint) and hold
++0.080 / +0.050 ns before its route; the new global route of every net had
+no overflow, and the router went from 20,765 to 6 markers. The reroute left
+107 nets over the antenna rule; two antenna rounds left 1, and the stage,
+as committed then, stopped there (its result was written first). Commit
+bef41e3 hands that net to the second round, and the rest of the ``eco``
+target was run by hand in the clone on the first round's result
+(extraction, second round, final report and GDS). The second round read
+the first round's route at -1.580 ns (20 endpoints) with fast hold -0.110 ns
+(12 endpoints), and repaired to -1.152 ns (2 endpoints), hold +0.096 /
++0.050 ns, with 81 cells resized, added or moved and 198 nets routed again.
+
+3.9 Whole sign-off of rel5's base database
+------------------------------------------
+
+``signoff run signoff/quail_aeq.toml -D variant=base --record`` in rel5's
+clone (four cores, 36 minutes) ended in SIGNOFF FAIL: 24 checks passed,
+lvs failed, routing, drc, slack, clocks, electrical and rebuilt open, and
+the pending row of the record failed once the run wrote its figures (the
+row is removed). Against rel2's sign-off:
+
+- grid passes on the sparse via lines, and ir passes at 1.0 x: VDD
+  6.36 mV (0.53%), VSS 6.81 mV (0.57%) against 1.6% (rel2: 5.42 and
+  5.86 mV);
+- the kit's deck finds 3 M2.b and no NW.b1 (rel2: 46 and 524), with the
+  5,976 decaps in place;
+- clock-pin slew passes; one port register misses the port skew by 8 ps
+  (0.508 ns against 0.5);
+- slack: setup -2.129 ns (func, slow; 80 endpoints), hold -0.031 / -0.070 /
+  -0.146 ns (slow, typical, fast), the same figures as ``make
+  signoff-timing``; typical and fast setup and all of shift setup pass;
+- electrical: 45 slew pins and 9 capacitance pins at the slow corner;
+- lvs: one short, VSS with ``g_bank[2].u_bank/_0182_`` and
+  ``g_bank[5].u_bank/net29214``, at the two router Short markers of
+  section 3.7; routing lists the same five places;
+- power 51.78 mW (rel2: 48.65), cell area 1,050,380 um2.
+
 4. Open
 =======
 
-- rel3's ECO routing, GDS and whole sign-off were not reached. The ECO's
-  detailed routing on rel3 started far worse than on rel2 (9,553 markers
-  against rel2's reroute that ended at 38); the cause was not read.
-- Setup before the ECO is worse than rel2's (-7.379 against -2.532 ns on
-  the base database), with the worst endpoints behind single weak gates
-  driving long nets in the east channels (``g_bank[11]``, rel3's global
-  route); the readout chains themselves no longer lead.
-- Six Metal2 spacing markers beside grid via pads stay after routing, at
-  the same places in s1 and rel3; cells with Metal2 pin access under those
-  pads would need a keep-out.
-- Hold repair at global route spends its time on bank 3's SRAM A_MEN; the
-  SRAM clock schedule leaves bank 3 only 0.21 ns ahead.
-- The hand-off views, the 1.25 x IR run, the activity and the abstract
-  check ran only on rel2's database.
+- Setup: rel5's base database misses by 2.129 ns, its ECO stage's second
+  round estimated -1.152 ns before its route. The worst paths are weak
+  gates on long nets: the BIST fail gather at the spine's top, the reset's
+  fanout of ``buf_1`` cells, the ``_1186_`` gate of banks 8, 9 and 12 that
+  drives a net across its own bank. The ECO repairs by sizing and pin swaps
+  only; a buffering move on the routed database stopped with RSZ-0074 in
+  r21.
+- Hold at the fast corner after routing (-0.146 ns on rel5's base database,
+  ``g_bank[15]`` BIST enable to ``read_issued``); the ECO stage's repair
+  meets it before its route.
+- The five via-stack places of section 3.7 are two LVS shorts and three
+  M2.b. They need a keep-out for the ``a21o_1`` pin beside each stack, or
+  one cut fewer there.
+- The chain stage registers of bank 10 drive up to 500.9 fF into channel 6.
+- rel5's ECO stage, its GDS, its whole sign-off, the views, the activity,
+  the 1.25 x IR run and the abstract check of a database after rel2 were not
+  reached in this session.

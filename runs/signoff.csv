@@ -1,18 +1,18 @@
 name,figure,value
-quail_aeq,bench_cycles,16989
+quail_aeq,bench_cycles,16994
 quail_aeq,bench_symbol_cycles,4
 quail_aeq,bench_workload_end_ns,121852
 quail_aeq,bench_workload_start_ns,8604.1
-quail_aeq,cell_area_um2,1.02733e+06
+quail_aeq,cell_area_um2,1.05038e+06
 quail_aeq,core_area_um2,4.90284e+06
 quail_aeq,die_area_um2,5.00094e+06
-quail_aeq,excepted_endpoints,11008
+quail_aeq,excepted_endpoints,11266
 quail_aeq,exceptions,16
-quail_aeq,hold_slack_ns,-0.106017
+quail_aeq,hold_slack_ns,-0.145927
 quail_aeq,max_delays_ns,67.518
 quail_aeq,period_ns,7.518
-quail_aeq,power_mw,48.6471
-quail_aeq,setup_slack_ns,-2.53187
-quail_aeq,synth_cells,59232
-quail_aeq,timed_endpoints,36646
-quail_aeq,wire_length_um,3.87387e+06
+quail_aeq,power_mw,51.7796
+quail_aeq,setup_slack_ns,-2.12915
+quail_aeq,synth_cells,59361
+quail_aeq,timed_endpoints,37420
+quail_aeq,wire_length_um,3.91352e+06

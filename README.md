@@ -10,18 +10,19 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of run rel3 before its ECO stage (make signoff from a clean clone, commit 7e9854a; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of run rel5 before its ECO stage (make signoff from a clean clone, commit f79d858; flow/layout_image.tcl)](runs/layout.png)
 
 **The block is not signed off.** RTL was frozen at commit 14c4933; one
 change after freeze, a register stage in each readout column (commit
 817a0ba), has its reason from run rel2's sign-off (Block Specification,
 section 12). The outline is 2,646 x 1,890 um. The last whole sign-off is
-that of run rel2 (`runs/signoff.csv`). Run rel3, `make signoff` from a clean
-clone with the ECO stage inside it, reached the routed and repaired database
-but not its sign-off within this session (`runs/closure.rst`). The planned
-size is corrected to the measured one: 59,232 synthesized cells at NTAPS = 12
-against the requirements' first estimate of about 32,000 (1.85 times), and
-the design is neither padded nor cut to meet the estimate.
+that of run rel5's base database, before its ECO stage (`make signoff` from
+a clean clone of f79d858, `runs/signoff.csv`): SIGNOFF FAIL with 24 checks
+passed, LVS failed on one short, and routing, drc, slack, clocks, electrical
+and rebuilt open (`signoff/pending`). The planned size is corrected to the
+measured one: 59,232 synthesized cells at NTAPS = 12 against the
+requirements' first estimate of about 32,000 (1.85 times), and the design is
+neither padded nor cut to meet the estimate.
 
 ## Targets and Results
 
@@ -34,13 +35,13 @@ and the run that gave it (run records in `runs/`).
 | Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel2 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, CI at 1cce3e5 |
-| Setup, 133 MHz | closed at every corner and mode | rel2: func -2.532 ns slow (210 endpoints, readout chain), +1.607 ns typ, +3.502 ns fast; shift +17.383 ns slow. After make eco on rel2's database: func -0.284 / +2.687 / +3.284 ns, shift +17.377 ns slow | signoff, rel2; `make signoff-timing` and signoff timing, eco-rel2 (49625e5) |
-| Hold | closed at every corner and mode | rel2: -0.106 ns slow, -0.095 ns typ, -0.086 ns fast (SRAM A_DIN); after make eco on rel2's database: +0.097 / +0.072 / +0.050 ns in func and shift | signoff, rel2; eco-rel2 |
-| Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3 |
+| Setup, 133 MHz | closed at every corner and mode | rel5 base database: func -2.129 ns slow (80 endpoints, BIST fail gather), +1.773 ns typ, +3.406 ns fast; shift passes at every corner. rel2: func -2.532 ns slow; after make eco on rel2's database -0.284 ns | signoff, rel5 base (f79d858); eco-rel2 (49625e5) |
+| Hold | closed at every corner and mode | rel5 base database: -0.031 ns slow, -0.070 ns typ, -0.146 ns fast (2 to 25 endpoints); after make eco on rel2's database: +0.097 / +0.072 / +0.050 ns in func and shift | signoff, rel5 base; eco-rel2 |
+| Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
 | Utilization | 54% after routing | 54.34% of the core less the keep-out (cells 1,027,331 um2, macros 1,490,889 um2) | `make check-utilization`, rel2 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um; at 1.0 x: VSS 5.86 mV, VDD 5.42 mV (signoff) | `make ir-virus` and signoff ir, rel2's database |
-| Power | workload (power virus) | 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | `make activity`, rel2's database |
-| DRC and LVS | clean, no waiver | LVS clean (240,476 instances, 72,873 nets, 164 ports; the SRAMs are black boxes); DRC 570 (46 M2.b, 524 NW.b1); router 42 | signoff, rel2 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel5 base database, sparse via lines, at 1.0 x: VDD 6.36 mV (0.53%), VSS 6.81 mV (0.57%). rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel5 base; `make ir-virus`, rel2's database |
+| Power | workload (power virus) | rel5 base database: 51.78 mW (signoff power). rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel5 base; `make activity`, rel2's database |
+| DRC and LVS | clean, no waiver | rel5 base database: DRC 3 (M2.b), no NW.b1; LVS one short (VSS with two signal nets at grid via stacks); router 5 places. rel2: DRC 570 (46 M2.b, 524 NW.b1), LVS clean | signoff, rel5 base; signoff, rel2 |
 | Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel2's netlist), signoff faults |
 | Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
@@ -72,9 +73,11 @@ it off:
 
 It runs synthesis, floorplan, placement, clock tree, global and detailed
 routing, fill and the merged GDS (flow variant `base`), then the ECO stage
-(`make eco`: extraction as the sign-off extracts, slew, capacitance, setup
-and hold repair on the routed database, the changed nets routed again,
-antenna repair, final report and GDS as flow variant `eco`). On the ECO
+(`make eco`, in two rounds: extraction as the sign-off extracts, slew,
+capacitance, setup and hold repair on the routed database, then the whole
+block routed again from a new global route in the first round and only the
+changed nets in the second, antenna repair, final report and GDS as flow
+variant `eco`). On the ECO
 stage's result it then runs the power-virus activity and the IR drop at 1.25
 times its power (`make activity`, `make ir-virus` with its self-test), the
 hand-off views (`make views`), the whole sign-off (`signoff run
@@ -122,24 +125,20 @@ Other targets:
 ## Open Items
 
 Open sign-off items stand in `signoff/pending`, each with its figure from
-run rel2, the last whole sign-off, and what has changed under it since.
-`runs/closure.rst` records the causes, the fixes and runs s1 and rel3.
+the whole sign-off of rel5's base database. `runs/closure.rst` records the
+causes, the fixes and runs s1, rel3, e1 to e9, rel4 and rel5.
 
-- Timing: rel2 missed setup by 2.532 ns on the readout chains. The chains
-  now have a register stage, and `make signoff` runs an ECO stage that times
-  and repairs with the sign-off's own parasitics: on rel2's database it
-  gives -0.284 ns (func, slow; tap update) with every hold item met. rel3's
-  routed database read -7.379 ns before its ECO stage (weak gates on long
-  nets in the east channels) and -0.756 ns after the ECO's repair, before
-  its routing, which stood at about 3,300 router markers after five
-  iterations when the session closed (rel2's trial reroute ended at 38).
-- Electrical: 18 slew and 7 capacitance pins after rel3's ECO repair;
-  clock-pin slew at the typical corner is not yet judged on a database with
-  the new leaf buffers.
-- Routing and DRC: six Metal2 spacing markers beside grid via pads remain
-  after routing (s1, rel3); the new row halo and sparse via lines are not
-  yet judged by the kit's deck.
-- Release: rel3 reached no whole sign-off; `views/` and `runs/signoff.csv`
-  hold rel2's views and figures, and the hand-off views, the activity, the
-  1.25 x IR run and the abstract check have run only on rel2's database.
+- Timing: rel5's base database misses setup by 2.129 ns (func, slow) and
+  hold by up to 0.146 ns (fast), on weak gates driving long nets (the BIST
+  fail gather, the reset fanout, one gate per bank in banks 8, 9 and 12).
+  The ECO stage's second round estimated -1.152 ns before its route; its
+  result was not reached in this session.
+- LVS and DRC: two shorts and three M2.b at five places where an
+  `sg13g2_a21o_1` pin lies under a ground via stack of the grid (the same
+  places since s1); the flow has no keep-out for them yet. NW.b1 is clean.
+- Electrical: 45 slew and 9 capacitance pins on rel5's base database; one
+  port register 8 ps over the port skew limit.
+- Release: `views/` holds rel2's views; rel5 did not reach its views,
+  activity, 1.25 x IR run or abstract check, so those stand on rel2's
+  database.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
