@@ -53,6 +53,7 @@ px-base    global route of rel3, again     -        -        -      7        -  
 px-m3      the same, less H-layer reserve  -        -        -      0        -     -
 e7         ECO reroute of rel3, one round  -1.577   -14.47   -0.020 0        7     -
 rel5-base  make signoff, before the ECO    -2.129   -39.72   -0.146 0        5     1,050,380
+rel5-eco   ECO stage, check failed         -1.374   -1.374   +0.036 0        7     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -82,12 +83,13 @@ the flow's repair there, the others without it; r20: the flow's final
 report with its own extraction, as for r21 and r22 (repair on the routed
 database); rel2: signoff's slack check, worst over the
 slow, typical and fast corners and both modes; s1: global route parasitics
-after the flow's repair there; eco-rel2, rel3-base, rel4, e7 and
-rel5-base: the sign-off's extraction and one session for each mode and
+after the flow's repair there; eco-rel2, rel3-base, rel4, e7, rel5-base and
+rel5-eco: the sign-off's extraction and one session for each mode and
 corner (make signoff-timing), setup at the slow corner and hold the worst
 of the corners; rel5-base agrees with its whole sign-off). DRC of s1,
-eco-rel2, rel3-base, rel4, e7 and rel5-base is the router's count of
-markers (eco-rel2 and rel5-base counted once per layer and box; the kit's
+eco-rel2, rel3-base, rel4, e7, rel5-base and rel5-eco is the router's
+count of markers (eco-rel2, rel5-base and rel5-eco counted once per layer
+and box; the kit's
 deck found 3 M2.b on rel5-base). Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's area is the sign-off's cell area. DRC is the detailed

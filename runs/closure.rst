@@ -410,6 +410,29 @@ target was run by hand in the clone on the first round's result
 the first round's route at -1.580 ns (20 endpoints) with fast hold -0.110 ns
 (12 endpoints), and repaired to -1.152 ns (2 endpoints), hold +0.096 /
 +0.050 ns, with 81 cells resized, added or moved and 198 nets routed again.
+Its router went from 3,994 to 5 markers; the first antenna round (7 nets,
+14 diodes) kept 5, the second (1 net, 2 diodes) ended at 16 listed and no
+antenna violation. Of the seven boxes left, six lie at the five places of
+section 3.7 and one is new: ``bank_chain[734]`` against VSS on Metal4 at
+(2,564.54, 865.48) um, at the east end of channel 5. The stage's check
+failed on it (7 markers, 1 at a new place, against 5), so ``make eco`` in
+rel5 ended without its final report and GDS; the database was written
+before the check. ``make signoff-timing`` on it:
+
+=========== =============================== ===============================
+Mode        Setup slow / typ / fast (ns)    Hold slow / typ / fast (ns)
+=========== =============================== ===============================
+func        -1.374 / +2.178 / +3.415        +0.103 / +0.074 / +0.036
+shift       +17.178 / +18.250 / +18.821     +0.103 / +0.074 / +0.036
+=========== =============================== ===============================
+
+One endpoint misses setup: ``g_bank[0].u_bank/fail`` through
+``u_mbist/_168_`` (``nor4_2``, 0.202 pF, 2.65 ns of slew) and ``_170_``
+(``nand3_1``, 0.141 pF, 2.12 ns) to ``u_csr/ack_rdata[4]``. Slew stays over
+the limit on 22 pins at the slow corner (the ``_1186_`` nets of banks 8, 9,
+5, 12 and 4, worst 3.64 ns against 2.507, and the two ``u_mbist`` gates),
+capacitance on one (``g_bank[10].u_bank/chain_out[6]``, 338.8 fF). Every
+hold check is met. No whole sign-off of this database was run.
 
 3.9 Whole sign-off of rel5's base database
 ------------------------------------------
@@ -439,20 +462,22 @@ row is removed). Against rel2's sign-off:
 4. Open
 =======
 
-- Setup: rel5's base database misses by 2.129 ns, its ECO stage's second
-  round estimated -1.152 ns before its route. The worst paths are weak
-  gates on long nets: the BIST fail gather at the spine's top, the reset's
-  fanout of ``buf_1`` cells, the ``_1186_`` gate of banks 8, 9 and 12 that
-  drives a net across its own bank. The ECO repairs by sizing and pin swaps
-  only; a buffering move on the routed database stopped with RSZ-0074 in
-  r21.
-- Hold at the fast corner after routing (-0.146 ns on rel5's base database,
-  ``g_bank[15]`` BIST enable to ``read_issued``); the ECO stage's repair
-  meets it before its route.
+- Setup: rel5's base database misses by 2.129 ns; after its ECO stage one
+  endpoint misses by 1.374 ns, the BIST fail gather at the spine's top
+  (``u_mbist/_168_`` and ``_170_``, weak gates on long nets). The ``_1186_``
+  gates of five banks drive nets across their own bank at up to 3.64 ns of
+  slew. The ECO repairs timing by sizing and pin swaps only (a buffering
+  move on the routed database stopped with RSZ-0074 in r21), and its
+  repair_design has left these nets in every run; they need buffering
+  before routing or in the ECO.
+- Hold is met at every corner after rel5's ECO stage (+0.036 ns fast); on
+  the base database it missed by 0.146 ns.
+- The ECO stage's check failed in rel5 on one new marker in the east end of
+  channel 5 (``bank_chain[734]``, Metal4 against VSS), left by its second
+  antenna round.
 - The five via-stack places of section 3.7 are two LVS shorts and three
   M2.b. They need a keep-out for the ``a21o_1`` pin beside each stack, or
   one cut fewer there.
 - The chain stage registers of bank 10 drive up to 500.9 fF into channel 6.
-- rel5's ECO stage, its GDS, its whole sign-off, the views, the activity,
-  the 1.25 x IR run and the abstract check of a database after rel2 were not
-  reached in this session.
+- rel5's ECO GDS, its whole sign-off, the views, the activity, the 1.25 x
+  IR run and the abstract check of a database after rel2 were not reached.

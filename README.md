@@ -35,8 +35,8 @@ and the run that gave it (run records in `runs/`).
 | Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel2 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, CI at 1cce3e5 |
-| Setup, 133 MHz | closed at every corner and mode | rel5 base database: func -2.129 ns slow (80 endpoints, BIST fail gather), +1.773 ns typ, +3.406 ns fast; shift passes at every corner. rel2: func -2.532 ns slow; after make eco on rel2's database -0.284 ns | signoff, rel5 base (f79d858); eco-rel2 (49625e5) |
-| Hold | closed at every corner and mode | rel5 base database: -0.031 ns slow, -0.070 ns typ, -0.146 ns fast (2 to 25 endpoints); after make eco on rel2's database: +0.097 / +0.072 / +0.050 ns in func and shift | signoff, rel5 base; eco-rel2 |
+| Setup, 133 MHz | closed at every corner and mode | rel5 base database: func -2.129 ns slow (80 endpoints, BIST fail gather), +1.773 ns typ, +3.406 ns fast; shift passes at every corner. After rel5's ECO stage: func -1.374 ns slow on one endpoint (the same gather), +2.178 typ, +3.415 fast; shift +17.178 ns slow | signoff, rel5 base (f79d858); `make signoff-timing`, rel5 ECO (bef41e3) |
+| Hold | closed at every corner and mode | rel5 base database: -0.031 ns slow, -0.070 ns typ, -0.146 ns fast (2 to 25 endpoints); after rel5's ECO stage: +0.103 / +0.074 / +0.036 ns in func and shift | signoff, rel5 base; `make signoff-timing`, rel5 ECO |
 | Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
 | Utilization | 54% after routing | 54.34% of the core less the keep-out (cells 1,027,331 um2, macros 1,490,889 um2) | `make check-utilization`, rel2 |
 | Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel5 base database, sparse via lines, at 1.0 x: VDD 6.36 mV (0.53%), VSS 6.81 mV (0.57%). rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel5 base; `make ir-virus`, rel2's database |
@@ -131,8 +131,10 @@ causes, the fixes and runs s1, rel3, e1 to e9, rel4 and rel5.
 - Timing: rel5's base database misses setup by 2.129 ns (func, slow) and
   hold by up to 0.146 ns (fast), on weak gates driving long nets (the BIST
   fail gather, the reset fanout, one gate per bank in banks 8, 9 and 12).
-  The ECO stage's second round estimated -1.152 ns before its route; its
-  result was not reached in this session.
+  After the ECO stage one endpoint misses by 1.374 ns (the BIST fail
+  gather) and every hold check is met; the stage's own check failed on one
+  new router marker at the east end of channel 5, so rel5 has no GDS of
+  the ECO variant and no whole sign-off of it.
 - LVS and DRC: two shorts and three M2.b at five places where an
   `sg13g2_a21o_1` pin lies under a ground via stack of the grid (the same
   places since s1); the flow has no keep-out for them yet. NW.b1 is clean.
