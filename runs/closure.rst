@@ -469,7 +469,11 @@ row is removed). Against rel2's sign-off:
   slew. The ECO repairs timing by sizing and pin swaps only (a buffering
   move on the routed database stopped with RSZ-0074 in r21), and its
   repair_design has left these nets in every run; they need buffering
-  before routing or in the ECO.
+  before routing or in the ECO. Run e10 tried the second round on rel5's
+  first-round result with ``insert_buffer -buffer_cell sg13g2_buf_8``
+  after the driver of every net that repair_design left over the slew
+  limit (the list was led by the ``_1186_`` nets); OpenROAD stopped with
+  signal 11 at the first insertion, with the sign-off's parasitics loaded.
 - Hold is met at every corner after rel5's ECO stage (+0.036 ns fast); on
   the base database it missed by 0.146 ns.
 - The ECO stage's check failed in rel5 on one new marker in the east end of
