@@ -333,7 +333,8 @@ session (282 cells resized, added or moved):
 - e9: a second round on e7's result (``ECO_REROUTE=touched``, the first
   round's parasitics): repair to -1.015 ns (2 endpoints), 44 cells and 151
   nets; the router, keeping the other wires, went 2,169, 949, 860, 177, 77,
-  9, 9, 7 and 7.
+  9, 9, 7 and 7. Its first antenna round (109 nets, from e7's route without
+  one) left 9 markers; e9 was stopped in its second.
 
 The stage now runs in two rounds (``Makefile``, ``eco``; 7d02e13): the first
 routes the whole block again, globally and in detail, the second repairs on
