@@ -134,9 +134,9 @@ export SKIP_REPORT_METRICS    = 1
 
 # Antenna repair runs in the hook with a ratio margin, in place of the stock one
 export SKIP_ANTENNA_REPAIR    = 1
-# The layer settings are read at the floorplan and set again here, ahead of
-# global routing.
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl
+# The layer settings are read at the floorplan and set again ahead of global
+# routing, with the margins of the electrical repair after it (grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_pre.tcl
 # Run r12 was still falling (15, then 10 at the 15th extra iteration of its
 # second round) when the stock 30 iterations ran out at an overflow of 3.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose

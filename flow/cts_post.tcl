@@ -230,6 +230,8 @@ foreach inst [$block getInsts] {
 
 repair_timing_helper
 detailed_placement
+source [file join [file dirname [info script]] stack_clear.tcl]
+stack_clear::run cts
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

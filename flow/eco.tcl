@@ -217,6 +217,10 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# New and resized cells with a small pin under a grid via pad are mirrored
+# (flow/stack_clear.tcl); their nets count as touched below.
+source [file join [file dirname [info script]] stack_clear.tcl]
+stack_clear::run eco
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -235,6 +239,14 @@ foreach inst [$block getInsts] {
   }
   incr changed
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name $stack_clear::mirrored {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] 1

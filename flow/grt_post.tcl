@@ -8,12 +8,28 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 suppress_message STA 1010
 
 # ------------------------------------------------------------------------------
+# Pins under grid via pads
+# ------------------------------------------------------------------------------
+
+# The repair of the global-route step legalizes again, so cells may stand
+# with a small pin under a grid via pad (flow/stack_clear.tcl). Mirrored
+# cells keep their sites; their nets are routed again incrementally.
+source [file join [file dirname [info script]] stack_clear.tcl]
+proc stack_clear_routed {label} {
+  global_route -start_incremental
+  stack_clear::run $label
+  global_route -end_incremental
+}
+stack_clear_routed grt
+
+# ------------------------------------------------------------------------------
 # Antenna diodes
 # ------------------------------------------------------------------------------
 
 # A margin of 30% leaves room for the detailed router's longer wires.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+stack_clear_routed antennas
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
