@@ -351,6 +351,24 @@ while {$antenna_nets > 0 && $round < 2} {
   set antenna_nets [check_antennas -report_file $::env(ANTENNA_REPORT)]
 }
 
+# A route after a diode can open a crowded place again and stop at its
+# iteration limit with markers there (rel5's second round: one diode, 457
+# markers at its first pass, 16 at its tenth, one of them at a new place).
+# Where the result has more markers than the input, or one at a new place,
+# the router is called again on its own result, at most twice.
+set retry 0
+while {([llength $markers_routed] > [llength $markers_in]
+        || [llength [new_markers $markers_routed $markers_in]] > 0) && $retry < 2} {
+  incr retry
+  set retry_drc [file rootname $::env(DRC_REPORT)]_retry$retry.rpt
+  detailed_route -output_drc $retry_drc {*}$route_arguments
+  set markers_routed [report_markers $retry_drc]
+  puts "eco: router markers after further route $retry: [llength $markers_routed]"
+}
+if {$retry > 0} {
+  set antenna_nets [check_antennas -report_file $::env(ANTENNA_REPORT)]
+}
+
 # ------------------------------------------------------------------------------
 # Fill and output
 # ------------------------------------------------------------------------------

@@ -16,6 +16,14 @@
 # which keeps its footprint, its row and the legality of the placement. A
 # cell for which neither orientation clears every pin is listed and counted.
 # Returns the number of cells left with a pin under a pad.
+#
+# The detailed placer sets every cell that it may move back to its row's
+# orientation, even where it moves nothing (seen on rel5's database: all
+# nine mirrored cells were back after one detailed_placement). It runs again
+# after the tree's repair, after the global-route repair, with each antenna
+# diode and in the ECO stage, so a mirrored cell is LOCKED, which the placer
+# leaves where and as it stands. LOCKED cells are checked too, since repair
+# may resize them.
 
 namespace eval stack_clear {
   variable clearance 0.6
@@ -168,7 +176,8 @@ proc stack_clear::run {{label ""}} {
   set flipped 0
   set left {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {PLACED} || [[$inst getMaster] getType] ne "CORE"} {
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED LOCKED} || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
     set orient [$inst getOrient]
@@ -189,8 +198,10 @@ proc stack_clear::run {{label ""}} {
     if {[llength $blocked_other] == 0} {
       set x [$bbox xMin]
       set y [$bbox yMin]
+      $inst setPlacementStatus PLACED
       $inst setOrient $other
       $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
       set check [$inst getBBox]
       if {[$check xMin] != $x || [$check yMin] != $y} {
         error "stack_clear: [$inst getName] moved when mirrored"
