@@ -10,8 +10,8 @@ readers who had no part in it. Each read worked concrete cases through the
 plan and reported only faults that it could show. A second review of the plan
 added the cases C1 to C4, and a review of the first full pass to GDS (run
 rel2) added L1 to L11; runs rel3 and e1 to e9 of the closure showed L12
-and L13. The findings are listed below with the failing case,
-the fix now in the specification or the flow and the test or run that covers
+and L13, and rel5 showed L14 and L15. The findings are listed below with
+the failing case, the fix now in the specification or the flow and the test or run that covers
 it. The outcome of each L finding on the release run is given in
 ``runs/closure.rst``.
 
@@ -228,3 +228,22 @@ the top-level testbench.
        it touched, and the stage's result is held to the routed database's
        markers.
      - ``runs/closure.rst`` (e1 to e9, rel5); signoff routing on the release run
+   * - L14
+     - Every router marker left since s1, the M2.b errors and rel5's LVS
+       short sit where the A2 pin of an ``sg13g2_a21o_1`` lies under a
+       grid via stack's Metal2 pad.
+     - high
+     - ``flow/stack_clear.tcl`` mirrors each cell with a pin under a pad
+       and locks it, after every legalization up to routing and in the ECO
+       stage.
+     - ``runs/closure.rst`` (e11: routing, lvs and drc pass); signoff lvs on
+       the release run
+   * - L15
+     - Weak gates on nets that detour round an SRAM read no violation after
+       global routing (the platform's RC table gives such a route about
+       half of its extracted capacitance) and miss slew by up to 1 ns at
+       sign-off.
+     - medium
+     - The repair after global routing works to half of Liberty's slew and
+       capacitance limits (``flow/grt_pre.tcl``).
+     - signoff electrical on the release run

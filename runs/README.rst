@@ -54,6 +54,7 @@ px-m3      the same, less H-layer reserve  -        -        -      0        -  
 e7         ECO reroute of rel3, one round  -1.577   -14.47   -0.020 0        7     -
 rel5-base  make signoff, before the ECO    -2.129   -39.72   -0.146 0        5     1,050,380
 rel5-eco   ECO stage, check failed         -1.374   -1.374   +0.036 0        7     -
+e11        rel5's ECO round 2, mirrored    -1.374   -1.374   +0.050 -        0     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -84,13 +85,13 @@ report with its own extraction, as for r21 and r22 (repair on the routed
 database); rel2: signoff's slack check, worst over the
 slow, typical and fast corners and both modes; s1: global route parasitics
 after the flow's repair there; eco-rel2, rel3-base, rel4, e7, rel5-base and
-rel5-eco: the sign-off's extraction and one session for each mode and
-corner (make signoff-timing), setup at the slow corner and hold the worst
+rel5-eco and e11: the sign-off's extraction and one session for each mode
+and corner (make signoff-timing), setup at the slow corner and hold the worst
 of the corners; rel5-base agrees with its whole sign-off). DRC of s1,
-eco-rel2, rel3-base, rel4, e7, rel5-base and rel5-eco is the router's
+eco-rel2, rel3-base, rel4, e7, rel5-base, rel5-eco and e11 is the router's
 count of markers (eco-rel2, rel5-base and rel5-eco counted once per layer
 and box; the kit's
-deck found 3 M2.b on rel5-base). Overflow of px-base and px-m3 is the
+deck found 3 M2.b on rel5-base and nothing on e11). Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's area is the sign-off's cell area. DRC is the detailed
 router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524

@@ -87,6 +87,44 @@ its repair, so the margin stays at 0.05 ns. Repair after the tree keeps 20%
 of slew and capacitance margin. Every scan_out port now has its own buffer.
 Decap cells (200 pF, about 5,900 cells) go in ahead of detailed routing.
 
+2.6 Pins under grid via pads
+----------------------------
+
+Every router marker that stayed in s1, rel3 and rel5, the three M2.b of the
+kit's deck and the LVS short of rel5 lay where an ``sg13g2_a21o_1`` had its
+A2 pin (0.35 x 0.56 um on Metal1, hemmed in by its own ground shapes) under
+the Metal2 pad (0.2 x 0.72 um) of a grid via stack (section 3.7): every
+Via1 on that pin puts its Metal2 within 0.21 um of the pad.
+``flow/stack_clear.tcl`` finds each placed cell with a signal pin of which no
+Via1 position (0.1 um inside the pin) lies 0.6 um or more from a grid Metal2
+pad, and mirrors it about its vertical axis, which keeps its sites. On rel5's
+routed database it found nine cells, all ``a21o_1`` pin A2, among them all
+five marker places. The detailed placer sets every movable cell back to its
+row's orientation (all nine were back after one ``detailed_placement`` on
+rel5's database), so a mirrored cell is LOCKED. The check runs after
+detailed placement, after the tree's repair, after the global-route repair
+and its antenna diodes (with incremental global routing of the mirrored
+cells' nets) and in the ECO stage, whose second round routes those nets
+again.
+
+2.7 Nets detoured over an SRAM
+------------------------------
+
+rel5's remaining slew misses and its worst setup paths were weak gates on
+nets that cross a bank's SRAM (784 x 119 um, whose abstract obstructs
+Metal1 to Metal4 in 3,065 rectangles), and the router takes such a net a
+long way round: ``g_bank[9].u_bank/_0525_``
+(``nand3_1``) has its pins 352 um apart and 1,081 um of route, 741 um of it
+on Metal5 and 331 on Metal4; ``u_mbist/_052_`` (``nor4_2``, the BIST fail
+gather) 877 um for 476 um. The platform's RC table gives Metal5 0.086 and
+Metal4 0.166 fF/um, about 0.12 pF for the first route, where extraction at
+maximum RC reads 0.254 pF: the repair after global routing found no
+violation there (rel5: nothing resized or buffered), and the sign-off
+read 3.53 ns of slew against 2.507. The repair after global routing now works to half of
+Liberty's slew and capacitance limits (``flow/grt_pre.tcl``); placement
+keeps the default, since its estimate has no detours and the utilization
+target leaves little area (rel5: 54.84% against at most 55%).
+
 3. Runs
 =======
 
@@ -459,6 +497,32 @@ row is removed). Against rel2's sign-off:
   ``g_bank[5].u_bank/net29214``, at the two router Short markers of
   section 3.7; routing lists the same five places;
 - power 51.78 mW (rel2: 48.65), cell area 1,050,380 um2.
+
+3.10 e11: the ECO's second round with mirrored cells
+----------------------------------------------------
+
+e11 ran the ECO stage's second round of a733101 (``flow/eco.tcl`` with
+``ECO_REROUTE=touched``) on rel5's first-round database and parasitics, on
+four threads (70 minutes), into its own folder. Its repair was rel5's (81
+cells resized, added or moved; estimate -1.152 ns setup, hold met), and
+``stack_clear`` then mirrored the nine ``a21o_1`` of section 2.6, whose nets
+joined the touched ones (234 nets, 181 wires removed, against 198 and 145 in
+rel5's round). The router's markers:
+
+============================== ======= =====
+after                          rel5    e11
+============================== ======= =====
+reroute of the touched nets    5       0
+antenna round 1 (7 nets)       5       0
+antenna round 2 (1 net)        7       0
+============================== ======= =====
+
+with no antenna net left. The flow's final report and GDS (``make
+do-6_report do-gds`` of that database) and ``signoff run --only
+lvs,drc,routing,antenna`` on them: antenna passes, and routing, lvs and
+drc pass every item; each fails only on its pending row, which has nothing
+left to hold (LVS 922 s, routing 876 s, drc 1,758 s on four cores). The
+kit's deck found no M2.b, and LVS no short.
 
 4. Open
 =======
