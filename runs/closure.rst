@@ -524,6 +524,69 @@ drc pass every item; each fails only on its pending row, which has nothing
 left to hold (LVS 922 s, routing 876 s, drc 1,758 s on four cores). The
 kit's deck found no M2.b, and LVS no short.
 
+3.11 rel7
+---------
+
+rel7 ran ``make signoff`` in a clean clone of a733101 (mirrored cells
+locked, repair after global routing to half of the electrical limits, the
+ECO's further routes) on eight threads. A first try of 9a687cd was stopped
+at global routing when the placer was seen to undo the mirroring.
+
+- ``stack_clear`` mirrored 12 cells after detailed placement, 2 after the
+  tree's repair, none after the global-route repair and 1 after the
+  antenna diodes (``g_bank[5].u_bank/_1121_``, set back by the diode
+  legalization).
+- The tree and its repair matched rel5's (+0.007 ns setup, +0.048 /
+  +0.051 ns hold). Global routing had no overflow (5,080,118 um); its
+  repair_design at half the limits found 197 slew and 53 capacitance
+  violations and inserted 217 buffers (+0.1% area). After its repair the
+  flow read -0.174 ns setup and +0.057 / +0.007 ns hold (rel5: -0.215,
+  -0.146 ns hold).
+- Detailed routing reached 0 markers at its tenth pass (21,210, 6,792,
+  6,313, 286, 113, 42, 7, 7, 2, 2, 0; 48 minutes). Its first antenna round
+  (19 nets, 28 diodes) left one marker, a Metal4 short of
+  ``g_bank[10].u_bank/dout_q[32]`` with a VSS via stack's pad at (2,563.2,
+  865.6) um in the east end of channel 5, and one antenna net; the second
+  round left both. The flow's final report: -0.591 ns setup (27
+  endpoints), hold -0.193 ns slow and -0.253 ns fast.
+- The ECO's first round (332 cells resized, added or moved; every net
+  routed again) ended with no marker and no antenna net (94 nets in its
+  first antenna round, one in its second). Its result read -2.183 ns setup
+  (26 endpoints) and -0.336 / -0.413 ns hold with its own extraction.
+- The second round (85 cells; 214 nets touched, 170 wires removed, the
+  other wires kept) stalled in the east end of channel 5: 301 markers at
+  the seventh pass, 192 at the tenth, all in x 2,500 to 2,600 um, y 850 to
+  900 um. It was stopped during its first antenna round; ``make signoff``
+  ended there. The kept wires of untouched nets there do not follow the
+  round's new global route, whose guides the touched nets got; f4a5018
+  rips up every net whose guides come within 20 um of the markers and
+  routes it again (section 3.12).
+
+The first round's database was signed off on its own (variant eco1: the
+flow's final report and GDS of ``eco_round1.odb``, then ``signoff run
+signoff/quail_aeq.toml -D variant=eco1`` on six cores, no record):
+
+- routing, lvs and drc pass every item and fail only on their pending
+  rows, which have nothing left to hold; antenna, grid, ir, power,
+  parasitics, equiv, bench, gatesim and mutants pass;
+- slack: setup -2.183 ns (func, slow; 24 endpoints, from
+  ``g_bank[15].u_bank/ret_sel_q`` to ``g_bank[10].u_bank/chain_out[58]``),
+  hold -0.336 ns slow and -0.395 ns typical (8 endpoints, ``dout_q[42]``
+  to ``chain_out[42]`` of bank 10), recovery -0.123 ns (reset to
+  ``g_bank[10].u_bank/chain_out[40]``);
+- electrical: 48 slew pins (worst ``g_bank[10].u_bank/chain_out[60]`` D,
+  4.151 ns against 2.507) and 14 capacitance pins (``_1119_`` X, 629.3 fF
+  against 300) at the slow corner, all on bank 10's chain stage;
+- clocks: port skew 0.537 ns against 0.5 (``g_lane[2].u_lane/c_r[3]``),
+  and one clock pin at 304.1 ps against 150 at the typical corner
+  (``g_bank[10].u_bank/chain_out[42]``);
+- rebuilt fails, since no view of this database was built.
+
+Every remaining miss of slack and electrical lies on bank 10's chain stage
+in the east end of channel 5, where the ECO's full reroute lengthened the
+nets, and on the port skew of lane 2's ``c_r`` registers behind the operand
+clock gate.
+
 4. Open
 =======
 
