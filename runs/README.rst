@@ -55,6 +55,9 @@ e7         ECO reroute of rel3, one round  -1.577   -14.47   -0.020 0        7  
 rel5-base  make signoff, before the ECO    -2.129   -39.72   -0.146 0        5     1,050,380
 rel5-eco   ECO stage, check failed         -1.374   -1.374   +0.036 0        7     -
 e11        rel5's ECO round 2, mirrored    -1.374   -1.374   +0.050 -        0     -
+rel7-base  make signoff, before the ECO    -0.591   -8.929   -0.253 0        1     -
+rel7-eco1  ECO round 1, signed off         -2.183   -15.22   -0.413 0        0     1,055,690
+rel7-eco2  ECO round 2, stalled, stopped   -        -        -      -        192   -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -71,7 +74,8 @@ Overflow is the global placer's final overflow. Records:
   the readout register stage, grid joins and row halo, clock leaves, the
   ECO stage inside ``make signoff``), with runs s1, eco-rel2 and rel3; then
   the east end of channel 5, the ECO stage's routing (e1 to e9, px-base to
-  px-m3), the via-stack markers, and runs rel4 and rel5.
+  px-m3), the via-stack markers, and runs rel4 and rel5; then the pins
+  under grid via pads, the nets detoured over an SRAM, e11 and rel7.
 - ``route.rst``: the clock tree and the global routes, with runs r1 to r20
   and rel1 and rel2 of the first full pass (readout chains, frozen outline,
   routing around the SRAM columns, detailed routing, the first whole
@@ -85,15 +89,18 @@ report with its own extraction, as for r21 and r22 (repair on the routed
 database); rel2: signoff's slack check, worst over the
 slow, typical and fast corners and both modes; s1: global route parasitics
 after the flow's repair there; eco-rel2, rel3-base, rel4, e7, rel5-base and
+rel7-base: the flow's final report (6_report, slow and fast corners);
+rel7-eco1: signoff's slack check, worst over the corners and both modes;
 rel5-eco and e11: the sign-off's extraction and one session for each mode
 and corner (make signoff-timing), setup at the slow corner and hold the worst
 of the corners; rel5-base agrees with its whole sign-off). DRC of s1,
 eco-rel2, rel3-base, rel4, e7, rel5-base, rel5-eco and e11 is the router's
 count of markers (eco-rel2, rel5-base and rel5-eco counted once per layer
 and box; the kit's
-deck found 3 M2.b on rel5-base and nothing on e11). Overflow of px-base and px-m3 is the
+deck found 3 M2.b on rel5-base and nothing on e11 and rel7-eco1; rel7-eco2
+is the count after its reroute, when it was stopped). Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
-repair at global route. rel5-base's area is the sign-off's cell area. DRC is the detailed
+repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
 router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524
 NW.b1; the router left 42). Global
 route overflow of grt2 to grt4 is a lower bound from the first congestion

@@ -590,26 +590,22 @@ clock gate.
 4. Open
 =======
 
-- Setup: rel5's base database misses by 2.129 ns; after its ECO stage one
-  endpoint misses by 1.374 ns, the BIST fail gather at the spine's top
-  (``u_mbist/_168_`` and ``_170_``, weak gates on long nets). The ``_1186_``
-  gates of five banks drive nets across their own bank at up to 3.64 ns of
-  slew. The ECO repairs timing by sizing and pin swaps only (a buffering
-  move on the routed database stopped with RSZ-0074 in r21), and its
-  repair_design has left these nets in every run; they need buffering
-  before routing or in the ECO. Run e10 tried the second round on rel5's
-  first-round result with ``insert_buffer -buffer_cell sg13g2_buf_8``
-  after the driver of every net that repair_design left over the slew
-  limit (the list was led by the ``_1186_`` nets); OpenROAD stopped with
-  signal 11 at the first insertion, with the sign-off's parasitics loaded.
-- Hold is met at every corner after rel5's ECO stage (+0.036 ns fast); on
-  the base database it missed by 0.146 ns.
-- The ECO stage's check failed in rel5 on one new marker in the east end of
-  channel 5 (``bank_chain[734]``, Metal4 against VSS), left by its second
-  antenna round.
-- The five via-stack places of section 3.7 are two LVS shorts and three
-  M2.b. They need a keep-out for the ``a21o_1`` pin beside each stack, or
-  one cut fewer there.
-- The chain stage registers of bank 10 drive up to 500.9 fF into channel 6.
-- rel5's ECO GDS, its whole sign-off, the views, the activity, the 1.25 x
-  IR run and the abstract check of a database after rel2 were not reached.
+- Slack and electrical: every miss of rel7 eco1 (section 3.11) lies on bank
+  10's chain stage in the east end of channel 5 (setup -2.183 ns, hold
+  -0.413 ns, recovery -0.123 ns, 48 slew and 14 capacitance pins), whose
+  nets the ECO's first round lengthened when it routed every net again.
+  The second round repairs on those parasitics (its estimate: +0.060 ns
+  setup, hold met) but stalled in routing there; section 3.12 gives the
+  run of f4a5018's rip-up on it. The place is also the one where rel7's
+  base route left its last marker and rel5's ECO its new one, and where
+  the east end of channel 5 has overflowed since rel3 (section 3.5). A fix
+  at its cause would give the chain stage of bank 10 room ahead of routing,
+  or take the grid's via stacks out of that pocket, and was not tried.
+- Clocks: the port skew of lane 2's ``c_r[3]`` (0.537 ns against 0.5 on
+  eco1, 0.508 on rel5) comes from the operand clock gate's subtree (in
+  rel5, two delay buffers ahead of the gate and four buffer levels below
+  it). Not yet addressed.
+- Utilization reads 54.95% on eco1 against at most 55%: any further
+  buffering must be paid for in area.
+- The release steps after the ECO stage (views, activity, 1.25 x IR run,
+  abstract check, netlist BIST) have not run on a database after rel2.

@@ -10,16 +10,19 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of run rel5 before its ECO stage (make signoff from a clean clone, commit f79d858; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of run rel7 after its ECO stage's first round (make signoff from a clean clone, commit a733101; variant eco1; flow/layout_image.tcl)](runs/layout.png)
 
 **The block is not signed off.** RTL was frozen at commit 14c4933; one
 change after freeze, a register stage in each readout column (commit
 817a0ba), has its reason from run rel2's sign-off (Block Specification,
 section 12). The outline is 2,646 x 1,890 um. The last whole sign-off is
-that of run rel5's base database, before its ECO stage (`make signoff` from
-a clean clone of f79d858, `runs/signoff.csv`): SIGNOFF FAIL with 24 checks
-passed, LVS failed on one short, and routing, drc, slack, clocks, electrical
-and rebuilt open (`signoff/pending`). The planned size is corrected to the
+that of run rel7's database after the first round of its ECO stage
+(`make signoff` from a clean clone of a733101; the second round stalled in
+routing and was stopped, so the first round's result was signed off as
+variant eco1, `runs/signoff.csv`): routing, LVS, DRC, antenna, grid and IR
+pass, and slack, clocks, electrical and rebuilt are open (`signoff/pending`),
+all but the views and one port register on bank 10's chain stage in the
+east end of channel 5 (`runs/closure.rst`, section 3.11). The planned size is corrected to the
 measured one: 59,232 synthesized cells at NTAPS = 12 against the
 requirements' first estimate of about 32,000 (1.85 times), and the design is
 neither padded nor cut to meet the estimate.
@@ -35,13 +38,13 @@ and the run that gave it (run records in `runs/`).
 | Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel2 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, CI at 1cce3e5 |
-| Setup, 133 MHz | closed at every corner and mode | rel5 base database: func -2.129 ns slow (80 endpoints, BIST fail gather), +1.773 ns typ, +3.406 ns fast; shift passes at every corner. After rel5's ECO stage: func -1.374 ns slow on one endpoint (the same gather), +2.178 typ, +3.415 fast; shift +17.178 ns slow | signoff, rel5 base (f79d858); `make signoff-timing`, rel5 ECO (bef41e3) |
-| Hold | closed at every corner and mode | rel5 base database: -0.031 ns slow, -0.070 ns typ, -0.146 ns fast (2 to 25 endpoints); after rel5's ECO stage: +0.103 / +0.074 / +0.036 ns in func and shift | signoff, rel5 base; `make signoff-timing`, rel5 ECO |
+| Setup, 133 MHz | closed at every corner and mode | rel7 eco1: func -2.183 ns slow (24 endpoints, bank 10's chain stage), +1.660 ns typ, +3.583 ns fast; recovery -0.123 ns slow; shift passes at every corner. rel5 after its ECO stage: func -1.374 ns slow on one endpoint | signoff, rel7 eco1 (a733101); `make signoff-timing`, rel5 ECO (bef41e3) |
+| Hold | closed at every corner and mode | rel7 eco1: -0.336 ns slow, -0.395 ns typ, -0.413 ns fast (8 or 9 endpoints, bank 10's chain stage), in func and shift; rel5 after its ECO stage and e11: met at every corner (+0.050 ns fast in e11) | signoff, rel7 eco1; `make signoff-timing`, rel5 ECO and e11 |
 | Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
-| Utilization | 54% after routing | 54.34% of the core less the keep-out (cells 1,027,331 um2, macros 1,490,889 um2) | `make check-utilization`, rel2 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel5 base database, sparse via lines, at 1.0 x: VDD 6.36 mV (0.53%), VSS 6.81 mV (0.57%). rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel5 base; `make ir-virus`, rel2's database |
-| Power | workload (power virus) | rel5 base database: 51.78 mW (signoff power). rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel5 base; `make activity`, rel2's database |
-| DRC and LVS | clean, no waiver | rel5 base database: DRC 3 (M2.b), no NW.b1; LVS one short (VSS with two signal nets at grid via stacks); router 5 places. rel2: DRC 570 (46 M2.b, 524 NW.b1), LVS clean | signoff, rel5 base; signoff, rel2 |
+| Utilization | 54% after routing | 54.95% of the core less the keep-out (cells 1,055,690 um2, macros 1,490,889 um2), within 0.05 points of the check's upper bound | `make check-utilization` on rel7 eco1 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel7 eco1 at 1.0 x: VDD 7.18 mV (0.60%) at (2589.36, 891.57) um, VSS 6.82 mV (0.57%) at (824.13, 1402.17) um; rel5 base: VDD 6.36 mV, VSS 6.81 mV. rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel7 eco1 and rel5 base; `make ir-virus`, rel2's database |
+| Power | workload (power virus) | rel7 eco1: 52.03 mW (signoff power); rel5 base: 51.78 mW. rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel7 eco1 and rel5 base; `make activity`, rel2's database |
+| DRC and LVS | clean, no waiver | rel7 eco1: the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net; e11 the same. rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel7 eco1; signoff --only, e11; signoff, rel5 base |
 | Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel2's netlist), signoff faults |
 | Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
@@ -125,22 +128,24 @@ Other targets:
 ## Open Items
 
 Open sign-off items stand in `signoff/pending`, each with its figure from
-the whole sign-off of rel5's base database. `runs/closure.rst` records the
-causes, the fixes and runs s1, rel3, e1 to e9, rel4 and rel5.
+the whole sign-off of rel7's ECO first round (variant eco1).
+`runs/closure.rst` records the causes, the fixes and runs s1, rel3, e1 to
+e11, rel4, rel5 and rel7.
 
-- Timing: rel5's base database misses setup by 2.129 ns (func, slow) and
-  hold by up to 0.146 ns (fast), on weak gates driving long nets (the BIST
-  fail gather, the reset fanout, one gate per bank in banks 8, 9 and 12).
-  After the ECO stage one endpoint misses by 1.374 ns (the BIST fail
-  gather) and every hold check is met; the stage's own check failed on one
-  new router marker at the east end of channel 5, so rel5 has no GDS of
-  the ECO variant and no whole sign-off of it.
-- LVS and DRC: two shorts and three M2.b at five places where an
-  `sg13g2_a21o_1` pin lies under a ground via stack of the grid (the same
-  places since s1); the flow has no keep-out for them yet. NW.b1 is clean.
-- Electrical: 45 slew and 9 capacitance pins on rel5's base database; one
-  port register 8 ps over the port skew limit.
-- Release: `views/` holds rel2's views; rel5 did not reach its views,
-  activity, 1.25 x IR run or abstract check, so those stand on rel2's
-  database.
+- Timing and electrical: every setup, hold, recovery, slew and capacitance
+  miss of rel7 eco1 lies on bank 10's chain stage in the east end of
+  channel 5 (setup -2.183 ns, hold -0.413 ns, 48 slew and 14 capacitance
+  pins), where the ECO's full reroute lengthened the nets. The ECO's second
+  round, which repairs on those parasitics, stalled in routing at that
+  place (192 markers); f4a5018 rips up and routes again the nets there,
+  and its run on rel7 (section 3.12) is the next step.
+- Clocks: lane 2's `c_r[3]` is 37 ps over the port skew limit (0.537 ns
+  against 0.5; its registers sit behind the operand clock gate), and one
+  clock pin of bank 10's chain stage is at 304 ps against 150 at the
+  typical corner.
+- Utilization is 54.95%, 0.05 points below the upper bound of the check.
+- Release: `views/` holds rel2's views; no later database has reached the
+  views, the activity, the 1.25 x IR run or the abstract check, so those
+  stand on rel2's database. Release 1.0 needs SIGNOFF PASS under
+  `signoff run --release`, which allows no open item.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
