@@ -587,6 +587,26 @@ in the east end of channel 5, where the ECO's full reroute lengthened the
 nets, and on the port skew of lane 2's ``c_r`` registers behind the operand
 clock gate.
 
+3.12 e12: rip-up of the stalled place
+-------------------------------------
+
+e12 ran the ECO's second round again on rel7's first-round database and
+parasitics with f4a5018's ``flow/eco.tcl`` (eight threads, in rel7's
+clone). Its repair and reroute matched the stalled round (85 cells, 214
+nets, 192 markers after the tenth pass, all in x 2,492 to 2,570 um, y 851
+to 901 um). The rip-up then removed the wires of 756 nets whose guides
+come within 20 um of a marker and routed them again: 3,759 markers at the
+first pass, 1,523, 1,330, 1,270, 734, then 334, 334 and 289 at the tenth,
+285 places, all in the same box (228 on Metal2, 178 shorts). The run was
+stopped there, ahead of its second rip-up, since the first had left more
+markers than the reroute. Routing the nets of that box again along the
+same guides does not close it: the guides of the round's new global route
+give the east end of channel 5 more than the detailed router can use
+there, and bank 10's chain stage, which takes 64 chain bits into the east
+corridor beside it, sits in that place (section 2.2). This is the third
+attempt on that place after the reserve of section 3.5 and the full
+reroute of the ECO's first round.
+
 4. Open
 =======
 
@@ -595,8 +615,8 @@ clock gate.
   -0.413 ns, recovery -0.123 ns, 48 slew and 14 capacitance pins), whose
   nets the ECO's first round lengthened when it routed every net again.
   The second round repairs on those parasitics (its estimate: +0.060 ns
-  setup, hold met) but stalled in routing there; section 3.12 gives the
-  run of f4a5018's rip-up on it. The place is also the one where rel7's
+  setup, hold met) but stalled in routing there, and f4a5018's rip-up
+  of the place left 285 markers (section 3.12). The place is also the one where rel7's
   base route left its last marker and rel5's ECO its new one, and where
   the east end of channel 5 has overflowed since rel3 (section 3.5). A fix
   at its cause would give the chain stage of bank 10 room ahead of routing,

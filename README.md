@@ -137,8 +137,9 @@ e11, rel4, rel5 and rel7.
   channel 5 (setup -2.183 ns, hold -0.413 ns, 48 slew and 14 capacitance
   pins), where the ECO's full reroute lengthened the nets. The ECO's second
   round, which repairs on those parasitics, stalled in routing at that
-  place (192 markers); f4a5018 rips up and routes again the nets there,
-  and its run on rel7 (section 3.12) is the next step.
+  place (192 markers), and a rip-up of the 756 nets there (f4a5018, run
+  e12) left 285. The place needs room for bank 10's chain stage ahead of
+  routing, or the grid's via stacks out of it.
 - Clocks: lane 2's `c_r[3]` is 37 ps over the port skew limit (0.537 ns
   against 0.5; its registers sit behind the operand clock gate), and one
   clock pin of bank 10's chain stage is at 304 ps against 150 at the
