@@ -564,7 +564,10 @@ at global routing when the placer was seen to undo the mirroring.
 
 The first round's database was signed off on its own (variant eco1: the
 flow's final report and GDS of ``eco_round1.odb``, then ``signoff run
-signoff/quail_aeq.toml -D variant=eco1`` on six cores, no record):
+signoff/quail_aeq.toml -D variant=eco1`` on six cores; once the pending
+rows of routing, drc and lvs were removed, the same run with ``--record``
+wrote ``runs/signoff.csv`` and ended in SIGNOFF OPEN with 27 checks passed,
+and slack, clocks, electrical and rebuilt open):
 
 - routing, lvs and drc pass every item and fail only on their pending
   rows, which have nothing left to hold; antenna, grid, ir, power,

@@ -19,8 +19,9 @@ section 12). The outline is 2,646 x 1,890 um. The last whole sign-off is
 that of run rel7's database after the first round of its ECO stage
 (`make signoff` from a clean clone of a733101; the second round stalled in
 routing and was stopped, so the first round's result was signed off as
-variant eco1, `runs/signoff.csv`): routing, LVS, DRC, antenna, grid and IR
-pass, and slack, clocks, electrical and rebuilt are open (`signoff/pending`),
+variant eco1, `runs/signoff.csv`): SIGNOFF OPEN with 27 checks passed,
+routing, LVS, DRC, antenna, grid and IR among them, and slack, clocks,
+electrical and rebuilt open (`signoff/pending`),
 all but the views and one port register on bank 10's chain stage in the
 east end of channel 5 (`runs/closure.rst`, section 3.11). The planned size is corrected to the
 measured one: 59,232 synthesized cells at NTAPS = 12 against the
