@@ -21,10 +21,10 @@ that of run rel7's database after the first round of its ECO stage
 routing and was stopped, so the first round's result was signed off as
 variant eco1, `runs/signoff.csv`): SIGNOFF OPEN with 27 checks passed,
 routing, LVS, DRC, antenna, grid and IR among them, and slack, clocks,
-electrical and rebuilt open (`signoff/pending`),
-all but the views and one port register on bank 10's chain stage in the
-east end of channel 5 (`runs/closure.rst`, section 3.11). The planned size is corrected to the
-measured one: 59,232 synthesized cells at NTAPS = 12 against the
+electrical and rebuilt open (`signoff/pending`). Apart from the views and
+one port register, every open item lies on bank 10's chain stage in the
+east end of channel 5 (`runs/closure.rst`, section 3.11). The planned size
+is corrected to the measured one: 59,232 synthesized cells at NTAPS = 12 against the
 requirements' first estimate of about 32,000 (1.85 times), and the design is
 neither padded nor cut to meet the estimate.
 
