@@ -588,7 +588,12 @@ and slack, clocks, electrical and rebuilt open):
 Every remaining miss of slack and electrical lies on bank 10's chain stage
 in the east end of channel 5, where the ECO's full reroute lengthened the
 nets, and on the port skew of lane 2's ``c_r`` registers behind the operand
-clock gate.
+clock gate. The DEFs of the two databases give the lengths: the nets
+``g_bank[10].u_bank/chain_word[58]`` to ``[60]`` (driven by ``_1121_``,
+``_1120_`` and ``_1119_``) are routed over 258, 284 and 207 um in rel7's
+base database and over 2,822, 2,763 and 2,917 um after the first round,
+the same kind of detour out of the east end of channel 5 as rel3's
+(section 3.5), which the base flow's global route no longer takes.
 
 3.12 e12: rip-up of the stalled place
 -------------------------------------
@@ -621,9 +626,14 @@ reroute of the ECO's first round.
   setup, hold met) but stalled in routing there, and f4a5018's rip-up
   of the place left 285 markers (section 3.12). The place is also the one where rel7's
   base route left its last marker and rel5's ECO its new one, and where
-  the east end of channel 5 has overflowed since rel3 (section 3.5). A fix
-  at its cause would give the chain stage of bank 10 room ahead of routing,
-  or take the grid's via stacks out of that pocket, and was not tried.
+  the east end of channel 5 has overflowed since rel3 (section 3.5). The
+  ECO's own global route detours bank 10's chain words there by 2.5 mm
+  where the base flow's does not; what differs between the two (the
+  flow's pin access step ahead of global routing, the decaps and diodes
+  already placed) is not yet known. A fix at its cause would make the
+  ECO's global route take the base route's course there, give the chain
+  stage of bank 10 room ahead of routing, or take the grid's via stacks
+  out of that pocket; none was tried.
 - Clocks: the port skew of lane 2's ``c_r[3]`` (0.537 ns against 0.5 on
   eco1, 0.508 on rel5) comes from the operand clock gate's subtree (in
   rel5, two delay buffers ahead of the gate and four buffer levels below
