@@ -73,9 +73,10 @@ finish:
 # (flow/eco.tcl). Each round extracts parasitics per corner as at sign-off
 # (flow/extract.tcl), repairs slew and capacitance, resizes, swaps pins and
 # adds hold buffers, and puts diodes on nets that then break the antenna
-# rule. The first round routes the whole block again, globally and in
-# detail; the second, on the first round's parasitics, routes again only
-# the nets it touched. Then the flow's own final report and GDS. The stage
+# rule. Both rounds route in the routed database's own guides wherever a
+# net's pins still lie in them, and in a new global route's only elsewhere.
+# The first round routes the whole block again in detail; the second, on
+# the first round's parasitics, routes again only the nets it touched. Then the flow's own final report and GDS. The stage
 # fails on an antenna violation, or when its result has more router markers
 # than the routed database, or one at a new place. Judge it with signoff
 # run ... -D variant=eco.

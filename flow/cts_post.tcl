@@ -99,6 +99,42 @@ proc clock_groups {sinks span} {
   return $groups
 }
 
+# Port registers stay on their branch's net. A leaf buffer adds a stage to
+# its sinks, and the specification holds the clock arrival of the registers
+# on port paths within 0.5 ns of their mean at every corner. In rel7,
+# g_lane[2].u_lane/c_r[3], a register on a port path, hung with two others
+# on a leaf buffer (sg13g2_buf_8) below a sg13g2_buf_16 branch of lane 2's
+# operand clock gate, and was clocked 0.537 ns after the mean (rel7 eco1
+# sign-off, clocks). Port paths start at the data and scan inputs (resets,
+# scan_en and test_mode aside) and end at the outputs; in rel7's tree
+# database they have 147 registers at their ends (run g13).
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {![string match rst_* $name] && $name ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set port_ends {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_ends [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_ends [get_property $path startpoint]
+}
+# The timer's names have no escapes; the database's have them before brackets.
+set port_registers {}
+foreach pin $port_ends {
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "clock leaves: [dict size $port_registers] port registers stay on their nets"
+if {[dict size $port_registers] == 0} {
+  error "clock leaves: no register found on a port path"
+}
+
 set clock_drivers {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -123,7 +159,8 @@ foreach driver $clock_drivers {
   set dy [plan::um $dy]
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {$iterm eq $out || ![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {$iterm eq $out || ![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+        || [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y

@@ -168,6 +168,104 @@ if {$::env(ECO_REROUTE) eq "all"} {
 }
 
 # ------------------------------------------------------------------------------
+# Global route of the input
+# ------------------------------------------------------------------------------
+
+# The input's guides are those that its wires were routed in. A new global
+# route of the whole block takes another course at the east end of channel
+# 5: on rel7's routed database, with the wires removed, it gave
+# g_bank[10].u_bank/chain_word[58] and chain_word[42] guides from x 1,771 um
+# to 2,635 um (2,880 um of guides against 562 in the input, run g13), and
+# the ECO's first round, which routed from such guides, lengthened bank 10's
+# chain words from 207 to 284 um to 2.8 mm. Its second round kept the wires
+# of untouched nets while their guides were the new route's, and stalled in
+# the same place (sections 3.11 and 3.12 of runs/closure.rst). So every net
+# whose pins all lie in its input guides is routed in those; only the others
+# (new nets, and nets whose cells moved out of their guides) take the new
+# global route's.
+proc save_guides {} {
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+# A pin counts as inside when the centre of its shapes lies in a guide.
+proc pins_in_guides {net guides} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach point $points {
+    lassign $point x y
+    set inside 0
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Puts the input's guides back on every net whose pins they still cover.
+# Returns the counts of nets given their input guides and of nets left with
+# the new global route's.
+proc restore_guides {saved label} {
+  set block [ord::get_db_block]
+  set restored 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $saved $name] || ![pins_in_guides $net [dict get $saved $name]]} {
+      incr kept
+      continue
+    }
+    $net clearGuides
+    foreach guide [dict get $saved $name] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $created setIsJumper $jumper
+      $created setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  puts "eco: guides ($label): $restored nets in their input guides, $kept in the new global route's"
+  return [list $restored $kept]
+}
+
+set input_guides [save_guides]
+puts "eco: input guides of [dict size $input_guides] nets saved"
+if {[dict size $input_guides] == 0} {
+  error "eco: $::env(IN_ODB) holds no global route guides"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -317,36 +415,24 @@ puts "eco: $changed cells resized, added or moved, $removed removed; [dict size 
 
 global_route -end_incremental
 
-# Every signal net is then routed again, globally and in detail. With the
-# other wires kept, the incremental route of the touched nets overflowed at
-# the east end of channel 5 (40 with 1,213 nets routed, run e3), where the
-# base route had already detoured nets by up to 2 mm, and the router
-# stalled there: 9,553 markers after its first iteration on rel3, 9,750
-# with the decaps kept (run e1), and 3,624 of e1's 4,791 markers after two
-# iterations lay in one 100 um square (x 2,500, y 800). Routed in detail from
-# the same guides without the old wires, it stalled as well (2,606 after
-# seven iterations, run e2). A new global route of every net, with the
-# reserve of flow/fastroute.tcl, had no overflow on the same database
-# (run e6, and run e8 in this stage's own session), and the detailed route
-# from it took the base route's course: 21,108, 6,610, 6,420, 174, 32, 25,
-# 25, 8 and 7 markers in 21 minutes on eight threads (run e7), six of the
-# seven at the input's places beside grid via pads.
-# A second round (ECO_REROUTE = touched) on a database that the first round
-# routed anew keeps the other wires and routes only the touched nets again.
+# Routing from the input's guides (see above). With ECO_REROUTE = all, every
+# signal wire goes and the detailed router routes the block again from those
+# guides, as the flow's own detailed route did; with touched, the other wires
+# stay, and the touched nets are routed among them.
+# (Earlier forms of this stage routed every net from a new global route:
+# on rel3 and rel7 that route detoured nets at the east end of channel 5,
+# and where the other wires were kept, their guides no longer matched them
+# and the router stalled there; runs e1 to e8, rel7's rounds and e12.)
+restore_guides $input_guides reroute
 if {$::env(ECO_REROUTE) eq "all"} {
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-      $net clearGuides
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  puts "eco: every signal wire removed ($cleared more), global route of every net"
-  global_route -congestion_iterations 60 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file [file rootname $::env(DRC_REPORT)]_congestion.rpt
+  puts "eco: every signal wire removed ($cleared more)"
 } elseif {$::env(ECO_REROUTE) ne "touched"} {
   error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or touched"
 }
@@ -368,6 +454,7 @@ while {([llength $markers_routed] > [llength $markers_in]
         || [llength [new_markers $markers_routed $markers_in]] > 0) && $ripup < 2} {
   incr ripup
   set removed [ripup_around $markers_routed 20.0]
+  restore_guides $input_guides ripup$ripup
   set ripup_drc [file rootname $::env(DRC_REPORT)]_ripup$ripup.rpt
   detailed_route -output_drc $ripup_drc {*}$route_arguments
   set markers_routed [report_markers $ripup_drc]
@@ -402,6 +489,7 @@ while {$antenna_nets > 0 && $round < 2} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  restore_guides $input_guides antenna$round
   set antenna_drc [file rootname $::env(DRC_REPORT)]_antenna$round.rpt
   detailed_route -output_drc $antenna_drc {*}$route_arguments
   set markers_routed [report_markers $antenna_drc]
@@ -418,6 +506,7 @@ while {([llength $markers_routed] > [llength $markers_in]
         || [llength [new_markers $markers_routed $markers_in]] > 0) && $retry < 2} {
   incr retry
   set removed [ripup_around $markers_routed 20.0]
+  restore_guides $input_guides retry$retry
   set retry_drc [file rootname $::env(DRC_REPORT)]_retry$retry.rpt
   detailed_route -output_drc $retry_drc {*}$route_arguments
   set markers_routed [report_markers $retry_drc]
