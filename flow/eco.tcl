@@ -202,23 +202,26 @@ proc save_guides {} {
   return $saved
 }
 
-# A pin counts as inside when the centre of its shapes lies in a guide.
+# A pin counts as inside when its shapes' box meets a guide. The router
+# reaches a pin from the global-route cell that holds its access point, and
+# many pins straddle a cell's edge (on rel7's routed database, 8,975 nets
+# had a pin whose centre lay up to half a micrometre outside its guides).
 proc pins_in_guides {net guides} {
-  set points {}
+  set boxes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  foreach point $points {
-    lassign $point x y
+  foreach box $boxes {
+    lassign $box px0 py0 px1 py1
     set inside 0
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      if {$px0 <= $x1 && $x0 <= $px1 && $py0 <= $y1 && $y0 <= $py1} {
         set inside 1
         break
       }
