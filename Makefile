@@ -74,9 +74,11 @@ finish:
 # (flow/extract.tcl), repairs slew and capacitance, resizes, swaps pins and
 # adds hold buffers, and puts diodes on nets that then break the antenna
 # rule. Both rounds route in the routed database's own guides wherever a
-# net's pins still lie in them, and in a new global route's only elsewhere.
-# The first round routes the whole block again in detail; the second, on
-# the first round's parasitics, routes again only the nets it touched. Then the flow's own final report and GDS. The stage
+# net's pins still lie in them, and in a new global route's only elsewhere,
+# and route again in detail only the nets they touched, among the others'
+# wires (the second on the first round's parasitics). On rel7's routed
+# database that left 11 router markers where routing every net again left
+# 27 (runs e13t and e13a). Then the flow's own final report and GDS. The stage
 # fails on an antenna violation, or when its result has more router markers
 # than the routed database, or one at a new place. Judge it with signoff
 # run ... -D variant=eco.
@@ -98,14 +100,14 @@ eco:
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/spef_in \
 	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract.log; test $${PIPESTATUS[0]} -eq 0
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(ECO_RESULTS)/spef_in \
-	  ECO_REROUTE=all MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt \
+	  ECO_ROUND=1 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt \
 	  OUT_ODB=$(ECO_RESULTS)/eco_round1.odb OUT_SDC=$(ECO_RESULTS)/eco_round1.sdc \
 	  DRC_REPORT=$(ECO_REPORTS)/eco_round1_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_round1_antennas.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round1.log; test $${PIPESTATUS[0]} -eq 0
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(ECO_RESULTS)/eco_round1.odb SPEF_DIR=$(ECO_RESULTS)/spef_round1 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round1.log; test $${PIPESTATUS[0]} -eq 0
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round1.odb SPEF_DIR=$(ECO_RESULTS)/spef_round1 \
-	  ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt \
+	  ECO_ROUND=2 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt \
 	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_antennas.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log; test $${PIPESTATUS[0]} -eq 0

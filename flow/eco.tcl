@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 suppress_message STA 1010
 
 foreach name {SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR IN_ODB SPEF_DIR OUT_ODB OUT_SDC
-              DRC_REPORT ANTENNA_REPORT FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION ECO_REROUTE MARKERS_FILE} {
+              DRC_REPORT ANTENNA_REPORT FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION ECO_ROUND ECO_REROUTE MARKERS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
@@ -83,46 +83,6 @@ proc report_markers {file} {
   return [dict keys $found]
 }
 
-# Every signal net whose guides reach within a margin of a marker loses its
-# wire; the router then routes those nets again from their guides. Returns
-# the number of wires removed.
-proc ripup_around {markers margin_um} {
-  set block [ord::get_db_block]
-  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach marker $markers {
-    lassign $marker layer x0 y0 x1 y1
-    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  }
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    # The router keeps a wire inside its net's guides.
-    set hit 0
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] wx0 wy0 wx1 wy1
-      foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$wx0 <= $bx1 && $bx0 <= $wx1 && $wy0 <= $by1 && $by0 <= $wy1} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        break
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  return $removed
-}
-
 # Markers with none of the input's within a micron on the same layer
 proc new_markers {markers known} {
   set reach [[ord::get_db_block] getDbUnitsPerMicron]
@@ -156,7 +116,10 @@ puts "eco: router markers of the input: [llength $markers_in] ([$input_category 
 # The stage runs in two rounds (Makefile, eco). The first writes the routed
 # database's markers to MARKERS_FILE; the second judges its result against
 # them, so that the stage as a whole is held to the routed database.
-if {$::env(ECO_REROUTE) eq "all"} {
+if {$::env(ECO_ROUND) ni {1 2}} {
+  error "eco: ECO_ROUND is '$::env(ECO_ROUND)', not 1 or 2"
+}
+if {$::env(ECO_ROUND) == 1} {
   set markers_file [open $::env(MARKERS_FILE) w]
   puts $markers_file [join $markers_in "\n"]
   close $markers_file
@@ -445,24 +408,11 @@ detailed_route -output_drc $::env(DRC_REPORT) {*}$route_arguments
 set markers_routed [report_markers $::env(DRC_REPORT)]
 puts "eco: router markers after the reroute: [llength $markers_routed]"
 
-# With the other wires kept, the reroute of the touched nets stalled in the
-# east end of channel 5 in rel7's second round (301 markers at the seventh
-# pass, 192 at the tenth, all in x 2,500 to 2,600 um, y 850 to 900 um): the
-# kept wires there do not follow the new global route's guides. Where the
-# route leaves more markers than the input had, or one at a new place,
-# every net whose guides come within 20 um of a marker loses its wire and
-# is routed again from its guides, at most twice.
-set ripup 0
-while {([llength $markers_routed] > [llength $markers_in]
-        || [llength [new_markers $markers_routed $markers_in]] > 0) && $ripup < 2} {
-  incr ripup
-  set removed [ripup_around $markers_routed 20.0]
-  restore_guides $input_guides ripup$ripup
-  set ripup_drc [file rootname $::env(DRC_REPORT)]_ripup$ripup.rpt
-  detailed_route -output_drc $ripup_drc {*}$route_arguments
-  set markers_routed [report_markers $ripup_drc]
-  puts "eco: router markers after rip-up $ripup ($removed wires removed): [llength $markers_routed]"
-}
+# No rip-up follows. Removing the wires of every net whose guides came
+# within 20 um of a marker and routing them again left more markers than
+# before in each of three tries, all at the east end of channel 5: 192 to
+# 285 (run e12), 11 to 101 (e13t) and 27 to 48 (e13a); the markers there sat
+# on the grid's via stacks, which flow/stack_gap.tcl now leaves out.
 set markers_before_antennas [llength $markers_routed]
 
 # ------------------------------------------------------------------------------
@@ -500,25 +450,6 @@ while {$antenna_nets > 0 && $round < 2} {
   set antenna_nets [check_antennas -report_file $::env(ANTENNA_REPORT)]
 }
 
-# A route after a diode can open a crowded place again and stop at its
-# iteration limit with markers there (rel5's second round: one diode, 457
-# markers at its first pass, 16 at its tenth, one of them at a new place).
-# Such places are ripped up and routed again as above, at most twice.
-set retry 0
-while {([llength $markers_routed] > [llength $markers_in]
-        || [llength [new_markers $markers_routed $markers_in]] > 0) && $retry < 2} {
-  incr retry
-  set removed [ripup_around $markers_routed 20.0]
-  restore_guides $input_guides retry$retry
-  set retry_drc [file rootname $::env(DRC_REPORT)]_retry$retry.rpt
-  detailed_route -output_drc $retry_drc {*}$route_arguments
-  set markers_routed [report_markers $retry_drc]
-  puts "eco: router markers after further route $retry ($removed wires removed): [llength $markers_routed]"
-}
-if {$retry > 0} {
-  set antenna_nets [check_antennas -report_file $::env(ANTENNA_REPORT)]
-}
-
 # ------------------------------------------------------------------------------
 # Fill and output
 # ------------------------------------------------------------------------------
@@ -547,7 +478,7 @@ foreach marker $markers_new {
 # result, whose antenna rounds also take the nets that the first left (rel5:
 # 107 nets after the first round's reroute, 6 after one antenna round, 1
 # after two).
-if {$::env(ECO_REROUTE) eq "all"} {
+if {$::env(ECO_ROUND) == 1} {
   exit 0
 }
 if {$antenna_nets > 0} {

@@ -49,3 +49,6 @@ foreach pad [plan::supply_pads] {
   }
   puts [format "feed pad %-3s at (%8.2f, %8.2f)" $net_name $x $y]
 }
+
+# No rail via stacks at the east end of channel 5 (flow/stack_gap.tcl).
+source [file join [file dirname [info script]] stack_gap.tcl]

@@ -125,6 +125,62 @@ Liberty's slew and capacitance limits (``flow/grt_pre.tcl``); placement
 keeps the default, since its estimate has no detours and the utilization
 target leaves little area (rel5: 54.84% against at most 55%).
 
+2.8 The ECO's own global route
+------------------------------
+
+Every miss of rel7 eco1 lay on nets that the ECO's first round had routed
+anew. That round removed every signal wire and its guides and routed the
+block again from a new global route. Run g13 gave rel7's routed database
+(``6_final.odb`` of the base flow) that new global route, with its filler
+cells and wires removed and the layer reserve of ``flow/fastroute.tcl``,
+in sessions of its own on four threads. It measured the guides of five nets
+of the pocket, as the sum of their boxes' long sides:
+
+==================================== =========================== =============================
+net                                  input guides                new global route
+==================================== =========================== =============================
+``g_bank[10].u_bank/chain_word[58]`` x 2,556 to 2,635 um, 562 um x 1,771 to 2,635 um, 2,880 um
+``g_bank[10].u_bank/chain_word[59]`` x 2,585 to 2,646 um, 367 um x 2,585 to 2,635 um, 418 um
+``g_bank[10].u_bank/chain_word[60]`` x 2,578 to 2,614 um, 281 um x 2,578 to 2,635 um, 353 um
+``g_bank[10].u_bank/chain_word[42]`` x 2,534 to 2,646 um, 540 um x 1,764 to 2,635 um, 2,844 um
+``g_bank[11].u_bank/_0197_``         x 2,520 to 2,578 um, 180 um x 2,520 to 2,578 um, 144 um
+==================================== =========================== =============================
+
+The flow's pin access step ahead of the global route changed none of
+these figures (the same run with ``pin_access`` first). The input's
+guides, in which the flow's detailed router had converged, already
+existed, and the east end of channel 5 is the place where any new global
+route of this block has to detour someone (section 3.5): with decaps,
+diodes and the ECO's cells in place, the new route picked bank 10's
+chain words. The second round kept the untouched nets' wires, but the
+session's global route had replaced their guides, so the wires no longer
+lay in them, and the router stalled where the two differed (section
+3.12).
+
+``flow/eco.tcl`` now saves every net's guides before its own global
+route. Before each detailed route it puts them back on every net whose
+pins all meet them, so that only new nets, and nets whose cells moved out
+of their guides, keep the new global route's. A pin counts as inside when
+its shapes' box meets a guide. A test of the pin's centre left 8,975 nets
+of rel7's database uncovered, since many pins straddle the edge of a
+global-route cell; with the box test every net of that database is
+covered.
+
+2.9 Port registers under leaf buffers
+-------------------------------------
+
+The port skew of rel7 eco1 (0.537 ns against 0.5) was on
+``g_lane[2].u_lane/c_r[3]``. In rel7's routed database that register is
+clocked through lane 2's operand clock gate, three ``sg13g2_buf_16``
+levels of its subtree and then ``clock_leaf_5330683``, an ``sg13g2_buf_8``
+that the long-leaf step of section 2.4 put in for it and two other
+``c_r`` registers. That leaf buffer adds a stage that no other branch has. The
+step now leaves registers on port paths on their branch's net. These are
+the ends of paths from the data and scan inputs (not the resets,
+``scan_en`` or ``test_mode``) and the starts of paths to the outputs:
+147 registers in rel7's tree database (run g13), ``c_r[3]`` among them,
+as the last register of scan chain 5.
+
 3. Runs
 =======
 
