@@ -10,7 +10,8 @@ readers who had no part in it. Each read worked concrete cases through the
 plan and reported only faults that it could show. A second review of the plan
 added the cases C1 to C4, and a review of the first full pass to GDS (run
 rel2) added L1 to L11; runs rel3 and e1 to e9 of the closure showed L12
-and L13, and rel5 showed L14 and L15. The findings are listed below with
+and L13, rel5 showed L14 and L15, and rel7 with runs g13 and e13 showed
+L16 and L17. The findings are listed below with
 the failing case, the fix now in the specification or the flow and the test or run that covers
 it. The outcome of each L finding on the release run is given in
 ``runs/closure.rst``.
@@ -247,3 +248,23 @@ the top-level testbench.
      - The repair after global routing works to half of Liberty's slew and
        capacitance limits (``flow/grt_pre.tcl``).
      - signoff electrical on the release run
+   * - L16
+     - The ECO's new global route of the whole block detours bank 10's
+       chain words by 2.3 mm at the east end of channel 5, where the
+       routed database's own guides do not (run g13), and the kept wires
+       of its second round no longer lie in their guides; every remaining
+       router marker there sits on the 6 um via stacks of the east VSS
+       feed strap.
+     - high
+     - The ECO routes each net in its input guides wherever its pins still
+       lie in them, and only the touched nets again; the feed strap's rail
+       stacks over the last 60 um of channel 5 are left out
+       (``flow/stack_gap.tcl``).
+     - ``runs/closure.rst`` (g13, e13a, e13t, e14); signoff routing and ir
+       on the release run
+   * - L17
+     - A port register on a long-leaf clock buffer is clocked 0.537 ns
+       after the port registers' mean (rel7 eco1).
+     - medium
+     - The long-leaf step leaves registers on port paths on their branch.
+     - signoff clocks on the release run

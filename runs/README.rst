@@ -59,6 +59,10 @@ rel7-base  make signoff, before the ECO    -0.591   -8.929   -0.253 0        1  
 rel7-eco1  ECO round 1, signed off         -2.183   -15.22   -0.413 0        0     1,055,690
 rel7-eco2  ECO round 2, stalled, stopped   -        -        -      -        192   -
 e12        rel7's round 2 with rip-up      -        -        -      -        285   -
+g13        rel7 guides, new global route   -        -        -      0        -     -
+e13a       rel7 ECO round 1, every net     -        -        -      -        27    -
+e13t       rel7 ECO round 1, touched nets  -        -        -      -        11    -
+e14        rel7 ECO with stack gap         -0.188   -0.362   0.038  -        0     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -76,7 +80,10 @@ Overflow is the global placer's final overflow. Records:
   ECO stage inside ``make signoff``), with runs s1, eco-rel2 and rel3; then
   the east end of channel 5, the ECO stage's routing (e1 to e9, px-base to
   px-m3), the via-stack markers, and runs rel4 and rel5; then the pins
-  under grid via pads, the nets detoured over an SRAM, e11, rel7 and e12.
+  under grid via pads, the nets detoured over an SRAM, e11, rel7 and e12;
+  then the ECO's own global route, port registers under leaf buffers and
+  the rail via stacks at the east end of channel 5, with g13, e13a, e13t
+  and e14.
 - ``route.rst``: the clock tree and the global routes, with runs r1 to r20
   and rel1 and rel2 of the first full pass (readout chains, frozen outline,
   routing around the SRAM columns, detailed routing, the first whole
@@ -100,7 +107,11 @@ count of markers (eco-rel2, rel5-base and rel5-eco counted once per layer
 and box; the kit's
 deck found 3 M2.b on rel5-base and nothing on e11 and rel7-eco1; rel7-eco2
 is the count after its reroute, when it was stopped, e12's after its first
-rip-up). Overflow of px-base and px-m3 is the
+rip-up, e13a's and e13t's after their reroutes, before the rip-ups that
+were stopped, and e14's after its second round). e14's WNS, TNS and Hold
+are its second round's timing of its first round's database with the
+sign-off's extraction (setup at the slow corner, hold the worse of the
+slow and fast corners). g13's overflow is its global route's. Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
 router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524

@@ -181,6 +181,26 @@ the ends of paths from the data and scan inputs (not the resets,
 147 registers in rel7's tree database (run g13), ``c_r[3]`` among them,
 as the last register of scan chain 5.
 
+2.10 Rail via stacks at the east end of channel 5
+------------------------------------------------
+
+Each TopMetal1 strap joins every followpin of its net below it with a stack
+of Via1 to TopVia1 as wide as the strap: 6 um, with 14 cuts on each level
+from Via1 to Via4. A strap so puts a 6 um wall on Metal2 to Metal4 at every
+second row. The east VSS feed strap (x 2,560 to 2,566 um) crosses the east
+end of channel 5, where the readout gates of banks 10 and 11 and the chain
+stage after bank 10 sit. Every router marker that the ECO left there sat on
+those stacks: all eleven after the reroute of e13t (shorts with VSS on
+Metal2 to Metal4 at y 850.4, 865.5, 873.0 and 880.6 um, and Metal2
+spacing beside them). So did rel7's base route's last marker (Metal4,
+y 865.5 um). ``flow/stack_gap.tcl``, run after the feed pads, removes the
+rail stacks of every strap over the last 60 um of channel 5: 9 stacks, 54
+via and pad shapes, in rel7's floorplan. The vias of the Metal5 straps
+stay. The rows there keep their supply through the followpins from the
+next VSS strap (x 2,482 um) and through the two Metal5 straps of each net
+over the channel. The east VSS feed pads lie at y 472.5 and 1,417.5 um,
+far from the channel.
+
 3. Runs
 =======
 
@@ -670,6 +690,50 @@ there, and bank 10's chain stage, which takes 64 chain bits into the east
 corridor beside it, sits in that place (section 2.2). This is the third
 attempt on that place after the reserve of section 3.5 and the full
 reroute of the ECO's first round.
+
+3.13 g13, e13a, e13t and e14: the ECO on rel7's routed database
+---------------------------------------------------------------
+
+All four ran in sessions of their own on rel7's base databases and its
+first-round parasitics (``spef_in``), beside the release run of the next
+commit.
+
+- g13 (four threads): the guide measurements of section 2.8, the pin
+  access comparison, the clock path of ``g_lane[2].u_lane/c_r[3]`` in the
+  routed database (section 2.9), and the port registers of the tree
+  database (147, by the timer's paths from the data and scan inputs and
+  to the outputs).
+- e13a (f4a5018's two-round scheme with 99632bd's guides, eight threads):
+  the first round with every signal wire removed and each net routed
+  again in its input guides, 530 nets on the new global route's. The same
+  332 cells were repaired as in rel7's round. The router went 21,821,
+  6,945, 6,829, 484, 197, 164, 117, 90, 70, 70 and 27 markers in ten
+  passes, all 27 at the east end of channel 5 (x 2,559 to 2,567 um). The
+  rip-up then raised them (2,206 at its first pass, 48 at its tenth), and
+  the run was stopped there.
+- e13t (the same with the other wires kept, four threads): 2,791, 1,215,
+  1,126, 172, 134, 86, 86, 13, 11, 11 and 11 markers. All eleven were
+  shorts with VSS or spacing beside the east VSS feed strap's rail
+  stacks (section 2.10). The rip-up raised them to 101 after seven
+  passes, and the run was stopped there.
+- e14 (ca22d14's ``flow/eco.tcl``, four threads): rel7's routed database
+  with ``flow/stack_gap.tcl`` applied (54 shapes removed), then both rounds
+  as ``make eco`` runs them. Round 1 repaired the same 332 cells, routed
+  the touched nets in 2,819, 1,145, 1,094, 114, 9 and 0 markers, and
+  left 10 antenna nets. The first antenna round routed to 0 markers in
+  eight passes and left 1 net.
+  The second antenna round routed to 0 markers and left no antenna net,
+  so the first round ended with no router marker and no antenna net,
+  where the input had one marker. Its database, extracted, read setup
+  -0.188 ns (2 endpoints) and hold +0.056 ns slow and +0.038 ns fast in
+  the second round's own timing, against -1.226 ns, -0.212 ns and
+  -0.118 ns on the input. rel7's first round read -2.183 ns at sign-off.
+  The second round repaired 23 cells (its estimate: setup +0.053 ns, hold
+  +0.056 ns and +0.050 ns), routed 45 nets to 0 markers in nine passes,
+  gave one antenna net a diode, and routed again to 0 markers. It ended
+  with no router marker and no antenna net, and passed the stage check.
+  That database was neither extracted nor signed off, since the
+  floorplan of ca22d14 leaves the stacks out from the start (run rel9).
 
 4. Open
 =======
