@@ -113,6 +113,10 @@ eco:
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) \
 	  FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+# The flow's finish copies the routed stage's SDC to 6_final.sdc; the ECO
+# variant has no routed stage, so its own SDC is copied (the power and IR
+# steps read 6_final.sdc; rel9's release run failed there without it).
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # ------------------------------------------------------------------------------
 # Checks
