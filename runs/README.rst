@@ -63,6 +63,8 @@ g13        rel7 guides, new global route   -        -        -      0        -  
 e13a       rel7 ECO round 1, every net     -        -        -      -        27    -
 e13t       rel7 ECO round 1, touched nets  -        -        -      -        11    -
 e14        rel7 ECO with stack gap         -0.188   -0.362   0.038  -        0     -
+rel9-base  make signoff, before the ECO    -2.430   -49.18   -0.241 0        0     -
+rel9       make signoff, ECO, signed off   -0.160   -1.400   +0.050 0        0     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -83,7 +85,7 @@ Overflow is the global placer's final overflow. Records:
   under grid via pads, the nets detoured over an SRAM, e11, rel7 and e12;
   then the ECO's own global route, port registers under leaf buffers and
   the rail via stacks at the east end of channel 5, with g13, e13a, e13t
-  and e14.
+  and e14; then rel9.
 - ``route.rst``: the clock tree and the global routes, with runs r1 to r20
   and rel1 and rel2 of the first full pass (readout chains, frozen outline,
   routing around the SRAM columns, detailed routing, the first whole
@@ -111,7 +113,14 @@ rip-up, e13a's and e13t's after their reroutes, before the rip-ups that
 were stopped, and e14's after its second round). e14's WNS, TNS and Hold
 are its second round's timing of its first round's database with the
 sign-off's extraction (setup at the slow corner, hold the worse of the
-slow and fast corners). g13's overflow is its global route's. Overflow of px-base and px-m3 is the
+slow and fast corners). g13's overflow is its global route's. rel9-base:
+the flow's final report of the base database with the sign-off's
+extraction, one session a mode and corner (func, slow; hold the worst of
+the corners); rel9: setup from its whole sign-off (``signoff run`` in a
+run of its own on the ECO stage's database), hold from the flow's final
+report of that database (the sign-off's hold items all pass); DRC of
+rel9-base and rel9 is the router's count of markers, and the overflow
+rel9's global route's. Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
 router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524

@@ -735,30 +735,72 @@ commit.
   That database was neither extracted nor signed off, since the
   floorplan of ca22d14 leaves the stacks out from the start (run rel9).
 
+3.14 rel9: make signoff from a clean clone of ca22d14
+-----------------------------------------------------
+
+rel9 is ``make signoff`` from a clean clone of ca22d14 (the guides of the
+ECO, the port registers on their branch, the stack gap, and the ECO's
+touched-only rounds), eight threads. rel8, the same from 079b0fe (before
+the stack gap), was stopped in its detailed route once e13t had shown the
+stacks.
+
+- Floorplan: the stack gap removed 54 shapes (9 stacks). Tree: the
+  long-leaf step kept 147 port registers on their nets and put 80
+  buffers on 47 nets; after repair +0.007 ns setup and +0.048 and
+  +0.051 ns hold (placement parasitics), as in rel7.
+- Global route: no overflow, 5,084,208 um. After the repair there: setup
+  -0.521 ns (28 endpoints, ``g_bank[15].u_bank/ret_sel_q`` to
+  ``g_bank[10].u_bank/chain_out[55]``), hold +0.045 ns slow and -0.202 ns
+  fast.
+- Detailed route: 20,921 markers at the first pass and none at the
+  eighth. The antenna repair's routes also ended at none.
+- Base timing (flow's final report, the sign-off's extraction, one session
+  a mode and corner): func setup -2.430 ns slow on 76 endpoints, all on
+  bank 10's chain stage, where ``ret_sel_q`` drives six ``sg13g2_buf_1``
+  in a row (1.1 to 1.8 ns of slew each); hold -0.241 ns slow and -0.099 ns
+  fast.
+- ECO round 1: 221 cells resized or added, 475 nets touched, 322 of them on
+  the new global route's guides. The reroute went 3,464 markers at the
+  first pass, then 1,254, 1,142, 265, 197, 88, 19, 4, 1, 1 and 1. The last
+  was a Metal2 spacing of one net (``g_bank[11].u_bank/_0530_``, beside
+  the A1 pin of ``_1292_``, an ``a21oi_1``, at 2,545.3, 878.8 um), which both antenna
+  rounds left too. The round ended with 1 antenna net. Its database,
+  extracted, read setup -0.191 ns (17 endpoints) and hold +0.053 ns slow
+  and +0.051 ns fast.
+- ECO round 2: 8 cells, 27 nets (estimate: setup +0.058 ns), rerouted to
+  no marker in five passes; one antenna net got a diode and its route
+  ended with no marker. The stage check passed (no marker, no antenna
+  net). ``release-flow`` passed in 11,253 s.
+- The flow's final report of the ECO's database: func setup -0.160 ns at
+  the slow corner (16 endpoints, ``u_taps/same_sign_q`` to
+  ``u_taps/g_tap[3].g_part[0].coef_q[10]``; the path's ``_14175_``,
+  an ``o21ai_1``, drives 44 fF at 0.68 ns of slew), +2.754 ns typical,
+  +3.417 ns fast; hold +0.053, +0.065 and +0.050 ns; shift met at every
+  corner.
+- The release steps ``activity``, ``ir-virus`` and ``ir-virus-selftest``
+  failed: the ECO variant had no ``6_final.sdc``, which the flow's finish
+  copies from the routed stage (2379887 adds the copy to the ECO stage).
+
 4. Open
 =======
 
-- Slack and electrical: every miss of rel7 eco1 (section 3.11) lies on bank
-  10's chain stage in the east end of channel 5 (setup -2.183 ns, hold
-  -0.413 ns, recovery -0.123 ns, 48 slew and 14 capacitance pins), whose
-  nets the ECO's first round lengthened when it routed every net again.
-  The second round repairs on those parasitics (its estimate: +0.060 ns
-  setup, hold met) but stalled in routing there, and f4a5018's rip-up
-  of the place left 285 markers (section 3.12). The place is also the one where rel7's
-  base route left its last marker and rel5's ECO its new one, and where
-  the east end of channel 5 has overflowed since rel3 (section 3.5). The
-  ECO's own global route detours bank 10's chain words there by 2.5 mm
-  where the base flow's does not; what differs between the two (the
-  flow's pin access step ahead of global routing, the decaps and diodes
-  already placed) is not yet known. A fix at its cause would make the
-  ECO's global route take the base route's course there, give the chain
-  stage of bank 10 room ahead of routing, or take the grid's via stacks
-  out of that pocket; none was tried.
-- Clocks: the port skew of lane 2's ``c_r[3]`` (0.537 ns against 0.5 on
-  eco1, 0.508 on rel5) comes from the operand clock gate's subtree (in
-  rel5, two delay buffers ahead of the gate and four buffer levels below
-  it). Not yet addressed.
-- Utilization reads 54.95% on eco1 against at most 55%: any further
-  buffering must be paid for in area.
-- The release steps after the ECO stage (views, activity, 1.25 x IR run,
-  abstract check, netlist BIST) have not run on a database after rel2.
+- Slack: rel9's whole sign-off misses setup by 0.160 ns on 16 endpoints
+  of the tap update at the slow corner (``u_taps/same_sign_q`` to tap 3's
+  ``coef_q``); every other slack item passes, hold included. The ECO's
+  second round estimated +0.058 ns on its input's parasitics, and its own
+  reroute took that back. A third round on rel9's database (run e15, on
+  the second round's extraction) resized 2 cells and estimated +0.056 ns;
+  its route and its timing after routing are not yet known. A third round
+  in ``make eco``, or a repair margin in the second round, is the next
+  step. Either changes the database, so the views committed from rel9
+  must then be built again.
+- Electrical: one capacitance pin at 302.5 fF against 300
+  (``g_bank[0].u_bank/_1154_``).
+- Bank 10's chain stage still starts the flow's base route at -2.430 ns:
+  ``ret_sel_q`` drives six ``sg13g2_buf_1`` in a row. The ECO mends it,
+  but a stronger fanout tree ahead of routing would leave the ECO less to
+  do.
+- Release steps: ``activity``, ``ir-virus`` and ``ir-virus-selftest``
+  failed in rel9 for want of ``6_final.sdc`` (fixed in 2379887). The
+  views, the abstract check and the netlist BIST on rel9's database are
+  in runs/README.rst as far as rel9's steps reached.

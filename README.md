@@ -10,23 +10,26 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of run rel7 after its ECO stage's first round (make signoff from a clean clone, commit a733101; variant eco1; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of run rel9 after its ECO stage (make signoff from a clean clone, commit ca22d14; flow/layout_image.tcl)](runs/layout.png)
 
 **The block is not signed off.** RTL was frozen at commit 14c4933; one
 change after freeze, a register stage in each readout column (commit
 817a0ba), has its reason from run rel2's sign-off (Block Specification,
 section 12). The outline is 2,646 x 1,890 um. The last whole sign-off is
-that of run rel7's database after the first round of its ECO stage
-(`make signoff` from a clean clone of a733101; the second round stalled in
-routing and was stopped, so the first round's result was signed off as
-variant eco1, `runs/signoff.csv`): SIGNOFF OPEN with 27 checks passed,
-routing, LVS, DRC, antenna, grid and IR among them, and slack, clocks,
-electrical and rebuilt open (`signoff/pending`). Apart from the views and
-one port register, every open item lies on bank 10's chain stage in the
-east end of channel 5 (`runs/closure.rst`, section 3.11). The planned size
-is corrected to the measured one: 59,232 synthesized cells at NTAPS = 12 against the
-requirements' first estimate of about 32,000 (1.85 times), and the design is
-neither padded nor cut to meet the estimate.
+that of run rel9 (`make signoff` from a clean clone of ca22d14, its ECO
+stage's database, signed off in a run of its own on six cores). Every check
+passed except three. Slack is open on 16 endpoints of the tap update at the
+slow corner (setup -0.160 ns). Electrical is open on one pin at 302.5 fF
+against 300. Rebuilt is open since the committed views were rel2's; rel9's
+views are now committed. The clocks check also failed, only because its
+pending row had nothing left to hold, so the row is gone. Routing, LVS,
+antenna, grid, IR, power, hold at every corner and mode, port skew and
+clock-pin slew pass; DRC is given in the table below. The planned size is
+corrected to the measured one: 59,232 synthesized cells at NTAPS = 12
+against the requirements' first estimate of about 32,000 (1.85 times), and
+the design is neither padded nor cut to meet the estimate.
+`runs/signoff.csv` is still the record of rel7 eco1, since rel9 was not
+signed off with `--record`.
 
 ## Targets and Results
 
@@ -39,13 +42,13 @@ and the run that gave it (run records in `runs/`).
 | Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel2 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
 | Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, CI at 1cce3e5 |
-| Setup, 133 MHz | closed at every corner and mode | rel7 eco1: func -2.183 ns slow (24 endpoints, bank 10's chain stage), +1.660 ns typ, +3.583 ns fast; recovery -0.123 ns slow; shift passes at every corner. rel5 after its ECO stage: func -1.374 ns slow on one endpoint | signoff, rel7 eco1 (a733101); `make signoff-timing`, rel5 ECO (bef41e3) |
-| Hold | closed at every corner and mode | rel7 eco1: -0.336 ns slow, -0.395 ns typ, -0.413 ns fast (8 or 9 endpoints, bank 10's chain stage), in func and shift; rel5 after its ECO stage and e11: met at every corner (+0.050 ns fast in e11) | signoff, rel7 eco1; `make signoff-timing`, rel5 ECO and e11 |
+| Setup, 133 MHz | closed at every corner and mode | rel9: func -0.160 ns slow (16 of 13,314 endpoints, TNS -1.40 ns, the tap update `u_taps/same_sign_q` to tap 3's `coef_q`), typical and fast met (flow's final report: +2.754 and +3.417 ns); shift met at every corner; recovery and removal met. rel7 eco1: -2.183 ns on bank 10's chain stage | signoff, rel9 (ca22d14); signoff, rel7 eco1 (a733101) |
+| Hold | closed at every corner and mode | rel9: met in func and shift at every corner (flow's final report: +0.053 ns slow, +0.065 typ, +0.050 fast); rel7 eco1: -0.413 ns | signoff, rel9; the flow's final report of rel9's ECO stage |
 | Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
 | Utilization | 54% after routing | 54.95% of the core less the keep-out (cells 1,055,690 um2, macros 1,490,889 um2), within 0.05 points of the check's upper bound | `make check-utilization` on rel7 eco1 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel7 eco1 at 1.0 x: VDD 7.18 mV (0.60%) at (2589.36, 891.57) um, VSS 6.82 mV (0.57%) at (824.13, 1402.17) um; rel5 base: VDD 6.36 mV, VSS 6.81 mV. rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel7 eco1 and rel5 base; `make ir-virus`, rel2's database |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel9 at 1.0 x: VDD 6.36 mV (0.53%) at (841.68, 1390.53) um, VSS 6.85 mV (0.57%) at (876.93, 1402.17) um, fed at the ten pads; rel7 eco1: VDD 7.18 mV, VSS 6.82 mV. rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel9 and rel7 eco1; `make ir-virus`, rel2's database |
 | Power | workload (power virus) | rel7 eco1: 52.03 mW (signoff power); rel5 base: 51.78 mW. rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel7 eco1 and rel5 base; `make activity`, rel2's database |
-| DRC and LVS | clean, no waiver | rel7 eco1: the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net; e11 the same. rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel7 eco1; signoff --only, e11; signoff, rel5 base |
+| DRC and LVS | clean, no waiver | rel9: LVS clean, no router marker, no antenna net (signoff routing and antenna); rel7 eco1: the kit's deck clean (density not checked by the deck), LVS clean; rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel9; signoff, rel7 eco1; signoff, rel5 base |
 | Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel2's netlist), signoff faults |
 | Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
@@ -129,25 +132,20 @@ Other targets:
 ## Open Items
 
 Open sign-off items stand in `signoff/pending`, each with its figure from
-the whole sign-off of rel7's ECO first round (variant eco1).
-`runs/closure.rst` records the causes, the fixes and runs s1, rel3, e1 to
-e11, rel4, rel5 and rel7.
+rel9's whole sign-off. `runs/closure.rst` records the causes, the fixes
+and runs s1, rel3, e1 to e15, rel4, rel5, rel7 and rel9.
 
-- Timing and electrical: every setup, hold, recovery, slew and capacitance
-  miss of rel7 eco1 lies on bank 10's chain stage in the east end of
-  channel 5 (setup -2.183 ns, hold -0.413 ns, 48 slew and 14 capacitance
-  pins), where the ECO's full reroute lengthened the nets. The ECO's second
-  round, which repairs on those parasitics, stalled in routing at that
-  place (192 markers), and a rip-up of the 756 nets there (f4a5018, run
-  e12) left 285. The place needs room for bank 10's chain stage ahead of
-  routing, or the grid's via stacks out of it.
-- Clocks: lane 2's `c_r[3]` is 37 ps over the port skew limit (0.537 ns
-  against 0.5; its registers sit behind the operand clock gate), and one
-  clock pin of bank 10's chain stage is at 304 ps against 150 at the
-  typical corner.
-- Utilization is 54.95%, 0.05 points below the upper bound of the check.
-- Release: `views/` holds rel2's views; no later database has reached the
-  views, the activity, the 1.25 x IR run or the abstract check, so those
-  stand on rel2's database. Release 1.0 needs SIGNOFF PASS under
+- Slack: setup -0.160 ns on 16 endpoints of the tap update at the slow
+  corner in rel9. The ECO's second round estimated +0.058 ns and its own
+  reroute took that back; a third round (run e15 on rel9's database) is
+  under way and not yet judged.
+- Electrical: one pin at 302.5 fF against 300 (`g_bank[0].u_bank/_1154_`).
+- Rebuilt: `views/` now holds rel9's LEF and Liberty views; no run has yet
+  compared them with the ones that it rebuilt. Any change to the flow's
+  result (a third ECO round) needs them built again.
+- Release: in rel9's `make signoff`, `activity`, `ir-virus` and
+  `ir-virus-selftest` failed for want of `6_final.sdc` in the ECO variant
+  (fixed in 2379887), so the 1.25 x IR run and the power by group stand on
+  rel2's database. Release 1.0 needs SIGNOFF PASS under
   `signoff run --release`, which allows no open item.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
