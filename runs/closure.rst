@@ -781,6 +781,27 @@ stacks.
   failed: the ECO variant had no ``6_final.sdc``, which the flow's finish
   copies from the routed stage (2379887 adds the copy to the ECO stage).
 
+The ECO stage's database was signed off in a run of its own
+(``signoff run signoff/quail_aeq.toml -j 6`` in rel9's clone, beside the
+release steps; without ``--record``). It ended in SIGNOFF FAIL with 27
+checks passed. Failed: clocks, only because its pending row had nothing
+left to hold (the row is removed), and record, whose figures are rel7
+eco1's. Open: slack, electrical and rebuilt.
+
+- routing, antenna, drc (the kit's deck, 2,418 s; density not checked by
+  the deck), lvs, grid, ir, power, parasitics, corners, equiv, bench,
+  gatesim, mutants, coverage and the rest pass;
+- slack: setup -0.160 ns (func, slow; 16 of 13,314 endpoints, TNS
+  -1.40 ns, ``u_taps/same_sign_q`` to
+  ``u_taps/g_tap[3].g_part[0].coef_q[10]``); worst hold +0.050 ns; every
+  other item passes;
+- electrical: capacitance on ``g_bank[0].u_bank/_1154_`` X, 302.5 fF
+  against 300, in func and shift at the slow corner; no slew pin;
+- clocks: port skew and clock-pin slew pass at every corner;
+- ir: VDD 6.36 mV (0.53%) at (841.68, 1,390.53) um, VSS 6.85 mV (0.57%)
+  at (876.93, 1,402.17) um; power 51.798 mW; cell area 1,056,300 um2;
+  wire 3,935,100 um; 59,361 synthesized cells.
+
 4. Open
 =======
 
@@ -800,7 +821,10 @@ stacks.
   ``ret_sel_q`` drives six ``sg13g2_buf_1`` in a row. The ECO mends it,
   but a stronger fanout tree ahead of routing would leave the ECO less to
   do.
-- Release steps: ``activity``, ``ir-virus`` and ``ir-virus-selftest``
-  failed in rel9 for want of ``6_final.sdc`` (fixed in 2379887). The
-  views, the abstract check and the netlist BIST on rel9's database are
-  in runs/README.rst as far as rel9's steps reached.
+- Release steps of rel9's ``make signoff``: ``activity``, ``ir-virus`` and
+  ``ir-virus-selftest`` failed for want of ``6_final.sdc`` (fixed in
+  2379887), so the 1.25 x IR run and the power by group still stand on
+  rel2's database. ``views`` passed (122 s). ``signoff-run`` ended as the
+  separate sign-off above did, in SIGNOFF FAIL (2,369 s), and
+  ``signoff-timing`` (107 s) gave the figures of the flow's final report. The later steps had not ended when
+  this was written.

@@ -17,19 +17,20 @@ change after freeze, a register stage in each readout column (commit
 817a0ba), has its reason from run rel2's sign-off (Block Specification,
 section 12). The outline is 2,646 x 1,890 um. The last whole sign-off is
 that of run rel9 (`make signoff` from a clean clone of ca22d14, its ECO
-stage's database, signed off in a run of its own on six cores). Every check
-passed except three. Slack is open on 16 endpoints of the tap update at the
-slow corner (setup -0.160 ns). Electrical is open on one pin at 302.5 fF
-against 300. Rebuilt is open since the committed views were rel2's; rel9's
-views are now committed. The clocks check also failed, only because its
-pending row had nothing left to hold, so the row is gone. Routing, LVS,
-antenna, grid, IR, power, hold at every corner and mode, port skew and
-clock-pin slew pass; DRC is given in the table below. The planned size is
-corrected to the measured one: 59,232 synthesized cells at NTAPS = 12
-against the requirements' first estimate of about 32,000 (1.85 times), and
-the design is neither padded nor cut to meet the estimate.
-`runs/signoff.csv` is still the record of rel7 eco1, since rel9 was not
-signed off with `--record`.
+stage's database, signed off in a run of its own on six cores): SIGNOFF
+FAIL with 27 checks passed. Three checks are open. Slack is open on 16
+endpoints of the tap update at the slow corner (setup -0.160 ns).
+Electrical is open on one pin at 302.5 fF against 300. Rebuilt is open
+since the committed views were rel2's; rel9's views are now committed.
+Two checks failed. Clocks failed only because its pending row had nothing
+left to hold, so the row is gone. Record failed since `runs/signoff.csv`
+still holds rel7 eco1's figures: rel9 was not signed off with `--record`.
+Routing, LVS, antenna, grid, IR, power, hold at every corner and mode,
+port skew and clock-pin slew pass, and so does the kit's DRC deck (density
+not checked by the deck). The planned size is corrected to the measured
+one: 59,232 synthesized cells at NTAPS = 12 against the requirements'
+first estimate of about 32,000 (1.85 times), and the design is neither
+padded nor cut to meet the estimate.
 
 ## Targets and Results
 
@@ -47,8 +48,8 @@ and the run that gave it (run records in `runs/`).
 | Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
 | Utilization | 54% after routing | 54.95% of the core less the keep-out (cells 1,055,690 um2, macros 1,490,889 um2), within 0.05 points of the check's upper bound | `make check-utilization` on rel7 eco1 |
 | Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel9 at 1.0 x: VDD 6.36 mV (0.53%) at (841.68, 1390.53) um, VSS 6.85 mV (0.57%) at (876.93, 1402.17) um, fed at the ten pads; rel7 eco1: VDD 7.18 mV, VSS 6.82 mV. rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel9 and rel7 eco1; `make ir-virus`, rel2's database |
-| Power | workload (power virus) | rel7 eco1: 52.03 mW (signoff power); rel5 base: 51.78 mW. rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel7 eco1 and rel5 base; `make activity`, rel2's database |
-| DRC and LVS | clean, no waiver | rel9: LVS clean, no router marker, no antenna net (signoff routing and antenna); rel7 eco1: the kit's deck clean (density not checked by the deck), LVS clean; rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel9; signoff, rel7 eco1; signoff, rel5 base |
+| Power | workload (power virus) | rel9: 51.80 mW (signoff power); rel7 eco1: 52.03 mW. rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel9 and rel7 eco1; `make activity`, rel2's database |
+| DRC and LVS | clean, no waiver | rel9: the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net; rel7 eco1 the same; rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel9; signoff, rel7 eco1; signoff, rel5 base |
 | Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel2's netlist), signoff faults |
 | Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
