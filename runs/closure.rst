@@ -809,10 +809,14 @@ eco1's. Open: slack, electrical and rebuilt.
   of the tap update at the slow corner (``u_taps/same_sign_q`` to tap 3's
   ``coef_q``); every other slack item passes, hold included. The ECO's
   second round estimated +0.058 ns on its input's parasitics, and its own
-  reroute took that back. A third round on rel9's database (run e15, on
-  the second round's extraction) resized 2 cells and estimated +0.056 ns;
-  its route and its timing after routing are not yet known. A third round
-  in ``make eco``, or a repair margin in the second round, is the next
+  reroute took that back. Run e15 gave rel9's ECO database a third round
+  (``ECO_ROUND=2`` on the flow's extraction of that database, four
+  threads): 2 cells resized and 10 pin swaps, estimate +0.056 ns, 4 nets
+  routed again to no marker and no antenna net. The flow's final report of
+  its result (variant eco3 in rel9's clone) read -0.133 ns on 14 endpoints
+  at the slow corner, hold +0.051 ns and more. Each round's estimate thus
+  loses about 0.19 ns on this path once routed. A repair margin of that
+  size, or a stronger cell on the path ahead of routing, is the next
   step. Either changes the database, so the views committed from rel9
   must then be built again.
 - Electrical: one capacitance pin at 302.5 fF against 300
@@ -826,5 +830,11 @@ eco1's. Open: slack, electrical and rebuilt.
   2379887), so the 1.25 x IR run and the power by group still stand on
   rel2's database. ``views`` passed (122 s). ``signoff-run`` ended as the
   separate sign-off above did, in SIGNOFF FAIL (2,369 s), and
-  ``signoff-timing`` (107 s) gave the figures of the flow's final report. The later steps had not ended when
-  this was written.
+  ``signoff-timing`` (107 s) gave the figures of the flow's final report.
+  ``bench-netlist`` passed on rel9's final netlist (memory BIST and the
+  planted fault among its runs), as did ``check-abstract`` and its
+  self-test, ``check-floorplan-final``, ``check-utilization`` (54.97%:
+  72,872 cells of 1,056,329 um2 and 16 macros of 1,490,889 um2 in 4,634,004
+  um2 of core less the keep-out) and its self-test, and
+  ``check-scan-final``. The steps after these had not ended when this was
+  written.

@@ -46,11 +46,11 @@ and the run that gave it (run records in `runs/`).
 | Setup, 133 MHz | closed at every corner and mode | rel9: func -0.160 ns slow (16 of 13,314 endpoints, TNS -1.40 ns, the tap update `u_taps/same_sign_q` to tap 3's `coef_q`), typical and fast met (flow's final report: +2.754 and +3.417 ns); shift met at every corner; recovery and removal met. rel7 eco1: -2.183 ns on bank 10's chain stage | signoff, rel9 (ca22d14); signoff, rel7 eco1 (a733101) |
 | Hold | closed at every corner and mode | rel9: met in func and shift at every corner (flow's final report: +0.053 ns slow, +0.065 typ, +0.050 fast); rel7 eco1: -0.413 ns | signoff, rel9; the flow's final report of rel9's ECO stage |
 | Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
-| Utilization | 54% after routing | 54.95% of the core less the keep-out (cells 1,055,690 um2, macros 1,490,889 um2), within 0.05 points of the check's upper bound | `make check-utilization` on rel7 eco1 |
+| Utilization | 54% after routing | 54.97% of the core less the keep-out (cells 1,056,329 um2, macros 1,490,889 um2), within 0.03 points of the check's upper bound | `make check-utilization` in rel9's make signoff |
 | Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel9 at 1.0 x: VDD 6.36 mV (0.53%) at (841.68, 1390.53) um, VSS 6.85 mV (0.57%) at (876.93, 1402.17) um, fed at the ten pads; rel7 eco1: VDD 7.18 mV, VSS 6.82 mV. rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel9 and rel7 eco1; `make ir-virus`, rel2's database |
 | Power | workload (power virus) | rel9: 51.80 mW (signoff power); rel7 eco1: 52.03 mW. rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel9 and rel7 eco1; `make activity`, rel2's database |
 | DRC and LVS | clean, no waiver | rel9: the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net; rel7 eco1 the same; rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel9; signoff, rel7 eco1; signoff, rel5 base |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel2's netlist), signoff faults |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel9's final netlist), signoff faults |
 | Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
 | Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
@@ -138,8 +138,9 @@ and runs s1, rel3, e1 to e15, rel4, rel5, rel7 and rel9.
 
 - Slack: setup -0.160 ns on 16 endpoints of the tap update at the slow
   corner in rel9. The ECO's second round estimated +0.058 ns and its own
-  reroute took that back; a third round (run e15 on rel9's database) is
-  under way and not yet judged.
+  reroute took that back; a third round (run e15 on rel9's database)
+  estimated +0.056 ns and read -0.133 ns once routed (the flow's final
+  report), so the repair needs a margin of about 0.2 ns on that path.
 - Electrical: one pin at 302.5 fF against 300 (`g_bank[0].u_bank/_1154_`).
 - Rebuilt: `views/` now holds rel9's LEF and Liberty views; no run has yet
   compared them with the ones that it rebuilt. Any change to the flow's
