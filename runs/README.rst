@@ -65,6 +65,7 @@ e13t       rel7 ECO round 1, touched nets  -        -        -      -        11 
 e14        rel7 ECO with stack gap         -0.188   -0.362   0.038  -        0     -
 rel9-base  make signoff, before the ECO    -2.430   -49.18   -0.241 0        0     -
 rel9       make signoff, ECO, signed off   -0.160   -1.400   +0.050 0        0     -
+e15        rel9 ECO, third round           -0.133   -0.979   +0.051 -        0     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -120,7 +121,9 @@ the corners); rel9: setup from its whole sign-off (``signoff run`` in a
 run of its own on the ECO stage's database), hold from the flow's final
 report of that database (the sign-off's hold items all pass); DRC of
 rel9-base and rel9 is the router's count of markers, and the overflow
-rel9's global route's. Overflow of px-base and px-m3 is the
+rel9's global route's. e15: the flow's final report of its result (setup
+at the slow corner, hold the worst of the corners), and its router
+markers. Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
 router's count for r15d to r22 and the kit's deck for rel2 (46 M2.b and 524
