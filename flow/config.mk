@@ -25,7 +25,9 @@ export BLOCK_MARGIN_X  = 10.08
 export BLOCK_MARGIN_Y  = 11.34
 
 export OR_SEED         = 42
-export NUM_CORES       = 8
+# Runs repeat exactly at a fixed thread count; rel11 and after run at 12
+# (rel2 to rel10 at 8), which leaves three of the machine's 15 cores free.
+export NUM_CORES       = 12
 
 # ------------------------------------------------------------------------------
 # Libraries and corners

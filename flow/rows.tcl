@@ -46,8 +46,17 @@ set corridor_x1 [plan::dbu $corridor_x1]
 set corridor_y1 [plan::dbu $corridor_y1]
 set corridor_y2 [plan::dbu $corridor_y2]
 # Beside channel 5 the corridor keeps its rows for the east column's readout
-# pipeline stage (flow/readout_place.tcl).
+# pipeline stage (flow/readout_place.tcl), and beside the channel itself for
+# the channel's east end: there the readout gates of banks 10 and 11, their
+# select trees and the stage's inputs met the corridor's edge, and timing
+# repair packed the last 60 x 40 um to 96% of its sites (rel9's base route:
+# 50% after global placement, 80% after the tree, 95% after global route).
+# The ECO then found no free site near a resized gate there and moved five
+# of them 30 to 60 um away (run s16), and every router marker of its rounds
+# lay in that place (runs/closure.rst, section 3.17).
 lassign [plan::stage_span 5] stage_y1 stage_y2
+lassign [plan::channel_box 5] channel_x1 channel_y1 channel_x2 channel_y2
+set channel_y1 [plan::dbu $channel_y1]
 set stage_y1 [plan::dbu $stage_y1]
 set stage_y2 [plan::dbu $stage_y2]
 set cut 0
@@ -57,6 +66,9 @@ foreach row [$block getRows] {
     continue
   }
   if {[$box xMin] >= $corridor_x1 && [$box yMin] >= $stage_y1 && [$box yMax] <= $stage_y2} {
+    continue
+  }
+  if {[$box yMin] >= $channel_y1 && [$box yMax] <= $stage_y1} {
     continue
   }
   set site [$row getSite]

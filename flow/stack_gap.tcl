@@ -30,7 +30,9 @@ proc stack_gap::run {} {
   set block [ord::get_db_block]
   lassign [plan::channel_box $channel] cx1 cy1 cx2 cy2
   set x1 [plan::dbu [expr {$cx2 - $reach}]]
-  set x2 [plan::dbu $cx2]
+  # The rows beside the channel reach on into the east corridor
+  # (flow/rows.tcl), under the corridor's own ground strap.
+  set x2 [plan::dbu $plan::core_x2]
   set y1 [plan::dbu $cy1]
   set y2 [plan::dbu $cy2]
   set removed 0
