@@ -68,7 +68,12 @@ foreach row [$block getRows] {
   if {[$box xMin] >= $corridor_x1 && [$box yMin] >= $stage_y1 && [$box yMax] <= $stage_y2} {
     continue
   }
-  if {[$box yMin] >= $channel_y1 && [$box yMax] <= $stage_y1} {
+  # Only the channel's own rows reach on: a row that the banks' halo cut
+  # has its piece in the corridor alone, and that piece's far rail would
+  # join nothing once the stack gap takes the corridor strap's stacks (the
+  # first form of this change left the ground rail of the row above bank
+  # 10's halo unconnected: PSM-0069 in CI on 6b2006a).
+  if {[$box xMin] < $corridor_x1 && [$box yMin] >= $channel_y1 && [$box yMax] <= $stage_y1} {
     continue
   }
   set site [$row getSite]
