@@ -338,6 +338,8 @@ load_new_nets $before
 # at 0.66 ns and 42 fF gained about 0.25 ns.
 eco_repair::buffer_weak_drivers $setup_margin 0.4 25 sg13g2_buf_4 eco$::env(ECO_ROUND)_
 load_new_nets $before
+eco_repair::buffer_slow_slews 0.10 sg13g2_buf_4 eco$::env(ECO_ROUND)_
+load_new_nets $before
 # Resizing only. Pin swaps are left out: the SPEF names each load by its pin,
 # so after a swap the timer reads the parasitics of the other pin's net, and
 # on rel9 the second round's 12 swaps on the tap update's worst path were

@@ -190,3 +190,83 @@ proc eco_repair::limit {cell pin} {
   }
   return ""
 }
+
+# Buffers every logic driver at its largest (or only) drive strength whose
+# slew at the slow corner comes within the margin of the Liberty limit
+# (default_max_transition of the slow standard-cell library). On rel12's
+# ECO database g_bank[15].u_bank/_1241_, a nand4_1 of the BIST compare
+# tree, drove one nor4_1 445 um along its row at 2.676 ns against 2.507
+# ns in func and shift (sign-off electrical); the resizer's design repair
+# found the violation in each of the three rounds and left it.
+proc eco_repair::buffer_slow_slews {margin buffer prefix} {
+  variable count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} {
+    error "eco_repair: no master $buffer"
+  }
+  set limit [max_transition]
+  set found {}
+  foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    if {![is_logic $cell]} {
+      continue
+    }
+    set sizes [sizes $cell]
+    if {[lindex $sizes end] ne $cell} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > (1.0 - $margin) * $limit} {
+        lappend found [list $pin $cell $slew]
+      }
+    }
+  }
+  foreach record $found {
+    lassign $record pin cell slew
+    set db_pin [sta::sta_to_db_pin $pin]
+    set db_net [$db_pin getNet]
+    if {$db_net eq "NULL"} {
+      continue
+    }
+    lassign [[$db_pin getInst] getLocation] x y
+    incr count
+    set new [odb::dbInst_create $block $master ${prefix}slew_buffer_$count]
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block ${prefix}slew_net_$count]
+    $db_pin disconnect
+    $db_pin connect $feed
+    [$new findITerm A] connect $feed
+    [$new findITerm X] connect $db_net
+    puts [format "eco_repair: %s (%s) %.3f ns slew against %.3f ns: %s" \
+            [get_full_name $pin] $cell $slew $limit [$new getName]]
+  }
+  puts "eco_repair: [llength $found] drivers near the slew limit buffered"
+  return [llength $found]
+}
+
+# default_max_transition of the slow standard-cell Liberty file, in ns
+proc eco_repair::max_transition {} {
+  variable max_transition
+  if {![info exists max_transition]} {
+    foreach lib $::env(SLOW_LIB_FILES) {
+      if {![string match *sg13g2_stdcell* [file tail $lib]]} {
+        continue
+      }
+      set channel [open $lib]
+      while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*default_max_transition\s*:\s*([\d.eE+-]+)} $line -> value]} {
+          set max_transition $value
+          break
+        }
+      }
+      close $channel
+    }
+    if {![info exists max_transition]} {
+      error "eco_repair: no default_max_transition in the slow standard cell Liberty file"
+    }
+  }
+  return $max_transition
+}
