@@ -59,8 +59,10 @@ release-flow:
 
 # The whole sign-off: every group, both modes, both corners. SIGNOFF OPEN
 # (every failure pending) exits 0, SIGNOFF FAIL exits 1. A release run gives
-# SIGNOFF_RUN_FLAGS="--release --record": the release bars (nothing open) and
-# runs/signoff.csv written from this run's figures.
+# SIGNOFF_RUN_FLAGS=--release: the release bars, under which nothing may be
+# open. A release compares its figures with runs/signoff.csv, which a
+# sign-off of its own writes beforehand (signoff run ... --record); the
+# command refuses --record together with --release (rel12: SIGNOFF ERROR).
 SIGNOFF_RUN_FLAGS ?=
 
 signoff-run:

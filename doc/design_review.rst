@@ -283,3 +283,32 @@ the top-level testbench.
        round on the second's extraction.
      - ``runs/closure.rst`` (3.15: s15, s15v1, rel10); signoff slack and
        electrical on the release run
+   * - L19
+     - Timing repair after the clock tree and after global route packs the
+       east end of channel 5 (banks 10 and 11, beside the corridor) to 96%
+       of its sites (rel9's base route); the ECO then finds no free site
+       near a resized gate there, moves it up to 61 um away, and every
+       router marker of its rounds lies in that place (s15, s16).
+     - high
+     - The corridor keeps its rows beside the whole of channel 5
+       (``flow/rows.tcl``), and the stack gap reaches into the corridor
+       (``flow/stack_gap.tcl``); only rows that continue the channel's own
+       reach in, since a halo row's corridor piece had a ground rail that
+       joined nothing (PSM-0069 in CI on 6b2006a).
+     - ``runs/closure.rst`` (3.17: rel11, rel12); signoff grid, ir, drc
+       and routing on the release run
+   * - L20
+     - One ``nand4_1`` of bank 15's BIST compare tree drives a load 445 um
+       along its row at 2.676 ns of slew against 2.507 ns (rel12); the
+       resizer's design repair found it in each ECO round and left it.
+     - medium
+     - The ECO buffers every logic driver at its largest strength that
+       comes within 10% of the slew limit (``flow/eco_repair.tcl``).
+     - signoff electrical on the release run
+   * - L21
+     - A release run with ``--release --record`` stops at once: the
+       command records figures only in a run of its own (rel12).
+     - low
+     - ``make signoff`` takes ``SIGNOFF_RUN_FLAGS=--release`` alone; the
+       record is written beforehand by a sign-off of its own.
+     - ``release.mk``; the release run's sign-off log
