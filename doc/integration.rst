@@ -57,8 +57,26 @@ east 2, y = 3H/4                    (2,626, 1,417.5)      (2,566, 1,417.5)
 
 The block's share of the chip's IR budget is 24 mV on each rail at 1.25
 times the power of the power-virus workload, measured from these pads with
-no other source. ``make ir-virus`` checks it on the final database; the
-figures of the release run are given in the README.
+no other source. ``make ir-virus`` checks it on the final database. On
+rel14's database (make signoff from a clean clone of cd5be8c) the workload drew 51.016 mW at the
+typical corner (clock 18.847, registers 12.788, logic 16.614, macros
+2.767 mW), 1.25 times that is 63.771 mW, and the worst static drop was
+8.99 mV on VDD at (932.89, 1269.48) um and 8.77 mV on VSS at (432.00, 1432.62) um. Each pad
+carries the current below (the chip's grid must deliver it):
+
+=================================== ===================== =====================
+Feed                                VDD current (mA)      VSS current (mA)
+=================================== ===================== =====================
+north 1, x = W/6                    15.952                14.214
+north 2, x = W/2                    10.995                9.788
+north 3, x = 5W/6                   5.735                 4.091
+east 1, y = H/4                     12.101                14.752
+east 2, y = 3H/4                    8.358                 10.298
+=================================== ===================== =====================
+
+The current density at each pad's via stack is checked against the
+technology LEF's DC current limits (``ir_virus.txt`` of the hand-off); the
+highest share was 93% of the limit, on TopVia1 at the VDD pad at (411.0, 1870.0) um.
 
 4. Clocks, Resets and Test
 ==========================
@@ -67,8 +85,21 @@ clk_core (133 MHz) and clk_reg (50 MHz) are asynchronous in functional mode.
 Each reset is asynchronous, active low and at least 80 ns long, and it may
 be asserted alone while the other domain runs. The chip's clock tree must
 allow for the block's insertion delay, the mean clock arrival at the block's
-registers, which the port budgets count from. The release run's figures
-are given in the README.
+registers from its clock pin, which the port budgets count from. On rel14's
+database (the sign-off's extraction and timing, both modes alike):
+
+========== =============== =============== ===============
+Clock      Slow (ns)       Typical (ns)    Fast (ns)
+========== =============== =============== ===============
+clk_core   2.945           1.911           1.330
+clk_reg    2.903           1.834           1.244
+========== =============== =============== ===============
+
+The chip balances its own registers that talk to the block against these
+figures. The block's registers on port paths lie within 0.425 ns of
+clk_core's mean and 0.032 ns of clk_reg's at the slow corner (the
+specification allows 0.5 and 0.6 ns); the worst clock-pin slew is
+66.5 ps at the typical corner (150 ps allowed).
 
 The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Port budgets count from the mean clock arrival at the block's registers:
@@ -81,10 +112,10 @@ insertion figures.
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
-scan_in[c] to scan_out[c]. Seven chains hold 658 flops and one 657 in the
-rel2 netlist; the release netlist's lengths are in ``scan_chains.txt`` of the
-flow results. A chain that passes from clk_reg to clk_core registers has one
-lockup latch.
+scan_in[c] to scan_out[c]. Each of the eight chains holds 674 flops in
+rel14's netlist (``scan_chains.txt`` of the flow results, 5,392 flops in
+all). The chain that passes from clk_reg to clk_core registers has one
+lockup latch (``scan_lockup_7``).
 
 Memory BIST runs from the register port. A write of any value to BIST
 (0x000A) starts March C- over all sixteen banks for about 2,570 core cycles.
@@ -96,22 +127,31 @@ holds one bit for each failing bank and BIST_SIG the command signature,
 ===========
 
 ``make views`` builds the hand-off files from the final database into
-``build/views``, listed below. The LEF and the three Liberty views are also
-committed in ``views/``, and the sign-off holds them equal to the rebuilt
-ones.
+``build/views``, listed below with their sizes in rel14. The LEF and the
+three Liberty views are also committed in ``views/``, and the sign-off holds
+them equal to the rebuilt ones. ``make views`` copies the activity and the IR
+report, which ``make activity`` and ``make ir-virus`` write; ``make
+signoff`` runs all three in that order.
 
-=============================== ================================================
-File                            Content
-=============================== ================================================
-quail_aeq.gds                   merged layout
-quail_aeq.lef                   abstract: OVERLAP outline without the keep-out,
-                                the ten feed pads as supply pins, obstructions
-quail_aeq_slow.lib, _typ, _fast timing models at the three corners, each written
-                                in a session of its own, without driving cells
-quail_aeq.v, quail_aeq.pg.v     final netlist, without and with supply pins
-quail_aeq_rcmax.spef, _rcmin    parasitics at maximum and minimum RC
-quail_aeq_func.sdc, _shift.sdc  constraints of each mode
-quail_aeq_workload.saif.gz      power-virus activity on the final netlist
-ir_virus.txt                    IR drop at 1.25 x, worst place and pad currents
-quail_aeq.pins                  pin order along each edge
-=============================== ================================================
+=============================== ============ =================================================
+File                            Size (bytes) Content
+=============================== ============ =================================================
+quail_aeq.gds                   88,501,666       merged layout
+quail_aeq.lef                   27,064       abstract: OVERLAP outline without the keep-out,
+                                             the ten feed pads as supply pins, obstructions
+quail_aeq_slow.lib              125,777      timing model at the slow corner, without driving
+                                             cells (each corner in a session of its own)
+quail_aeq_typ.lib               125,772      timing model at the typical corner
+quail_aeq_fast.lib              125,777      timing model at the fast corner
+quail_aeq.v                     11,968,475      final netlist without supply pins
+quail_aeq.pg.v                  14,136,331       final netlist with supply pins
+quail_aeq_rcmax.spef            69,939,723     parasitics at maximum RC
+quail_aeq_rcmin.spef            69,939,723     parasitics at minimum RC
+quail_aeq_func.sdc              5,300        constraints of mode func
+quail_aeq_shift.sdc             4,295        constraints of mode shift
+quail_aeq_workload.saif.gz      812,582      power-virus activity on the final netlist
+                                             (make activity)
+ir_virus.txt                    6,674        IR drop at 1.25 x, worst place, pad currents
+                                             and via stack current densities (make ir-virus)
+quail_aeq.pins                  11,537       pin order along each edge
+=============================== ============ =================================================

@@ -544,8 +544,10 @@ VSS feed pads               (471, 1870), (1353, 1870), (2235, 1870),
 =========================== ===================================================
 
 The routed figure is checked by ``make check-utilization`` against 54% with a
-tolerance of one point. A later RTL change needs a reason from a report, a
-review or a failing test.
+tolerance of one point: run rel14 (``make signoff`` from a clean clone of
+cd5be8c) measured 54.77%, 1,047,163 um2 of standard cells in 72,229 cells
+and 1,490,889 um2 of SRAM in 4,634,004 um2. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 A square keep-out of side W/5 at the southwest corner is reserved for the
 sampling clock's PLL. It holds no cells, routes or straps on Metal1 to
@@ -561,9 +563,12 @@ pair is 2 x 118.78 + 100 = 338 um high, so a column of four pairs is about
 1,629 um wide. The SRAMs block Metal2 and Metal4 over their whole area, so
 every net between two channels of one column climbs beside the column: in
 the spine, west of the west column, or in a routing corridor of 40 um left
-between the east column and the core's east edge. Neither the spine nor the
-corridor has rows; the BIST controller sits above the spine's top end, whose
-mouth is kept clear of placed logic for 40 um. The bank bus, the BIST bus,
+between the east column and the core's east edge. The spine has no rows.
+The corridor has rows only beside channel 5 (banks 10 and 11) and beside
+the readout pipeline stage above it, so that the channel's east end, where
+the readout gates meet the corridor, has room for the repairs (run rel12).
+The BIST controller sits above the spine's top end, whose mouth is kept
+clear of placed logic for 40 um. The bank bus, the BIST bus,
 the core reset and scan enable reach each channel through one buffer at the
 channel's spine end, and the readout chain gates sit at the channel's outer
 end (flow/broadcast.tcl, flow/readout_place.tcl). On
@@ -612,6 +617,12 @@ power-virus workload. The drop is linear in current, so the limit is 1.6%
 (19.2 mV) at the workload's own power at the typical corner. At a planned
 workload power of 60 mW each rail carries up to 50 mA, so the grid may have
 about 0.38 ohm between the feed points and the worst cell.
+
+Run rel14 measured 51.02 mW on the workload at the typical corner (clock
+18.85, registers 12.79, logic 16.61, macros 2.77 mW) and, at 1.25 times
+that (63.77 mW) fed only at the ten pads, a worst static drop of 8.99 mV on
+VDD and 8.77 mV on VSS (``make ir-virus``); 53.14 mA flow through each
+rail's pads together.
 
 11. Verification
 ================

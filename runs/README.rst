@@ -74,6 +74,11 @@ s16-r1     rel9 base, round 1, f1f3332     -0.048   -0.074   +0.049 -        15 
 s16-r2     rel9 base, round 2, f1f3332     -0.192   -0.192   +0.051 -        5     -
 s16-r3     round 3, stopped in its retry   -        -        -      -        4     -
 rel10      make signoff, base, stopped     -        -        -      -        -     -
+rel11-base make signoff, base, stopped     -1.970   -39.48   -0.066 0        0     -
+rel11-r1   rel11 base, ECO round 1         -0.072   -0.981   +0.050 -        0     -
+rel12-base make signoff, before the ECO    -1.997   -29.32   -0.129 0        0     -
+rel12      make signoff, ECO stage         +0.154   0.000    +0.050 0        0     -
+rel14      release run, record failed      +0.154   0.000    +0.050 0        0     1,047,163
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -144,7 +149,18 @@ again), with the markers that round left; s16-r2: the same for its second
 round (timed by the third round on its extraction); s16-r3: the markers
 after the third round's reroute, before the retry in which s16 was
 stopped (3.16). rel10: ``make signoff`` from a clean clone of
-f1f3332, stopped after the base flow, whose routed DEF equals rel9's.
+f1f3332, stopped after the base flow, whose routed DEF equals rel9's. rel11-base and rel12-base: the ECO's first round's
+timing of the base flow's routed database (the sign-off's extraction;
+hold the worse of the slow and fast corners), with the base route's
+overflow and router markers; rel11 (6b2006a) was stopped after its base,
+and its ECO ran on three threads for the record only (rel11-r1, timed by
+its second round). rel12: ``make signoff`` from a clean clone of 5cb724e,
+twelve threads; setup and hold from ``signoff run --only slack`` on its
+ECO database, overflow of its global route, DRC the router's markers
+(``runs/closure.rst``, 3.17). rel14: ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` from a clean clone of cd5be8c; setup, hold,
+DRC (the kit's deck) and area from its whole sign-off, which failed only
+the record check (3.18); overflow of its global route.
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed

@@ -10,49 +10,56 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of run rel9 after its ECO stage (make signoff from a clean clone, commit ca22d14; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of run rel14 after its ECO stage (make signoff from a clean clone of commit cd5be8c; flow/layout_image.tcl)](runs/layout.png)
 
-**The block is not signed off.** RTL was frozen at commit 14c4933; one
-change after freeze, a register stage in each readout column (commit
-817a0ba), has its reason from run rel2's sign-off (Block Specification,
-section 12). The outline is 2,646 x 1,890 um. The last whole sign-off is
-that of run rel9 (`make signoff` from a clean clone of ca22d14, its ECO
-stage's database, signed off in a run of its own on six cores): SIGNOFF
-FAIL with 27 checks passed. Three checks are open. Slack is open on 16
-endpoints of the tap update at the slow corner (setup -0.160 ns).
-Electrical is open on one pin at 302.5 fF against 300. Rebuilt is open
-since the committed views were rel2's; rel9's views are now committed.
-Two checks failed. Clocks failed only because its pending row had nothing
-left to hold, so the row is gone. Record failed since `runs/signoff.csv`
-still holds rel7 eco1's figures: rel9 was not signed off with `--record`.
-Routing, LVS, antenna, grid, IR, power, hold at every corner and mode,
-port skew and clock-pin slew pass, and so does the kit's DRC deck (density
-not checked by the deck). The planned size is corrected to the measured
-one: 59,232 synthesized cells at NTAPS = 12 against the requirements'
-first estimate of about 32,000 (1.85 times), and the design is neither
-padded nor cut to meet the estimate.
+**The block is not yet released.** Run rel14 (`make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean clone of cd5be8c) passed 31 of the
+sign-off's 32 checks that apply, the kit's DRC deck, LVS, antennas, routing,
+grid, IR, power, slack at every corner and mode, clocks and electrical among
+them, and every project check of the release steps. The record check
+failed on one figure: excepted_endpoints 11,264 against 11,286 in
+`runs/signoff.csv`, whose figures other than setup and hold slack were still
+rel7 eco1's (setup and hold had been renewed with `signoff run --only slack
+--record` on rel12's database), so the verdict was SIGNOFF FAIL.
+`runs/signoff.csv` now holds the figures of rel14's own database, written by
+a whole sign-off of that database in a run of its own with `--record`,
+which ended in SIGNOFF PASS (31 checks passed; frozen, levels and record
+not applicable). The flow repeats exactly at its
+thread count (rel14's routed base equals rel12's byte for byte), so release
+1.0 is the next `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
+checkout of main.
+
+RTL was frozen at commit 14c4933; one change after freeze, a register stage
+in each readout column (commit 817a0ba), has its reason from run rel2's
+sign-off (Block Specification, section 12). The outline is 2,646 x 1,890 um.
+The planned size is corrected to the measured one: 59,232 synthesized cells
+at NTAPS = 12 against the requirements' first estimate of about 32,000 (1.85
+times), and the design is neither padded nor cut to meet the estimate.
 
 ## Targets and Results
 
-The specification's targets are listed below with the figure measured so far
-and the run that gave it (run records in `runs/`).
+The specification's targets are listed below with the figure measured and
+the run that gave it (run records in `runs/`). rel14 is `make signoff` from
+a clean clone of cd5be8c; its figures are the sign-off's unless the row
+names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel2 |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel14 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, CI at 1cce3e5 |
-| Setup, 133 MHz | closed at every corner and mode | rel9: func -0.160 ns slow (16 of 13,314 endpoints, TNS -1.40 ns, the tap update `u_taps/same_sign_q` to tap 3's `coef_q`), typical and fast met (flow's final report: +2.754 and +3.417 ns); shift met at every corner; recovery and removal met. rel7 eco1: -2.183 ns on bank 10's chain stage | signoff, rel9 (ca22d14); signoff, rel7 eco1 (a733101) |
-| Hold | closed at every corner and mode | rel9: met in func and shift at every corner (flow's final report: +0.053 ns slow, +0.065 typ, +0.050 fast); rel7 eco1: -0.413 ns | signoff, rel9; the flow's final report of rel9's ECO stage |
-| Setup and hold after the clock tree | closed | setup +0.007 ns slow, hold +0.048 ns slow and +0.051 ns fast, placement parasitics | rel3, rel5 |
-| Utilization | 54% after routing | 54.97% of the core less the keep-out (cells 1,056,329 um2, macros 1,490,889 um2), within 0.03 points of the check's upper bound | `make check-utilization` in rel9's make signoff |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | rel9 at 1.0 x: VDD 6.36 mV (0.53%) at (841.68, 1390.53) um, VSS 6.85 mV (0.57%) at (876.93, 1402.17) um, fed at the ten pads; rel7 eco1: VDD 7.18 mV, VSS 6.82 mV. rel2's database at 1.25 x (60.79 mW, fed at the ten pads): VDD 6.69 mV at (650.16, 1353.24) um, VSS 7.22 mV at (431.52, 1288.98) um | signoff ir, rel9 and rel7 eco1; `make ir-virus`, rel2's database |
-| Power | workload (power virus) | rel9: 51.80 mW (signoff power); rel7 eco1: 52.03 mW. rel2's database: 48.63 mW on the workload's activity from the final netlist at 133 MHz, typical corner: clock 17.19, registers 12.05, logic 16.63, macros 2.77 mW (signoff: 48.65 mW) | signoff power, rel9 and rel7 eco1; `make activity`, rel2's database |
-| DRC and LVS | clean, no waiver | rel9: the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net; rel7 eco1 the same; rel5 base: DRC 3 (M2.b), LVS one short at a grid via stack | signoff, rel9; signoff, rel7 eco1; signoff, rel5 base |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel9's final netlist), signoff faults |
-| Scan | eight chains within one flop | 7 x 658 and 657, one lockup latch, every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel2 |
-| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset` |
+| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, rel14 |
+| Setup, 133 MHz | closed at every corner and mode | func +0.154 ns slow, +2.893 typical, +3.322 fast; shift +16.923 ns slow and more at the other corners; recovery and removal met | signoff slack, rel14 |
+| Hold | closed at every corner and mode | func +0.100 ns slow, +0.081 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners | signoff slack, rel14 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.425 ns and 0.032 ns at the slow corner; 66.5 ps at the typical corner; insertion 2.945 ns (clk_core) and 2.903 ns (clk_reg) at the slow corner | signoff clocks, rel14 |
+| Utilization | 54% after routing | 54.77% of the core less the keep-out (cells 1,047,163 um2, macros 1,490,889 um2) | `make check-utilization`, rel14 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (63.77 mW), fed at the ten pads only: VDD 8.99 mV at (932.89, 1269.48) um, VSS 8.77 mV at (432.00, 1432.62) um; 1.0 x: VDD 7.26 mV (0.60%), VSS 7.10 mV (0.59%) | `make ir-virus` and signoff ir, rel14 |
+| Power | workload (power virus) | 51.03 mW at the typical corner on the workload's activity from the final netlist: clock 18.85, registers 12.79, logic 16.61, macros 2.77 mW | signoff power and `make activity`, rel14 |
+| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel14 |
+| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel14 |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel14), signoff faults |
+| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel14 |
+| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel14 |
 | Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
 | Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants at 14c4933 (RTL freeze) |
@@ -84,10 +91,12 @@ routing, fill and the merged GDS (flow variant `base`), then the ECO stage
 (`make eco`, in three rounds, each on the extraction of the one before,
 extracted as the sign-off extracts: slew and capacitance repair with the
 next drive strength for a driver near its limit, a buffer behind each
-single-strength gate that drives a long net on a near-critical path,
-setup repair by resizing and hold repair on the routed database, then only
-the changed nets routed again in the routed database's own guides, antenna
-repair, final report and GDS as flow variant `eco`). On the ECO
+single-strength gate that drives a long net on a near-critical path and
+behind each driver at its largest strength near the slew limit, setup
+repair by resizing and hold repair on the routed database, then only the
+changed nets routed again in the routed database's own guides, antenna
+repair, final report and GDS as flow variant `eco`). The flow runs on twelve
+threads and repeats exactly at that count. On the ECO
 stage's result it then runs the power-virus activity and the IR drop at 1.25
 times its power (`make activity`, `make ir-virus` with its self-test), the
 hand-off views (`make views`), the whole sign-off (`signoff run
@@ -101,6 +110,12 @@ self-tests. Each step runs even when an earlier one failed; logs are in
 folder of the record is judged again with `signoff run
 signoff/quail_aeq.toml -D work=build/rN` (`-D variant=base` for the flow
 before the ECO stage).
+
+A release is `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
+checkout: the sign-off then applies the release bars, under which nothing
+may be open, and compares its figures with `runs/signoff.csv`. The command
+writes that file only in a sign-off of its own (`signoff run
+signoff/quail_aeq.toml --record`, then commit it), never in a release.
 
 Other targets:
 
@@ -134,40 +149,26 @@ Other targets:
 
 ## Open Items
 
-Open sign-off items stand in `signoff/pending`, each with its figure from
-rel9's whole sign-off. `runs/closure.rst` records the causes, the fixes
-and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9, s15 and s16.
+Open sign-off items stand in `signoff/pending`: only the project's own
+testplan rows are left there (bench cases that the testbench cannot reach
+within its budget, each with its reason). `runs/closure.rst` records the
+causes, the fixes and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9,
+s15, s16, rel11, rel12 and rel14.
 
-- Slack: setup -0.160 ns on 16 endpoints of the tap update at the slow
-  corner in rel9. The ECO's estimate of its own repair lost 0.1 to 0.2 ns
-  once the touched nets were routed (pin swaps timed on the other pin's
-  parasitics, gates with one drive strength on long nets, capacitance
-  violations listed and left). The ECO stage now resizes without pin
-  swaps, buffers behind single-strength drivers, gives loaded drivers the
-  next strength and runs three rounds (cb9f30e, 7a4aa78, f1f3332). On
-  rel9's base its first round read -0.048 ns once routed (run s16, against
-  -0.191 ns for rel9's first round); the later rounds' figures are in
-  `runs/closure.rst`, section 3.16.
-- Routing in the ECO stage: the rounds' reroutes leave Metal2 shorts among
-  bank 10's and 11's cells at the east end of channel 5 (x 2,520 to 2,545,
-  y 855 to 880 um). s16's first round left 15 there that three reroutes of
-  their nets kept; its second round cleared them and left 5 on two other
-  nets 17 um away, and its third left 4; s16 was stopped in the third
-  round's retries, which are now taken out. The stage check (`make
-  check-eco`, now the first release step) fails while any is left, so that
-  place has to be cleared.
-- Clock skew against the paths from the rasterizer to the banks: their
-  launch clocks arrive 0.46 to 0.54 ns after their capture clocks (s15,
-  s16), and those paths lead once the tap update is mended.
-- Electrical: one pin at 302.5 fF against 300 in rel9
-  (`g_bank[0].u_bank/_1154_`, an `a21o_1`); the ECO now gives it the
-  `a21o_2`.
-- Rebuilt: `views/` holds rel9's LEF and Liberty views. rel10's routed
-  base equals rel9's line for line, so the views of s16's ECO database are
-  those that a clean `make signoff` of f1f3332 builds; they are committed
-  once a run signs off.
-- Release: 1.0 needs SIGNOFF PASS under `signoff run --release`, which
-  allows no open item (`make signoff SIGNOFF_RUN_FLAGS="--release
-  --record"` writes `runs/signoff.csv` from that run). The 1.25 x IR run,
-  pad currents and power by group still stand on rel2's database.
+- Release 1.0: rel14 failed only the record check (see above); the next
+  `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout is the
+  release run.
+- Setup margin: +0.154 ns at the slow corner after the ECO (rel12 and
+  rel14). The base flow's routed database starts the ECO at -1.997 ns
+  (`u_raster/ret_word[31]`), and the ECO's first round loses 0.03 to
+  0.22 ns between its estimate and its routed result.
+- Clock balance: the tree builder leaves the free registers' tree later
+  than the gated branches; in rel11 `u_taps/same_sign_q` was clocked
+  0.44 ns after the tap coefficients that it updates, and every path of
+  rel11's first ECO round within the margin started there. No clock
+  balancing step is in the flow; rel12 and rel14 met setup without one.
+- Port skew: 0.425 ns on clk_core at the slow corner against 0.5 ns.
+- Supply: at 1.25 x the workload, the TopVia1 cuts under the first north
+  VDD pad carry 93% of the technology LEF's DC current limit (`make
+  ir-virus`, rel14); every other via stack is at 70% or less.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
