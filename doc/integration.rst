@@ -58,7 +58,8 @@ east 2, y = 3H/4                    (2,626, 1,417.5)      (2,566, 1,417.5)
 The block's share of the chip's IR budget is 24 mV on each rail at 1.25
 times the power of the power-virus workload, measured from these pads with
 no other source. ``make ir-virus`` checks it on the final database. On
-rel14's database (make signoff from a clean clone of cd5be8c) the workload drew 51.016 mW at the
+release 1.0's database (run rel15, make signoff SIGNOFF_RUN_FLAGS=--release from a clean
+clone of c6ff9b2) the workload drew 51.016 mW at the
 typical corner (clock 18.847, registers 12.788, logic 16.614, macros
 2.767 mW), 1.25 times that is 63.771 mW, and the worst static drop was
 8.99 mV on VDD at (932.89, 1269.48) um and 8.77 mV on VSS at (432.00, 1432.62) um. Each pad
@@ -85,8 +86,8 @@ clk_core (133 MHz) and clk_reg (50 MHz) are asynchronous in functional mode.
 Each reset is asynchronous, active low and at least 80 ns long, and it may
 be asserted alone while the other domain runs. The chip's clock tree must
 allow for the block's insertion delay, the mean clock arrival at the block's
-registers from its clock pin, which the port budgets count from. On rel14's
-database (the sign-off's extraction and timing, both modes alike):
+registers from its clock pin, which the port budgets count from. On run rel15's
+database (release 1.0; the sign-off's extraction and timing, both modes alike):
 
 ========== =============== =============== ===============
 Clock      Slow (ns)       Typical (ns)    Fast (ns)
@@ -113,7 +114,7 @@ insertion figures.
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
 scan_in[c] to scan_out[c]. Each of the eight chains holds 674 flops in
-rel14's netlist (``scan_chains.txt`` of the flow results, 5,392 flops in
+rel15's netlist (``scan_chains.txt`` of the flow results, 5,392 flops in
 all). The chain that passes from clk_reg to clk_core registers has one
 lockup latch (``scan_lockup_7``).
 
@@ -127,7 +128,7 @@ holds one bit for each failing bank and BIST_SIG the command signature,
 ===========
 
 ``make views`` builds the hand-off files from the final database into
-``build/views``, listed below with their sizes in rel14. The LEF and the
+``build/views``, listed below with their sizes in rel15 (release 1.0). The LEF and the
 three Liberty views are also committed in ``views/``, and the sign-off holds
 them equal to the rebuilt ones. ``make views`` copies the activity and the IR
 report, which ``make activity`` and ``make ir-virus`` write; ``make

@@ -10,24 +10,23 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of run rel14 after its ECO stage (make signoff from a clean clone of commit cd5be8c; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of release 1.0's database (run rel15, make signoff --release from a clean clone of commit c6ff9b2; flow/layout_image.tcl)](runs/layout.png)
 
-**The block is not yet released.** Run rel14 (`make signoff
-SIGNOFF_RUN_FLAGS=--release` from a clean clone of cd5be8c) passed 31 of the
-sign-off's 32 checks that apply, the kit's DRC deck, LVS, antennas, routing,
-grid, IR, power, slack at every corner and mode, clocks and electrical among
-them, and every project check of the release steps. The record check
-failed on one figure: excepted_endpoints 11,264 against 11,286 in
-`runs/signoff.csv`, whose figures other than setup and hold slack were still
-rel7 eco1's (setup and hold had been renewed with `signoff run --only slack
---record` on rel12's database), so the verdict was SIGNOFF FAIL.
-`runs/signoff.csv` now holds the figures of rel14's own database, written by
-a whole sign-off of that database in a run of its own with `--record`,
-which ended in SIGNOFF PASS (31 checks passed; frozen, levels and record
-not applicable). The flow repeats exactly at its
-thread count (rel14's routed base equals rel12's byte for byte), so release
-1.0 is the next `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
-checkout of main.
+**Release 1.0 is commit c6ff9b2.** Run rel15, `make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean clone of c6ff9b2 on twelve
+threads, ended in SIGNOFF PASS under the release bars: 32 checks passed
+(frozen and levels not applicable), among them the kit's DRC deck, LVS,
+antennas, routing, grid, IR, power, slack at every corner and mode,
+clocks, electrical, the rebuilt views and the record, and the flow and
+all 20 steps of `make signoff` after it passed (2 h 15 min in all). `runs/signoff.csv` was
+then written by a whole sign-off of rel15's database in a run of its own
+with `--record` (SIGNOFF PASS, 31 checks passed; frozen, levels and record
+not applicable), since the command takes no `--record` beside `--release`;
+it equals the committed file line for line. rel15's final database equals
+rel14's byte for byte, so the figures below are rel15's and rel14's alike.
+The committed Liberty views are rel15's since the commit after c6ff9b2
+(c6ff9b2 held rel12's, within 0.08% of them, and passed the rebuilt check
+with them); the LEF is unchanged.
 
 RTL was frozen at commit 14c4933; one change after freeze, a register stage
 in each readout column (commit 817a0ba), has its reason from run rel2's
@@ -39,27 +38,27 @@ times), and the design is neither padded nor cut to meet the estimate.
 ## Targets and Results
 
 The specification's targets are listed below with the figure measured and
-the run that gave it (run records in `runs/`). rel14 is `make signoff` from
-a clean clone of cd5be8c; its figures are the sign-off's unless the row
+the run that gave it (run records in `runs/`). rel15 is release 1.0, `make
+signoff SIGNOFF_RUN_FLAGS=--release` from a clean clone of c6ff9b2; its figures are the sign-off's unless the row
 names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel14 |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel15 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, rel14 |
-| Setup, 133 MHz | closed at every corner and mode | func +0.154 ns slow, +2.893 typical, +3.322 fast; shift +16.923 ns slow and more at the other corners; recovery and removal met | signoff slack, rel14 |
-| Hold | closed at every corner and mode | func +0.100 ns slow, +0.081 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners | signoff slack, rel14 |
-| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.425 ns and 0.032 ns at the slow corner; 66.5 ps at the typical corner; insertion 2.945 ns (clk_core) and 2.903 ns (clk_reg) at the slow corner | signoff clocks, rel14 |
-| Utilization | 54% after routing | 54.77% of the core less the keep-out (cells 1,047,163 um2, macros 1,490,889 um2) | `make check-utilization`, rel14 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (63.77 mW), fed at the ten pads only: VDD 8.99 mV at (932.89, 1269.48) um, VSS 8.77 mV at (432.00, 1432.62) um; 1.0 x: VDD 7.26 mV (0.60%), VSS 7.10 mV (0.59%) | `make ir-virus` and signoff ir, rel14 |
-| Power | workload (power virus) | 51.03 mW at the typical corner on the workload's activity from the final netlist: clock 18.85, registers 12.79, logic 16.61, macros 2.77 mW | signoff power and `make activity`, rel14 |
-| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel14 |
-| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel14 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel14), signoff faults |
-| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel14 |
-| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel14 |
+| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, rel15 |
+| Setup, 133 MHz | closed at every corner and mode | func +0.154 ns slow, +2.893 typical, +3.322 fast; shift +16.923 ns slow and more at the other corners; recovery and removal met | signoff slack, rel15 |
+| Hold | closed at every corner and mode | func +0.100 ns slow, +0.081 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners | signoff slack, rel15 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.425 ns and 0.032 ns at the slow corner; 66.5 ps at the typical corner; insertion 2.945 ns (clk_core) and 2.903 ns (clk_reg) at the slow corner | signoff clocks, rel15 |
+| Utilization | 54% after routing | 54.77% of the core less the keep-out (cells 1,047,163 um2, macros 1,490,889 um2) | `make check-utilization`, rel15 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (63.77 mW), fed at the ten pads only: VDD 8.99 mV at (932.89, 1269.48) um, VSS 8.77 mV at (432.00, 1432.62) um; 1.0 x: VDD 7.26 mV (0.60%), VSS 7.10 mV (0.59%) | `make ir-virus` and signoff ir, rel15 |
+| Power | workload (power virus) | 51.03 mW at the typical corner on the workload's activity from the final netlist: clock 18.85, registers 12.79, logic 16.61, macros 2.77 mW | signoff power and `make activity`, rel15 |
+| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel15 |
+| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel15 |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel15), signoff faults |
+| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel15 |
+| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel15 |
 | Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
 | Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants at 14c4933 (RTL freeze) |
@@ -153,22 +152,24 @@ Open sign-off items stand in `signoff/pending`: only the project's own
 testplan rows are left there (bench cases that the testbench cannot reach
 within its budget, each with its reason). `runs/closure.rst` records the
 causes, the fixes and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9,
-s15, s16, rel11, rel12 and rel14.
+s15, s16, rel11, rel12, rel14 and rel15 (release 1.0).
 
-- Release 1.0: rel14 failed only the record check (see above); the next
-  `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout is the
-  release run.
-- Setup margin: +0.154 ns at the slow corner after the ECO (rel12 and
-  rel14). The base flow's routed database starts the ECO at -1.997 ns
+- Setup margin: +0.154 ns at the slow corner after the ECO (rel12,
+  rel14 and rel15). The base flow's routed database starts the ECO at -1.997 ns
   (`u_raster/ret_word[31]`), and the ECO's first round loses 0.03 to
   0.22 ns between its estimate and its routed result.
 - Clock balance: the tree builder leaves the free registers' tree later
   than the gated branches; in rel11 `u_taps/same_sign_q` was clocked
   0.44 ns after the tap coefficients that it updates, and every path of
   rel11's first ECO round within the margin started there. No clock
-  balancing step is in the flow; rel12 and rel14 met setup without one.
+  balancing step is in the flow; rel12, rel14 and rel15 met setup without one.
 - Port skew: 0.425 ns on clk_core at the slow corner against 0.5 ns.
 - Supply: at 1.25 x the workload, the TopVia1 cuts under the first north
   VDD pad carry 93% of the technology LEF's DC current limit (`make
-  ir-virus`, rel14); every other via stack is at 70% or less.
+  ir-virus`, rel14 and rel15); every other via stack is at 70% or less.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
+- DRC coverage: the release run's drc check leaves out the kit's extra
+  rules for a layout of over 10,000 cells (its note in rel15); the record
+  run of rel15's database ran the deck with them and passed (drc 2,381 s).
+  Neither run checks density: the sign-off's deck does not, and the block
+  has no fill of its own beyond the filler cells.
