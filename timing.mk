@@ -26,6 +26,7 @@ signoff-timing:
 	test -s $(TIMING_DATABASE)
 	rm -rf $(TIMING_DIR)
 	mkdir -p $(TIMING_DIR)
+	sha256sum $(TIMING_DATABASE) > $(TIMING_DIR)/database.sha256
 	DATABASE=$(TIMING_DATABASE) SPEF_DIR=$(TIMING_DIR)/spef NUM_CORES=$(TIMING_JOBS) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
 	  || { tail -5 $(TIMING_DIR)/extract.log; exit 1; }
@@ -38,6 +39,11 @@ signoff-timing:
 	grep -h "^signoff_timing " $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(TIMING_DIR)/$(mode)/$(corner)/sta.log)) | cut -d' ' -f2- | tee $(TIMING_DIR)/summary.txt
 	test $$(wc -l < $(TIMING_DIR)/summary.txt) -eq $$(( 2 * $(words $(TIMING_MODES)) * $(words $(TIMING_CORNERS)) ))
+# Worst slack by path group (flow/timing_groups.tcl), which make
+# check-handoff-sdc compares with the hand-off SDC's: twelve lines a session.
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  test $$(wc -l < $(TIMING_DIR)/$$mode/$$corner/groups.txt) -eq 12 || { echo "signoff-timing: $$mode $$corner groups incomplete"; exit 1; }; \
+	done; done
 
 # ------------------------------------------------------------------------------
 # Self-test

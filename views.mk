@@ -25,7 +25,7 @@ TYP_LIB_FILES_SETTING = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-di
                           | sed -n 's/^TYP_LIB_FILES: *//p')
 
 .PHONY: views views-database views-gds views-layout views-spef views-liberty views-sdc views-power views-update \
-        check-abstract check-abstract-selftest
+        check-abstract check-abstract-selftest check-handoff-sdc check-handoff-sdc-selftest
 
 views: views-gds views-layout views-liberty views-sdc views-power
 	@echo "views: every view of $(VIEWS_DATABASE) is in $(VIEWS_DIR)"
@@ -90,9 +90,25 @@ views-liberty: views-spef
 # Constraints, power and the committed views
 # ------------------------------------------------------------------------------
 
-views-sdc: views-database
-	cp constraints/func.sdc $(VIEWS_DIR)/quail_aeq_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/quail_aeq_shift.sdc
+# Plain SDC for each mode at the slow and fast corners, the corners of the
+# handed-off parasitics (rcmax and rcmin), each written in a session of its
+# own that loads the database as make signoff-timing does (flow/views_sdc.tcl).
+# The project's constraints source the sign-off command's helper, so they are
+# never copied out.
+HANDOFF_MODES   ?= func shift
+HANDOFF_CORNERS ?= slow fast
+
+views-sdc: views-spef
+	rm -f $(VIEWS_DIR)/quail_aeq_*.sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done \
+	  | env $(FLOW_SETTINGS) TYP_LIB_FILES="$(TYP_LIB_FILES_SETTING)" DATABASE=$(VIEWS_DATABASE) SPEF_DIR=$(VIEWS_WORK)/spef \
+	    xargs -P $(VIEWS_THREADS) -L 1 sh -c 'MODE=$$0 CORNER=$$1 SDC=constraints/$$0.sdc OUT=$(VIEWS_DIR)/quail_aeq_$$0_$$1.sdc \
+	      $(OPENROAD) -no_init -no_splash -exit flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$$0_$$1.log 2>&1 \
+	      || { echo "views: FAIL hand-off SDC of $$0 at $$1"; tail -n 5 $(VIEWS_WORK)/sdc_$$0_$$1.log; exit 1; }; \
+	      grep "^views_sdc:" $(VIEWS_WORK)/sdc_$$0_$$1.log'
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(VIEWS_DIR)/quail_aeq_$${mode}_$$corner.sdc || { echo "views: FAIL no quail_aeq_$${mode}_$$corner.sdc"; exit 1; }; \
+	done; done
 
 views-power: views-database
 	@test -s $(VIEWS_ACTIVITY) || { echo "views: FAIL no power-virus activity $(VIEWS_ACTIVITY) (make activity writes it)"; exit 1; }
@@ -135,3 +151,76 @@ check-abstract-selftest:
 	@grep -q "FAIL OBS on Metal2 at (100 100) (120 120) .* lies in the PLL keep-out" $(ABSTRACT_TEST)/keepout_obstruction.log || \
 	  { echo "check-abstract-selftest: FAIL the check did not find the obstruction in the keep-out"; exit 1; }
 	@echo "check-abstract-selftest: PASS the check passed $(ABSTRACT_LEF) and failed on the moved pad and the keep-out obstruction"
+
+# ------------------------------------------------------------------------------
+# Hand-off SDC check
+# ------------------------------------------------------------------------------
+
+# Each hand-off SDC, in a fresh OpenSTA session with the hand-off netlist, the
+# corner's handed-off SPEF and the kit's Liberty views (never the helper),
+# must give the worst setup and hold slack of every path group within
+# HANDOFF_TOLERANCE of make signoff-timing on the same database
+# (scripts/check_handoff_sdc.tcl). Run it after make views and make
+# signoff-timing.
+STA                ?= sta
+HANDOFF_SDC_DIR    ?= $(VIEWS_DIR)
+HANDOFF_LOG_DIR    ?= $(VIEWS_WORK)/handoff_check
+HANDOFF_TOLERANCE  := 0.005
+HANDOFF_LIB_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_LIBS_slow  := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+HANDOFF_LIBS_fast  := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(HANDOFF_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+HANDOFF_SPEF_slow  := $(VIEWS_DIR)/quail_aeq_rcmax.spef
+HANDOFF_SPEF_fast  := $(VIEWS_DIR)/quail_aeq_rcmin.spef
+HANDOFF_JOBS       ?= 4
+
+check-handoff-sdc:
+	@which $(STA) > /dev/null || { echo "check-handoff-sdc: FAIL no OpenSTA ($(STA))"; exit 1; }
+	rm -rf $(HANDOFF_LOG_DIR)
+	mkdir -p $(HANDOFF_LOG_DIR)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done \
+	  | xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'case $$1 in slow) libs="$(HANDOFF_LIBS_slow)"; spef=$(HANDOFF_SPEF_slow);; \
+	      fast) libs="$(HANDOFF_LIBS_fast)"; spef=$(HANDOFF_SPEF_fast);; *) echo "no corner $$1"; exit 1;; esac; \
+	    NETLIST=$(VIEWS_DIR)/quail_aeq.v SPEF=$$spef LIB_FILES="$$libs" SDC=$(HANDOFF_SDC_DIR)/quail_aeq_$$0_$$1.sdc \
+	    MODE=$$0 CORNER=$$1 REFERENCE=$(TIMING_DIR)/$$0/$$1/groups.txt DIGEST=$(TIMING_DIR)/database.sha256 \
+	    TOLERANCE=$(HANDOFF_TOLERANCE) $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl \
+	    > $(HANDOFF_LOG_DIR)/$$0_$$1.log 2>&1; grep "^check-handoff-sdc:" $(HANDOFF_LOG_DIR)/$$0_$$1.log; true'
+	@passed=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  if grep -q "^check-handoff-sdc: PASS $$mode $$corner:" $(HANDOFF_LOG_DIR)/$${mode}_$$corner.log \
+	     && ! grep -q "^check-handoff-sdc: FAIL" $(HANDOFF_LOG_DIR)/$${mode}_$$corner.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "check-handoff-sdc: FAIL $$mode $$corner (log $(HANDOFF_LOG_DIR)/$${mode}_$$corner.log)"; \
+	    grep -v "^check-handoff-sdc:" $(HANDOFF_LOG_DIR)/$${mode}_$$corner.log | grep -i "error" | head -n 5; \
+	  fi; \
+	done; done; \
+	total=$$(( $(words $(HANDOFF_MODES)) * $(words $(HANDOFF_CORNERS)) )); \
+	if [ $$passed -ne $$total ]; then echo "check-handoff-sdc: FAIL $$passed of $$total sessions passed"; exit 1; fi; \
+	echo "check-handoff-sdc: PASS $$passed of $$total sessions: every group within $(HANDOFF_TOLERANCE) ns of signoff-timing"
+
+# The check must fail on a copy of the func slow SDC with the source line put
+# back, and on one with the -max input delay of the port that starts the worst
+# setup path of the samples group raised by 0.5 ns.
+HANDOFF_TEST := $(VIEWS_WORK)/handoff_selftest
+
+check-handoff-sdc-selftest:
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)
+	@port=$$(awk '$$1 == "func" && $$2 == "slow" && $$3 == "setup" && $$4 == "samples" { print $$6 }' $(TIMING_DIR)/func/slow/groups.txt); \
+	test -n "$$port" || { echo "check-handoff-sdc-selftest: FAIL no samples setup path in $(TIMING_DIR)/func/slow/groups.txt"; exit 1; }; \
+	for fault in source_line input_delay; do \
+	  mkdir -p $(HANDOFF_TEST)/$$fault; \
+	  python3 scripts/break_handoff_sdc.py $(HANDOFF_SDC_DIR)/quail_aeq_func_slow.sdc $$fault "$$port" \
+	    $(HANDOFF_TEST)/$$fault/quail_aeq_func_slow.sdc || exit 1; \
+	  if $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_MODES=func HANDOFF_CORNERS=slow \
+	       HANDOFF_SDC_DIR=$(HANDOFF_TEST)/$$fault HANDOFF_LOG_DIR=$(HANDOFF_TEST)/$$fault/logs > $(HANDOFF_TEST)/$$fault.log 2>&1; then \
+	    echo "check-handoff-sdc-selftest: FAIL the check passed the copy with the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^check-handoff-sdc: FAIL" $(HANDOFF_TEST)/$$fault.log; \
+	done
+	@grep -q "FAIL func slow: line [0-9]* is a source command" $(HANDOFF_TEST)/source_line.log || \
+	  { echo "check-handoff-sdc-selftest: FAIL the check did not find the source line"; exit 1; }
+	@grep -q "FAIL func slow: the session holds the sign-off command's helper" $(HANDOFF_TEST)/source_line.log || \
+	  { echo "check-handoff-sdc-selftest: FAIL the session did not see the helper loaded"; exit 1; }
+	@grep -Eq "FAIL func slow: setup samples differs by -(499\.[89]|500\.[01]) ps" $(HANDOFF_TEST)/input_delay.log || \
+	  { echo "check-handoff-sdc-selftest: FAIL the check did not see the samples setup slack move by 0.5 ns"; exit 1; }
+	@echo "check-handoff-sdc-selftest: PASS the check failed on the SDC with the source line and on the one with an input delay 0.5 ns later"

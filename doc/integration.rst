@@ -102,14 +102,46 @@ clk_core's mean and 0.032 ns of clk_reg's at the slow corner (the
 specification allows 0.5 and 0.6 ns); the worst clock-pin slew is
 66.5 ps at the typical corner (150 ps allowed).
 
-The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
-Port budgets count from the mean clock arrival at the block's registers:
-2.7 ns on the sample inputs, 3.4 ns on the symbol outputs, 9.0 ns on the
-register port and 40% of the period on the scan ports. Every input assumes
-an sg13g2_buf_4 driver and every output a 20 fF load. Both SDC files source
-the sign-off's helper for the mean clock arrival; outside this project the
-chip's own flow must give the same input and output delays from its
-insertion figures.
+The project's constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which the sign-off reads. Port budgets count from
+the mean clock arrival at the block's registers: 2.7 ns on the sample
+inputs, 3.4 ns on the symbol outputs, 9.0 ns on the register port and 40% of
+the period on the scan ports. Every input assumes an sg13g2_buf_4 driver and
+every output a 20 fF load. Those files take the mean arrival from the
+sign-off command's helper, so they are not handed off.
+
+The hand-off carries the constraints as plain SDC instead, one file for each
+mode at each corner of the handed-off parasitics: ``quail_aeq_func_slow.sdc``
+and ``quail_aeq_shift_slow.sdc`` with ``quail_aeq_rcmax.spef``,
+``quail_aeq_func_fast.sdc`` and ``quail_aeq_shift_fast.sdc`` with
+``quail_aeq_rcmin.spef``. ``make views`` writes each from the final database
+in a session of its own, with that corner's Liberty views and parasitics,
+as the flow's timing of that mode and corner reads them (``make
+signoff-timing``). They hold the clocks, uncertainties, derates, case
+analysis, port environment and exceptions of the mode, and every port delay
+with its clock and a reference pin (``-reference_pin``): the clock pin of
+the block's register whose clock arrival at that corner lies nearest the
+registers' mean, as the sign-off picks it. The header of each file names the
+two pins, the database (by its SHA-256) and the corner. The arrival at a
+reference pin is the insertion delay of the table above at that corner
+(the registers' mean), as near as a register comes to it, so a port delay
+in these files counts from that insertion delay, and the chip's flow reads
+them unchanged with the hand-off netlist and SPEF. The pins are named as in the hand-off netlist, whose flat instance names
+hold ``/`` and ``$`` inside escaped identifiers; the files give them in
+braces. The typical corner has no hand-off SPEF, so no typical SDC: the
+typical Liberty view serves there. ``make check-handoff-sdc`` reads each
+file in a fresh OpenSTA session with the hand-off netlist, SPEF and the
+kit's Liberty views, and holds the worst setup and hold slack of
+register-to-register paths and of each port group (samples, symbols,
+register port, scan, resets) to that of ``make signoff-timing`` on the same
+database within 5 ps, and ``make signoff`` runs it with its self-test.
+
+The timing was signed off with the Liberty views that OpenROAD-flow-scripts
+installs for IHP SG13G2 (standard cells at revision 0.1.3; the SRAM's views
+as the kit gives them, which the flow reads with A_DOUT's capacitance limit
+in its own unit). The kit's own reference libraries (``libs.ref``) hold
+revision 0.1.4 of the standard-cell views, whose pin capacitance ranges
+differ; timing with that revision was not run.
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
@@ -156,3 +188,20 @@ ir_virus.txt                    6,674        IR drop at 1.25 x, worst place, pad
                                              and via stack current densities (make ir-virus)
 quail_aeq.pins                  11,537       pin order along each edge
 =============================== ============ =================================================
+
+Metal fill and density
+----------------------
+
+The GDS carries the standard cells' filler cells (the flow's fill step
+after routing) but no metal or Activ fill: no fill step of the project
+writes any. No run checked density: the sign-off's DRC deck leaves the
+kit's density rules out, and the project has no density check of its own.
+The chip's fill over the block's area must therefore bring it within the
+kit's density rules (from the kit's density deck): Metal1 to Metal5 at 35
+to 60% over the chip and 25 to 75% with fill in any 800 x 800 um window,
+TopMetal1 and TopMetal2 at 25 to 70% over the chip, Activ at 35 to 55% over
+the chip and 25 to 65% in any 800 x 800 um window, and GatPoly at 15% or
+more over the chip. The fill keeps the kit's spacing to every shape of the
+block, and leaves the square from (0, 0) to (529.2, 529.2) um to the PLL,
+whose own fill rules apply there. Over the rest of the outline the block
+has no fill keep-out of its own.

@@ -111,3 +111,16 @@ foreach {check delay} {setup max hold min} {
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 \
   > [file join $report_dir electrical.rpt]
+
+# ------------------------------------------------------------------------------
+# Slack by path group
+# ------------------------------------------------------------------------------
+
+# The same groups as the hand-off SDC's check (make check-handoff-sdc) reads.
+source [file join [file dirname [info script]] timing_groups.tcl]
+set channel [open [file join $report_dir groups.txt] w]
+foreach line [::timing_groups::report $::env(MODE) $corner] {
+  puts $channel $line
+  puts "signoff_timing_group $line"
+}
+close $channel

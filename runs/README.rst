@@ -86,12 +86,15 @@ Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``signoff.csv``: the main figures of the whole sign-off of rel5's base
-  database (before its ECO stage), written by ``signoff run
-  signoff/quail_aeq.toml -D variant=base --record`` in rel5's clone (verdict
-  SIGNOFF FAIL: 24 checks passed, lvs failed, routing, drc, slack, clocks,
-  electrical and rebuilt open; rel2's figures before it); signoff's record
-  check compares later runs with it.
+- ``signoff.csv``: the main figures of the whole sign-off of rel15's final
+  database (release 1.0), written by ``signoff run signoff/quail_aeq.toml
+  --record -j 12`` in a run of its own on rel15's build (verdict SIGNOFF
+  PASS: 31 checks passed; frozen, levels and record not applicable), since
+  the command takes no ``--record`` beside ``--release``; it equals, line for
+  line, the file that a whole sign-off of rel14's database wrote the same
+  way (commit c6ff9b2). signoff's record check compares later runs with it.
+  Earlier versions (from rel2's, rel5's base, rel7's first ECO round and
+  rel12's slack items) are in the history.
 - ``closure.rst``: the closure of the first full pass (timing correlation,
   the readout register stage, grid joins and row halo, clock leaves, the
   ECO stage inside ``make signoff``), with runs s1, eco-rel2 and rel3; then

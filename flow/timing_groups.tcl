@@ -1,0 +1,105 @@
+# ==============================================================================
+# timing_groups.tcl   Worst setup and hold slack of each path group
+# ==============================================================================
+
+# Sourced by flow/signoff_timing.tcl (the project's constraints on the routed
+# database) and by scripts/check_handoff_sdc.tcl (the hand-off SDC on the
+# hand-off netlist), so that both count the same paths in the same groups.
+#
+#   reg2reg  paths that start at a register's or a macro's clock pin and end
+#            inside the block (every endpoint but an output port)
+#   samples  paths from the sample inputs
+#   symbols  paths to the symbol outputs
+#   regport  paths from the register port's inputs and to its outputs
+#   scan     paths from the test inputs and to the scan outputs
+#   resets   paths from the two reset inputs
+#
+# A group with no constrained path in a mode reads "none" on both sides.
+
+namespace eval ::timing_groups {
+  variable ports {
+    samples {from {smp_valid smp_i[*] smp_q[*]}}
+    symbols {to {sym_valid sym_i[*] sym_q[*] sym_dec_i[*] sym_dec_q[*] sym_locked}}
+    regport {from {reg_req reg_we reg_addr[*] reg_wdata[*]} to {reg_ack reg_rdata[*]}}
+    scan    {from {scan_en test_mode scan_in[*]} to {scan_out[*]}}
+    resets  {from {rst_core_n rst_reg_n}}
+  }
+  # Output ports that end paths, at most; reg2reg reads this many paths a
+  # group and fails if none of them ends inside the block.
+  variable reg2reg_depth 400
+
+  proc pin_name {pin} {
+    return [get_full_name $pin]
+  }
+
+  # {slack startpoint endpoint} of the worst path among paths, or {}.
+  proc worst_of {paths} {
+    set worst {}
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [pin_name [get_property $path startpoint]] [pin_name [get_property $path endpoint]]]
+      }
+    }
+    return $worst
+  }
+
+  proc better {a b} {
+    if {![llength $a]} { return $b }
+    if {![llength $b]} { return $a }
+    return [expr {[lindex $b 0] < [lindex $a 0] ? $b : $a}]
+  }
+
+  # Worst path from register and macro clock pins to an endpoint inside.
+  proc reg2reg {delay} {
+    variable reg2reg_depth
+    set paths [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] \
+                 -group_path_count $reg2reg_depth -endpoint_path_count 1 -sort_by_slack]
+    set inside {}
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      if {[get_property $endpoint is_port]} continue
+      lappend inside $path
+    }
+    if {![llength $inside] && [llength $paths] >= $reg2reg_depth} {
+      error "timing_groups: the first $reg2reg_depth $delay paths from registers all end at ports"
+    }
+    return [worst_of $inside]
+  }
+
+  proc port_group {name delay} {
+    variable ports
+    set worst {}
+    dict for {side patterns} [dict get $ports $name] {
+      set objects [get_ports $patterns]
+      if {![llength $objects]} {
+        error "timing_groups: group $name matches no port ($patterns)"
+      }
+      set paths [find_timing_paths -path_delay $delay -$side $objects -group_path_count 1 -endpoint_path_count 1]
+      set worst [better $worst [worst_of $paths]]
+    }
+    return $worst
+  }
+
+  # Lines "MODE CORNER CHECK GROUP SLACK START END", SLACK in ns to 4 digits
+  # or "none".
+  proc report {mode corner} {
+    variable ports
+    set lines {}
+    foreach {check delay} {setup max hold min} {
+      set groups [list reg2reg [reg2reg $delay]]
+      foreach name [dict keys $ports] {
+        lappend groups $name [port_group $name $delay]
+      }
+      foreach {name worst} $groups {
+        if {[llength $worst]} {
+          lassign $worst slack start end
+          lappend lines [format "%s %s %s %s %.4f %s %s" $mode $corner $check $name $slack $start $end]
+        } else {
+          lappend lines [format "%s %s %s %s none - -" $mode $corner $check $name]
+        }
+      }
+    }
+    return $lines
+  }
+}

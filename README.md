@@ -66,7 +66,8 @@ names another source.
 ## Using the Repository
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, OpenROAD, Verilator and the `signoff` command, which is
+`$FLOW_HOME`, Yosys, OpenROAD, OpenSTA (`sta`, for the hand-off SDC check),
+Verilator and the `signoff` command, which is
 the project's sign-off. The test command is:
 
     make ci
@@ -101,7 +102,8 @@ times its power (`make activity`, `make ir-virus` with its self-test), the
 hand-off views (`make views`), the whole sign-off (`signoff run
 signoff/quail_aeq.toml`: every group, modes func and shift, slow, typical
 and fast corners), the flow's own timing of each mode and corner (`make
-signoff-timing`), memory BIST with and without the planted fault on the
+signoff-timing`), the check of the hand-off SDC against that timing with its
+self-test (`make check-handoff-sdc`), memory BIST with and without the planted fault on the
 final netlist (`make bench-netlist`), the abstract check with its self-test,
 and the floorplan, utilization, scan, reset and loop checks with their
 self-tests. Each step runs even when an earlier one failed; logs are in
@@ -128,6 +130,7 @@ Other targets:
 | `make signoff-timing` | setup and hold of each mode and corner, one session each, with the sign-off's parasitics |
 | `make activity`, `make ir-virus` | workload SAIF on the final netlist, power by group, static IR drop at 1.25 x fed at the ten pads (fails over 24 mV) |
 | `make views`, `make check-abstract` | hand-off views in `build/views`, and the check of the LEF abstract against the chip's keep-out and feed pads |
+| `make check-handoff-sdc` | each hand-off SDC (plain SDC for each mode at the slow and fast corners) in a fresh OpenSTA session with the hand-off netlist, SPEF and the kit's Liberty: worst setup and hold slack of register-to-register paths and of each port group within 5 ps of `make signoff-timing`'s; after `make views` and `make signoff-timing` |
 | `make bench-netlist` | memory BIST and the planted SRAM fault on the final netlist |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
