@@ -157,7 +157,8 @@ check-abstract-selftest:
 # ------------------------------------------------------------------------------
 
 # Each hand-off SDC, in a fresh OpenSTA session with the hand-off netlist, the
-# corner's handed-off SPEF and the kit's Liberty views (never the helper),
+# corner's handed-off SPEF and the IHP SG13G2 Liberty views that the flow's
+# platform holds, as the sign-off reads them (never the helper),
 # must give the worst setup and hold slack of every path group within
 # HANDOFF_TOLERANCE of make signoff-timing on the same database
 # (scripts/check_handoff_sdc.tcl). Run it after make views and make

@@ -58,8 +58,8 @@ east 2, y = 3H/4                    (2,626, 1,417.5)      (2,566, 1,417.5)
 The block's share of the chip's IR budget is 24 mV on each rail at 1.25
 times the power of the power-virus workload, measured from these pads with
 no other source. ``make ir-virus`` checks it on the final database. On
-release 1.0's database (run rel15, make signoff SIGNOFF_RUN_FLAGS=--release from a clean
-clone of c6ff9b2) the workload drew 51.016 mW at the
+release 1.0.1's database (run rel16, make signoff SIGNOFF_RUN_FLAGS=--release from a
+clean clone of 8873761) the workload drew 51.016 mW at the
 typical corner (clock 18.847, registers 12.788, logic 16.614, macros
 2.767 mW), 1.25 times that is 63.771 mW, and the worst static drop was
 8.99 mV on VDD at (932.89, 1269.48) um and 8.77 mV on VSS at (432.00, 1432.62) um. Each pad
@@ -86,8 +86,8 @@ clk_core (133 MHz) and clk_reg (50 MHz) are asynchronous in functional mode.
 Each reset is asynchronous, active low and at least 80 ns long, and it may
 be asserted alone while the other domain runs. The chip's clock tree must
 allow for the block's insertion delay, the mean clock arrival at the block's
-registers from its clock pin, which the port budgets count from. On run rel15's
-database (release 1.0; the sign-off's extraction and timing, both modes alike):
+registers from its clock pin, which the port budgets count from. On run rel16's
+database (release 1.0.1; the sign-off's extraction and timing, both modes alike):
 
 ========== =============== =============== ===============
 Clock      Slow (ns)       Typical (ns)    Fast (ns)
@@ -126,7 +126,20 @@ two pins, the database (by its SHA-256) and the corner. The arrival at a
 reference pin is the insertion delay of the table above at that corner
 (the registers' mean), as near as a register comes to it, so a port delay
 in these files counts from that insertion delay, and the chip's flow reads
-them unchanged with the hand-off netlist and SPEF. The pins are named as in the hand-off netlist, whose flat instance names
+them unchanged with the hand-off netlist and SPEF. Both modes have the same
+pins; on run rel15r's database, which equals release 1.0.1's, they are:
+
+========== ====== ========================================== ===============
+Clock      Corner Reference pin                              Arrival less
+                                                             the mean (ps)
+========== ====== ========================================== ===============
+clk_core   slow   ``g_bank[2].u_bank/ren_q$_DFF_PN0_/CLK``   -4.78
+clk_core   fast   ``u_raster/hit1_err_r[2]$_DFF_PN0_/CLK``   -0.03
+clk_reg    slow   ``u_regif/reg_rdata[31]$_DFF_PN0_/CLK``    -2.16
+clk_reg    fast   ``u_regif/req_addr[12]$_DFF_P_/CLK``       +0.01
+========== ====== ========================================== ===============
+
+The pins are named as in the hand-off netlist, whose flat instance names
 hold ``/`` and ``$`` inside escaped identifiers; the files give them in
 braces. The typical corner has no hand-off SPEF, so no typical SDC: the
 typical Liberty view serves there. ``make check-handoff-sdc`` reads each
@@ -136,17 +149,35 @@ register-to-register paths and of each port group (samples, symbols,
 register port, scan, resets) to that of ``make signoff-timing`` on the same
 database within 5 ps, and ``make signoff`` runs it with its self-test.
 
-The timing was signed off with the Liberty views that OpenROAD-flow-scripts
-installs for IHP SG13G2 (standard cells at revision 0.1.3; the SRAM's views
-as the kit gives them, which the flow reads with A_DOUT's capacitance limit
-in its own unit). The kit's own reference libraries (``libs.ref``) hold
-revision 0.1.4 of the standard-cell views, whose pin capacitance ranges
-differ; timing with that revision was not run.
+The timing was signed off with the IHP SG13G2 Liberty views that
+OpenROAD-flow-scripts installs with its platform, which the sign-off reads:
+standard cells at revision 0.1.3, and the SRAM's views as the kit gives them
+(the flow reads a copy with A_DOUT's capacitance limit in the library's
+unit). ``make check-handoff-sdc`` reads the same views. The kit's own
+reference libraries (``libs.ref``) hold revision 0.1.4 of the standard-cell
+views, whose pin capacitances are given as ranges with a larger maximum.
+With those views in place of 0.1.3, the same hand-off files (netlist, SPEF,
+SDC) on run rel15r's database, which equals release 1.0.1's, read in the
+check's sessions:
+
+- func, slow corner: setup -0.162 ns on register-to-register paths
+  (``u_carrier/pe_q[1]`` to ``u_nco/st_phase[3]``, which has +0.159 ns
+  with 0.1.3: its launch clock arrives 0.030 ns later, its capture clock
+  0.034 ns earlier, and each of its data stages is 3 to 9% slower); the port
+  groups' setup +2.079 ns (scan) and more; hold +0.078 ns and more.
+- func, fast corner: setup +3.323 ns and more; hold +0.015 ns on
+  register-to-register paths (+0.050 ns with 0.1.3), +0.075 ns and more
+  on the port groups.
+- shift: setup +16.861 ns (slow) and more; hold +0.015 ns (fast) and more.
+
+The block therefore meets setup only with the views it was signed off with.
+A chip timed with revision 0.1.4 sees the slow-corner setup miss above;
+closing the block on that revision is open.
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
 scan_in[c] to scan_out[c]. Each of the eight chains holds 674 flops in
-rel15's netlist (``scan_chains.txt`` of the flow results, 5,392 flops in
+rel16's netlist (``scan_chains.txt`` of the flow results, 5,392 flops in
 all). The chain that passes from clk_reg to clk_core registers has one
 lockup latch (``scan_lockup_7``).
 
@@ -160,7 +191,7 @@ holds one bit for each failing bank and BIST_SIG the command signature,
 ===========
 
 ``make views`` builds the hand-off files from the final database into
-``build/views``, listed below with their sizes in rel15 (release 1.0). The LEF and the
+``build/views``, listed below with their sizes in rel16 (release 1.0.1). The LEF and the
 three Liberty views are also committed in ``views/``, and the sign-off holds
 them equal to the rebuilt ones. ``make views`` copies the activity and the IR
 report, which ``make activity`` and ``make ir-virus`` write; ``make
@@ -180,12 +211,18 @@ quail_aeq.v                     11,968,475      final netlist without supply pin
 quail_aeq.pg.v                  14,136,331       final netlist with supply pins
 quail_aeq_rcmax.spef            69,939,723     parasitics at maximum RC
 quail_aeq_rcmin.spef            69,939,723     parasitics at minimum RC
-quail_aeq_func.sdc              5,300        constraints of mode func
-quail_aeq_shift.sdc             4,295        constraints of mode shift
+quail_aeq_func_slow.sdc         72,110       constraints of mode func at the slow corner
+                                             (plain SDC, with quail_aeq_rcmax.spef)
+quail_aeq_func_fast.sdc         71,609       mode func at the fast corner (with
+                                             quail_aeq_rcmin.spef)
+quail_aeq_shift_slow.sdc        70,754       mode shift at the slow corner
+quail_aeq_shift_fast.sdc        70,253       mode shift at the fast corner
 quail_aeq_workload.saif.gz      812,582      power-virus activity on the final netlist
                                              (make activity)
-ir_virus.txt                    6,674        IR drop at 1.25 x, worst place, pad currents
-                                             and via stack current densities (make ir-virus)
+ir_virus.txt                    6,695        IR drop at 1.25 x, worst place, pad currents
+                                             and via stack current densities (make ir-virus;
+                                             it names the database's path, so
+                                             its size follows the build folder)
 quail_aeq.pins                  11,537       pin order along each edge
 =============================== ============ =================================================
 

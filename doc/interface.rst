@@ -34,8 +34,8 @@ scan_in         in    8     both      chain inputs                         40% o
 scan_out        out   8     both      chain outputs                        40% of period
 =============== ===== ===== ========= ==================================== ============
 
-On run rel15's database (release 1.0: ``make signoff SIGNOFF_RUN_FLAGS=--release``
-from a clean clone of c6ff9b2,
+On run rel16's database (release 1.0.1: ``make signoff SIGNOFF_RUN_FLAGS=--release``
+from a clean clone of 8873761,
 the sign-off's extraction) every port path meets its budget at the slow,
 typical and fast corners in modes func and shift. The mean clock arrival
 at the registers, from which the budgets count, is 2.945, 1.911 and

@@ -80,6 +80,8 @@ rel12-base make signoff, before the ECO    -1.997   -29.32   -0.129 0        0  
 rel12      make signoff, ECO stage         +0.154   0.000    +0.050 0        0     -
 rel14      release run, record failed      +0.154   0.000    +0.050 0        0     1,047,163
 rel15      release 1.0, SIGNOFF PASS       +0.154   0.000    +0.050 0        0     1,047,163
+rel15r     release-flow of c6ff9b2 again   +0.154   0.000    +0.050 0        0     -
+rel16      release 1.0.1, SIGNOFF PASS     +0.154   0.000    +0.050 0        0     1,047,163
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -167,7 +169,15 @@ DRC (the kit's deck) and area from its whole sign-off, which failed only
 the record check (3.18); overflow of its global route. rel15: ``make signoff
 SIGNOFF_RUN_FLAGS=--release`` from a clean clone of c6ff9b2, release 1.0;
 its figures from its whole sign-off (SIGNOFF PASS, 3.19), overflow of its
-global route; its final database equals rel14's byte for byte.
+global route; its final database equals rel14's byte for byte. rel15r:
+``make release-flow`` from a clean clone of c6ff9b2 on twelve threads (rel15's
+database was not kept), then 8873761's ``make views-layout views-sdc
+signoff-timing check-handoff-sdc`` on its result; setup and hold from that
+``signoff-timing``, overflow of its global route, DRC its ECO check's
+router markers (``runs/closure.rst``, 3.20). rel16: ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` from a clean clone of 8873761, release 1.0.1;
+its figures from its whole sign-off (SIGNOFF PASS), overflow of its global
+route; its final database equals rel15r's byte for byte.
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed

@@ -10,23 +10,28 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of release 1.0's database (run rel15, make signoff --release from a clean clone of commit c6ff9b2; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of release 1.0.1's database (run rel16, make signoff --release from a clean clone of commit 8873761; flow/layout_image.tcl)](runs/layout.png)
 
-**Release 1.0 is commit c6ff9b2.** Run rel15, `make signoff
-SIGNOFF_RUN_FLAGS=--release` from a clean clone of c6ff9b2 on twelve
+**Release 1.0.1 is commit 8873761.** Run rel16, `make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean clone of 8873761 on twelve
 threads, ended in SIGNOFF PASS under the release bars: 32 checks passed
 (frozen and levels not applicable), among them the kit's DRC deck, LVS,
 antennas, routing, grid, IR, power, slack at every corner and mode,
 clocks, electrical, the rebuilt views and the record, and the flow and
-all 20 steps of `make signoff` after it passed (2 h 15 min in all). `runs/signoff.csv` was
-then written by a whole sign-off of rel15's database in a run of its own
-with `--record` (SIGNOFF PASS, 31 checks passed; frozen, levels and record
-not applicable), since the command takes no `--record` beside `--release`;
-it equals the committed file line for line. rel15's final database equals
-rel14's byte for byte, so the figures below are rel15's and rel14's alike.
-The committed Liberty views are rel15's since the commit after c6ff9b2
-(c6ff9b2 held rel12's, within 0.08% of them, and passed the rebuilt check
-with them); the LEF is unchanged.
+all 22 steps of `make signoff` after it passed (2 h 59 min in all), the
+new hand-off SDC check and its self-test among them. Release 1.0.1 changes
+no flow input of release 1.0 (commit c6ff9b2): it hands off the
+constraints as plain SDC, one file for each mode at the slow and fast
+corners, which a fresh OpenSTA session reads with the hand-off netlist and
+SPEF to the same slack as the flow's own timing (`make
+check-handoff-sdc`, 0.0 ps apart in every group). rel16's final database
+equals byte for byte that of run rel15r, a rebuild of c6ff9b2 in place of
+rel15's database, which was not kept; its sign-off figures equal rel15's
+record in `runs/signoff.csv` (to the file's six digits), so the figures
+below are rel16's and rel15's alike. `runs/signoff.csv` is the record of
+rel15's database, written by a whole sign-off with `--record` (the command
+takes no `--record` beside `--release`), and rel16's record check passed
+against it (19 of 19). Release 1.0 was commit c6ff9b2 (run rel15).
 
 RTL was frozen at commit 14c4933; one change after freeze, a register stage
 in each readout column (commit 817a0ba), has its reason from run rel2's
@@ -38,27 +43,28 @@ times), and the design is neither padded nor cut to meet the estimate.
 ## Targets and Results
 
 The specification's targets are listed below with the figure measured and
-the run that gave it (run records in `runs/`). rel15 is release 1.0, `make
-signoff SIGNOFF_RUN_FLAGS=--release` from a clean clone of c6ff9b2; its figures are the sign-off's unless the row
+the run that gave it (run records in `runs/`). rel16 is release 1.0.1, `make
+signoff SIGNOFF_RUN_FLAGS=--release` from a clean clone of 8873761; its figures are the sign-off's unless the row
 names another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel15 |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel16 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, rel15 |
-| Setup, 133 MHz | closed at every corner and mode | func +0.154 ns slow, +2.893 typical, +3.322 fast; shift +16.923 ns slow and more at the other corners; recovery and removal met | signoff slack, rel15 |
-| Hold | closed at every corner and mode | func +0.100 ns slow, +0.081 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners | signoff slack, rel15 |
-| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.425 ns and 0.032 ns at the slow corner; 66.5 ps at the typical corner; insertion 2.945 ns (clk_core) and 2.903 ns (clk_reg) at the slow corner | signoff clocks, rel15 |
-| Utilization | 54% after routing | 54.77% of the core less the keep-out (cells 1,047,163 um2, macros 1,490,889 um2) | `make check-utilization`, rel15 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (63.77 mW), fed at the ten pads only: VDD 8.99 mV at (932.89, 1269.48) um, VSS 8.77 mV at (432.00, 1432.62) um; 1.0 x: VDD 7.26 mV (0.60%), VSS 7.10 mV (0.59%) | `make ir-virus` and signoff ir, rel15 |
-| Power | workload (power virus) | 51.03 mW at the typical corner on the workload's activity from the final netlist: clock 18.85, registers 12.79, logic 16.61, macros 2.77 mW | signoff power and `make activity`, rel15 |
-| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel15 |
-| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel15 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel15), signoff faults |
-| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel15 |
-| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel15 |
+| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, rel16 |
+| Setup, 133 MHz | closed at every corner and mode | func +0.154 ns slow, +2.893 typical, +3.322 fast; shift +16.923 ns slow and more at the other corners; recovery and removal met | signoff slack, rel16 |
+| Hold | closed at every corner and mode | func +0.100 ns slow, +0.081 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners | signoff slack, rel16 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.425 ns and 0.032 ns at the slow corner; 66.5 ps at the typical corner; insertion 2.945 ns (clk_core) and 2.903 ns (clk_reg) at the slow corner | signoff clocks, rel16 |
+| Utilization | 54% after routing | 54.77% of the core less the keep-out (cells 1,047,163 um2, macros 1,490,889 um2) | `make check-utilization`, rel16 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (63.77 mW), fed at the ten pads only: VDD 8.99 mV at (932.89, 1269.48) um, VSS 8.77 mV at (432.00, 1432.62) um; 1.0 x: VDD 7.26 mV (0.60%), VSS 7.10 mV (0.59%) | `make ir-virus` and signoff ir, rel16 |
+| Power | workload (power virus) | 51.03 mW at the typical corner on the workload's activity from the final netlist: clock 18.85, registers 12.79, logic 16.61, macros 2.77 mW | signoff power and `make activity`, rel16 |
+| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel16 |
+| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel16 |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel16), signoff faults |
+| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel16 |
+| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel16 |
+| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, no `source` line; in a fresh OpenSTA session with the hand-off netlist and SPEF, the worst setup and hold slack of register-to-register paths and of each port group equals the flow's own timing (44 of 44 figures 0.0 ps apart; limit 5 ps); seen to fail with the `source` line put back and with an input delay 0.5 ns later | `make check-handoff-sdc` with its self-test, rel16 |
 | Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
 | Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants at 14c4933 (RTL freeze) |
@@ -130,7 +136,7 @@ Other targets:
 | `make signoff-timing` | setup and hold of each mode and corner, one session each, with the sign-off's parasitics |
 | `make activity`, `make ir-virus` | workload SAIF on the final netlist, power by group, static IR drop at 1.25 x fed at the ten pads (fails over 24 mV) |
 | `make views`, `make check-abstract` | hand-off views in `build/views`, and the check of the LEF abstract against the chip's keep-out and feed pads |
-| `make check-handoff-sdc` | each hand-off SDC (plain SDC for each mode at the slow and fast corners) in a fresh OpenSTA session with the hand-off netlist, SPEF and the kit's Liberty: worst setup and hold slack of register-to-register paths and of each port group within 5 ps of `make signoff-timing`'s; after `make views` and `make signoff-timing` |
+| `make check-handoff-sdc` | each hand-off SDC (plain SDC for each mode at the slow and fast corners) in a fresh OpenSTA session with the hand-off netlist and SPEF and the Liberty views that the sign-off reads: worst setup and hold slack of register-to-register paths and of each port group within 5 ps of `make signoff-timing`'s; after `make views` and `make signoff-timing` |
 | `make bench-netlist` | memory BIST and the planted SRAM fault on the final netlist |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
@@ -155,7 +161,8 @@ Open sign-off items stand in `signoff/pending`: only the project's own
 testplan rows are left there (bench cases that the testbench cannot reach
 within its budget, each with its reason). `runs/closure.rst` records the
 causes, the fixes and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9,
-s15, s16, rel11, rel12, rel14 and rel15 (release 1.0).
+s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r and rel16
+(release 1.0.1).
 
 - Setup margin: +0.154 ns at the slow corner after the ECO (rel12,
   rel14 and rel15). The base flow's routed database starts the ECO at -1.997 ns
@@ -169,10 +176,21 @@ s15, s16, rel11, rel12, rel14 and rel15 (release 1.0).
 - Port skew: 0.425 ns on clk_core at the slow corner against 0.5 ns.
 - Supply: at 1.25 x the workload, the TopVia1 cuts under the first north
   VDD pad carry 93% of the technology LEF's DC current limit (`make
-  ir-virus`, rel14 and rel15); every other via stack is at 70% or less.
+  ir-virus`, rel14, rel15 and rel16); every other via stack is at 70% or less.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
 - DRC coverage: the release run's drc check leaves out the kit's extra
-  rules for a layout of over 10,000 cells (its note in rel15); the record
-  run of rel15's database ran the deck with them and passed (drc 2,381 s).
+  rules for a layout of over 10,000 cells (its note in rel15 and rel16);
+  the record run of rel15's database ran the deck with them and passed
+  (drc 2,381 s).
   Neither run checks density: the sign-off's deck does not, and the block
-  has no fill of its own beyond the filler cells.
+  has no fill of its own beyond the filler cells (what the chip's fill must
+  do: `doc/integration.rst`, section 5).
+- Liberty revision: the block is signed off with the standard-cell views
+  that the flow's platform holds (revision 0.1.3), which the sign-off reads.
+  With the kit's own revision 0.1.4 in their place, the hand-off files
+  read func setup -0.162 ns at the slow corner (run rel15r; hold met,
+  +0.015 ns at the fast corner); closing the block on that revision is
+  open (`doc/integration.rst`, section 4).
+- Hand-off SDC: one file for each mode at the slow and fast corners; the
+  typical corner has neither SPEF nor SDC in the hand-off (its Liberty view
+  serves there).
