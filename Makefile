@@ -20,7 +20,7 @@ CHECKS  = $(WORK)/checks
 # Flow settings the checks read, exported the way ORFS exports them
 SETTING_NAMES = PLATFORM_DIR BLOCK_WIDTH BLOCK_HEIGHT BLOCK_MARGIN_X BLOCK_MARGIN_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                 SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
-                FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION
+                FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION LAYER_PARASITICS_FILE
 FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) $(addprefix print-,$(SETTING_NAMES)) 2>/dev/null \
                   | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')

@@ -18,13 +18,14 @@ UTIL_TOLERANCE := 1
 # The steps after the flow run on the ECO stage's result. The views and the
 # power-virus files come first, since the sign-off compares the committed
 # views with them.
-RELEASE_STEPS := check-eco activity ir-virus ir-virus-selftest views signoff-run signoff-timing check-handoff-sdc \
+RELEASE_STEPS := check-eco activity ir-virus ir-virus-selftest views signoff-run signoff-platform signoff-timing \
+                 grt-correlation check-handoff-sdc \
                  check-handoff-sdc-selftest bench-netlist \
                  check-abstract check-abstract-selftest check-floorplan-final check-utilization \
                  check-utilization-selftest check-scan-final check-scan-selftest-final check-xreset \
                  check-xreset-selftest check-loop check-loop-selftest check-floorplan-selftest
 
-.PHONY: signoff release-flow signoff-run check-floorplan-final check-utilization check-utilization-selftest \
+.PHONY: signoff release-flow signoff-run signoff-platform check-floorplan-final check-utilization check-utilization-selftest \
         check-scan-final check-scan-selftest-final
 
 signoff:
@@ -68,6 +69,18 @@ SIGNOFF_RUN_FLAGS ?=
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_FLAGS) 2>&1 | tee $(RELEASE_DIR)/signoff.log; test $${PIPESTATUS[0]} -eq 0
+
+# The same database timed with the flow platform's Liberty views (standard
+# cells 0.1.3), which a chip built on that platform reads: the sign-off's
+# slack, clocks and electrical checks, in a folder of their own. A run with
+# --only ends in SIGNOFF PARTIAL when every check it ran passed, and in
+# SIGNOFF FAIL (exit 1) otherwise.
+SIGNOFF_PLATFORM_OUT := build/signoff_platform
+
+signoff-platform:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D views=platform --only slack,clocks,electrical --out $(SIGNOFF_PLATFORM_OUT) \
+	  2>&1 | tee $(RELEASE_DIR)/signoff_platform.log; test $${PIPESTATUS[0]} -eq 0
+	tail -n 1 $(RELEASE_DIR)/signoff_platform.log | grep -qx "SIGNOFF PARTIAL.*"
 
 check-floorplan-final:
 	mkdir -p $(CHECKS)

@@ -66,3 +66,47 @@ signoff-timing-selftest:
 	fi
 	grep "^Error.*loaded drivers without" $(TIMING_DIR)/selftest/sta.log
 	@echo "signoff-timing-selftest: the session failed on the SPEF with a net left out"
+
+# ------------------------------------------------------------------------------
+# Global-route estimate against extraction
+# ------------------------------------------------------------------------------
+
+# The worst setup endpoints of each path group as the global route's repair
+# left them (flow/grt_post.tcl: reports 5_1_grt_endpoints.txt of the base
+# flow), against the same endpoints on the base flow's routed database with
+# the parasitics that the ECO stage extracted from it (slow corner, maximum
+# RC), both under the flow's constraints. Run after make eco-build.
+CORRELATION_BASE   = $(WORK)/results/ihp-sg13g2/quail_aeq/base
+CORRELATION_OUT   ?= $(WORK)/grt_correlation.txt
+
+.PHONY: grt-correlation rc-fit
+
+grt-correlation:
+	test -s $(WORK)/reports/ihp-sg13g2/quail_aeq/base/5_1_grt_endpoints.txt
+	test -s $(WORK)/results/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)/spef_in/slow.spef
+	env $(TIMING_SETTINGS) DATABASE=$(CORRELATION_BASE)/6_final.odb SDC=$(CORRELATION_BASE)/6_final.sdc \
+	  SPEF=$(WORK)/results/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)/spef_in/slow.spef \
+	  ENDPOINTS=$(WORK)/reports/ihp-sg13g2/quail_aeq/base/5_1_grt_endpoints.txt OUT=$(CORRELATION_OUT) \
+	  sh -c 'LIB_FILES="$$SLOW_LIB_FILES" $(OPENROAD) -no_init -no_splash -exit flow/grt_correlation.tcl' > $(WORK)/grt_correlation.log 2>&1 \
+	  || { tail -5 $(WORK)/grt_correlation.log; exit 1; }
+	cat $(CORRELATION_OUT)
+
+# ------------------------------------------------------------------------------
+# Parasitic estimate
+# ------------------------------------------------------------------------------
+
+# Fits flow/rc_table.tcl (and its record runs/rc_fit.txt) to a routed
+# database of the record and the sign-off's maximum-RC SPEF of it. The
+# rebuild reads the committed table and never runs this target. Give the
+# run's name, its final DEF and the SPEF:
+#   make rc-fit RC_RUN=rel16 RC_DEF=.../eco/6_final.def RC_SPEF=.../slow_1p08V_125C.spef
+RC_RUN  ?=
+RC_DEF  ?=
+RC_SPEF ?=
+
+rc-fit:
+	test -n "$(RC_RUN)" && test -s "$(RC_DEF)" && test -s "$(RC_SPEF)"
+	$(or $(PYTHON_EXE),python3) scripts/fit_rc.py --def $(RC_DEF) --spef $(RC_SPEF) \
+	  --platform-rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  --sram-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --run $(RC_RUN) --table flow/rc_table.tcl --report runs/rc_fit.txt

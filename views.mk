@@ -157,8 +157,8 @@ check-abstract-selftest:
 # ------------------------------------------------------------------------------
 
 # Each hand-off SDC, in a fresh OpenSTA session with the hand-off netlist, the
-# corner's handed-off SPEF and the IHP SG13G2 Liberty views that the flow's
-# platform holds, as the sign-off reads them (never the helper),
+# corner's handed-off SPEF and the kit's reference Liberty views (libs.ref),
+# which the flow and the sign-off read (never the helper),
 # must give the worst setup and hold slack of every path group within
 # HANDOFF_TOLERANCE of make signoff-timing on the same database
 # (scripts/check_handoff_sdc.tcl). Run it after make views and make
@@ -167,9 +167,10 @@ STA                ?= sta
 HANDOFF_SDC_DIR    ?= $(VIEWS_DIR)
 HANDOFF_LOG_DIR    ?= $(VIEWS_WORK)/handoff_check
 HANDOFF_TOLERANCE  := 0.005
-HANDOFF_LIB_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-HANDOFF_LIBS_slow  := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-HANDOFF_LIBS_fast  := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(HANDOFF_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+HANDOFF_CELL_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+HANDOFF_SRAM_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HANDOFF_LIBS_slow  := $(HANDOFF_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+HANDOFF_LIBS_fast  := $(HANDOFF_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(HANDOFF_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 HANDOFF_SPEF_slow  := $(VIEWS_DIR)/quail_aeq_rcmax.spef
 HANDOFF_SPEF_fast  := $(VIEWS_DIR)/quail_aeq_rcmin.spef
 HANDOFF_JOBS       ?= 4

@@ -34,28 +34,34 @@ export NUM_CORES       = 12
 # ------------------------------------------------------------------------------
 
 SRAM_NAME    = RM_IHPSG13_1P_256x64_c2_bm_bist
-SRAM_VIEWS   = $(WORK_HOME)/lib
 
-# The SRAM's Liberty views give A_DOUT a max_capacitance of 6.4e-14 under a pF
-# unit, which stops the resizer (RSZ-0169). The flow reads run-time copies
-# with 0.064 pF, the end of the views' own load tables.
-SRAM_COPIES := $(shell mkdir -p $(SRAM_VIEWS) && for corner in slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C; do \
-  test -s $(SRAM_VIEWS)/$(SRAM_NAME)_$$corner.lib || \
-  sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' \
-    $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(SRAM_NAME)_$$corner.lib > $(SRAM_VIEWS)/$(SRAM_NAME)_$$corner.lib; done)
+# Liberty views of the kit's own reference release (libs.ref): standard cells
+# at revision 0.1.4, the SRAM at 1.0.4, whose A_DOUT max_capacitance is 0.064
+# in the library's pF unit. The platform's copies are revision 0.1.3, and its
+# SRAM views give that limit as 6.4e-14, which stopped the resizer (RSZ-0169);
+# the flow no longer reads them.
+KIT_ROOT     = $(or $(PDK_ROOT),/opt/pdk)
+KIT_CELL_LIB = $(KIT_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_SRAM_LIB = $(KIT_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
 
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib
-export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
-export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                         $(SRAM_VIEWS)/$(SRAM_NAME)_typ_1p20V_25C.lib
+export SLOW_LIB_FILES  = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(KIT_SRAM_LIB)/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(KIT_SRAM_LIB)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(KIT_SRAM_LIB)/$(SRAM_NAME)_typ_1p20V_25C.lib
 # Synthesis maps against the slow corner, where the clock is signed off
 export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# Parasitic estimate of placement, clock tree, global-route repair, the ECO
+# stage and make timing: per-layer and per-cut figures fitted to this block's
+# extraction (scripts/fit_rc.py, make rc-fit; record runs/rc_fit.txt), in
+# place of the platform's table, a correlation over other designs.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_table.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 # The two clocks have no common period; every such warning says the same.
 suppress_message STA 1010
 
-foreach name {SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR IN_ODB SPEF_DIR OUT_ODB OUT_SDC
+foreach name {SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR LAYER_PARASITICS_FILE IN_ODB SPEF_DIR OUT_ODB OUT_SDC
               DRC_REPORT ANTENNA_REPORT FILL_CELLS DONT_USE_CELLS NUM_CORES DETAILED_ROUTE_END_ITERATION ECO_ROUND ECO_REROUTE MARKERS_FILE
               ECO_CHECK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -29,7 +29,7 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(IN_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 proc read_parasitics {} {
   foreach corner {slow fast} {

@@ -43,3 +43,12 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
   > $::env(REPORTS_DIR)/5_1_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORTS_DIR)/5_1_grt_hold.rpt
+
+# The worst setup endpoints of each path group as this estimate reads them,
+# which make grt-correlation compares with the extracted routed database.
+source [file join [file dirname [info script]] timing_groups.tcl]
+set endpoints [open $::env(REPORTS_DIR)/5_1_grt_endpoints.txt w]
+foreach line [timing_groups::endpoints max 10] {
+  puts $endpoints $line
+}
+close $endpoints

@@ -5,15 +5,18 @@
 source [file join [file dirname [info script]] fastroute.tcl]
 
 # The electrical repair after global routing (the flow's repair_design, with
-# global-route parasitics) works to half of Liberty's slew and capacitance
-# limits. On rel5's routed database, nets that cross a bank's SRAM detour
-# over it (g_bank[9].u_bank/_0525_: pins 352 um apart, 1,081 um routed, 741
-# of it on Metal5 and 331 on Metal4). The platform's RC table gives those
-# layers 0.086 and 0.166 fF/um, about 0.12 pF for that route, where
-# extraction at maximum RC reads 0.254 pF: the net showed no violation after
-# global routing and 3.53 ns of slew against 2.507 at sign-off. The ECO
-# stage's repair with parasitics did not mend such nets (rel5: 22 slew pins
-# left). Placement keeps the flow's default margins, since its estimate has
-# no detours and the utilization target leaves little area.
-set ::env(SLEW_MARGIN) 50
-set ::env(CAP_MARGIN) 50
+# global-route parasitics) keeps a margin of 20% below Liberty's slew and
+# capacitance limits, as the repair after the clock tree does. Up to release
+# 1.0.1 it worked to half of those limits, because the platform's RC table
+# read nets that detour round a bank's SRAM at about half their extracted
+# capacitance (rel5: g_bank[9].u_bank/_0525_, 1,081 um routed for pins 352 um
+# apart, 0.12 pF estimated against 0.254 pF at maximum RC, 3.53 ns of slew
+# against 2.507 at sign-off). The estimate now reads the table fitted to
+# this block's extraction (flow/rc_table.tcl, runs/rc_fit.txt: Metal5 0.227
+# fF/um against the platform's 0.086; the twelve most detoured nets across a
+# bank within -1% to +16% of their extracted capacitance), so the margin
+# covers only the detailed router's changes. With the half-limit margins and
+# the fitted table, the repair buffered 769 nets and the repair of timing
+# after it left global routing congested (run d1, GRT-0116).
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

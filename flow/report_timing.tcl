@@ -11,7 +11,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -81,6 +81,69 @@ namespace eval ::timing_groups {
     return $worst
   }
 
+  # The count worst endpoints of each group, with the worst path to each:
+  # lines "CHECK GROUP SLACK START END" (flow/grt_post.tcl writes them from
+  # the global route's estimate, flow/grt_correlation.tcl reads them again).
+  proc endpoints {delay count} {
+    variable ports
+    variable reg2reg_depth
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    set lines {}
+    set paths [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] \
+                 -group_path_count $reg2reg_depth -endpoint_path_count 1 -sort_by_slack]
+    set kept 0
+    foreach path $paths {
+      if {$kept >= $count} break
+      if {[get_property [get_property $path endpoint] is_port]} continue
+      lappend lines [endpoint_line $check reg2reg $path]
+      incr kept
+    }
+    foreach name [dict keys $ports] {
+      dict for {side patterns} [dict get $ports $name] {
+        set paths [find_timing_paths -path_delay $delay -$side [get_ports $patterns] \
+                     -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+        foreach path $paths {
+          lappend lines [endpoint_line $check $name $path]
+        }
+      }
+    }
+    return $lines
+  }
+
+  proc endpoint_line {check name path} {
+    return [format "%s %s %.4f %s %s" $check $name [get_property $path slack] \
+              [pin_name [get_property $path startpoint]] [pin_name [get_property $path endpoint]]]
+  }
+
+  # Worst slack of a group's paths that end at one pin, or {}.
+  proc slack_at {name delay endpoint} {
+    variable ports
+    set pin [get_pins -quiet $endpoint]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $endpoint]
+    }
+    if {![llength $pin]} {
+      error "timing_groups: no pin or port $endpoint"
+    }
+    # A search frees the path ends of the one before, so each is read at once.
+    if {$name eq "reg2reg"} {
+      set worst [worst_of [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -to $pin \
+                             -group_path_count 1 -endpoint_path_count 1]]
+    } else {
+      set worst {}
+      dict for {side patterns} [dict get $ports $name] {
+        if {$side eq "from"} {
+          set found [find_timing_paths -path_delay $delay -from [get_ports $patterns] -to $pin \
+                       -group_path_count 1 -endpoint_path_count 1]
+        } else {
+          set found [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
+        }
+        set worst [better $worst [worst_of $found]]
+      }
+    }
+    return [expr {[llength $worst] ? [lindex $worst 0] : {}}]
+  }
+
   # Lines "MODE CORNER CHECK GROUP SLACK START END", SLACK in ns to 4 digits
   # or "none".
   proc report {mode corner} {

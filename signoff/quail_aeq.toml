@@ -2,7 +2,10 @@
 # quail_aeq.toml   Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/quail_aeq.limits.toml"
+# Liberty views: the kit's reference release by default (views = "kit"); the
+# platform step of make signoff times the same database with the flow
+# platform's views (-D views=platform).
+include = ["signoff/quail_aeq.limits.toml", "signoff/views_$views.toml"]
 design  = "design.json"
 patience = 4
 
@@ -13,6 +16,7 @@ patience = 4
 [vars]
 work    = "build/flow"
 variant = "eco"
+views   = "kit"
 
 [files]
 synth = "$work/results/ihp-sg13g2/quail_aeq/$variant/1_2_yosys.v"
@@ -32,11 +36,8 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Macros
+# Macros and corners: signoff/views_kit.toml or signoff/views_platform.toml
 # ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
 # Scan
