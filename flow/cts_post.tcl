@@ -266,18 +266,6 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing_helper
-
-# Chains of the repair's own buffers go, and the repair runs again on the
-# nets they leave, without new buffering (flow/chain_strip.tcl). On run d2's
-# tree database the repair had left -0.412 ns behind a chain of 26 buffers;
-# with its three chains removed the slack read -0.205 ns, and a second repair
-# without buffering reached -0.104 ns with no chain, where one with buffering
-# built nine new chains (134 buffers).
-source [file join [file dirname [info script]] chain_strip.tcl]
-if {[chain_strip::run cts 4]} {
-  estimate_parasitics -placement
-  repair_timing_helper -skip_buffering
-}
 detailed_placement
 source [file join [file dirname [info script]] stack_clear.tcl]
 stack_clear::run cts

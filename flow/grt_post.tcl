@@ -8,27 +8,6 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 suppress_message STA 1010
 
 # ------------------------------------------------------------------------------
-# Chains of repair buffers
-# ------------------------------------------------------------------------------
-
-# The flow's repair after global routing builds chains of its own buffers
-# as the repair after the tree does (run g1: seventeen chains of 5 to 26
-# buffers). They go, and the repair runs again on the global route's
-# parasitics without new buffering, then the moved cells are legalized and
-# their nets routed again, as the flow's own repair does
-# (flow/chain_strip.tcl).
-source [file join [file dirname [info script]] chain_strip.tcl]
-if {[chain_strip::run grt 4]} {
-  estimate_parasitics -global_routing
-  repair_timing_helper -skip_buffering
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  timing_summary chains
-}
-
-# ------------------------------------------------------------------------------
 # Pins under grid via pads
 # ------------------------------------------------------------------------------
 
