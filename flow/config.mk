@@ -122,13 +122,13 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect.tcl
 
 # Liberty's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE       = 8
-# Repeaters every 300 um on the trunks: at 100 um the tree built on run d1's
-# placement had 2,114 buffers and a mean register arrival of 3.205 ns at the
-# slow corner, so the 5% timing derates of the constraints cost about 0.3 ns
-# on every path between two branches. At 300 um the same placement gave
-# 1,559 buffers and 2.51 to 2.55 ns, with the same worst register clock-pin
-# slew before the long-leaf step (0.58 against 0.53 ns, slow corner).
-export CTS_BUF_DISTANCE       = 300
+# Repeaters every 100 um on the trunks. At 300 um the tree on run d1's
+# placement had 1,559 buffers and a mean register arrival of 2.5 ns at the
+# slow corner against 2,114 and 3.2 ns, so less of the 5% derate between
+# branches, but the top buffers of 37 gated subtrees drove 16 buffers each
+# against Liberty's fanout limit of 8 (run d2's sign-off, electrical); at
+# 200 um 4 did, at 150 and 100 um one (flow/cts_post.tcl splits it).
+export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 

@@ -70,6 +70,71 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+# keeps it at the leaves (CTS_CLUSTER_SIZE) but not always at the top of a
+# gated subtree: with the kit's views and the fitted parasitic table, the top
+# buffer of lane 0's operand clock gate drove 16 buffers (run d1). The loads
+# of such a net are split by place into groups of at most 8, and each group
+# gets a buffer of its own at its centre, so that every load of the net gains
+# the same stage.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set out $iterm
+    }
+  }
+  if {$out eq "NULL"} {
+    continue
+  }
+  set net [$out getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $out || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend loads [list $iterm [plan::um $x] [plan::um $y]]
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set sorted [lsort -real -index 1 $loads]
+  puts "clock fanout: [$net getName] drives [llength $loads] pins, split into $groups groups"
+  for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+    set members [lrange $sorted $start [expr {$start + $size - 1}]]
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      lassign $member iterm x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell sg13g2_buf_16 \
+      -buffer_name clock_split_$split_buffers -net_name clock_split -location [list $cx $cy]
+    incr split_buffers
+  }
+}
+puts "clock fanout: $split_buffers buffers on nets over 8 loads"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Long clock leaves
 # ------------------------------------------------------------------------------
 
