@@ -11,7 +11,9 @@ plan and reported only faults that it could show. A second review of the plan
 added the cases C1 to C4, and a review of the first full pass to GDS (run
 rel2) added L1 to L11; runs rel3 and e1 to e9 of the closure showed L12
 and L13, rel5 showed L14 and L15, rel7 with runs g13 and e13 showed
-L16 and L17, and rel9 with runs e15 and s15 showed L18. The findings are listed below with
+L16 and L17, rel9 with runs e15 and s15 showed L18, and the kit's own
+cell views and the flow's parasitic estimate (rel15r, rel16 and runs d1 to
+d2) showed L22 and L23. The findings are listed below with
 the failing case, the fix now in the specification or the flow and the test or run that covers
 it. The outcome of each L finding on the release run is given in
 ``runs/closure.rst``.
@@ -312,3 +314,32 @@ the top-level testbench.
      - ``make signoff`` takes ``SIGNOFF_RUN_FLAGS=--release`` alone; the
        record is written beforehand by a sign-off of its own.
      - ``release.mk``; the release run's sign-off log
+   * - L22
+     - The block meets setup only with the standard-cell views of the flow's
+       platform (revision 0.1.3). With the kit's reference views (revision
+       0.1.4, ``libs.ref``), which a chip owner reads, release 1.0.1's
+       database misses func setup at the slow corner by 0.162 ns
+       (``u_carrier/pe_q[1]`` to ``u_nco/st_phase[3]``) and keeps 0.015 ns
+       of hold at the fast corner (rel15r).
+     - high
+     - The flow, the block's Liberty views, the hand-off SDC check, the
+       activity and IR steps and the sign-off read the kit's views
+       (``flow/config.mk``, ``signoff/views_kit.toml``); ``make signoff``
+       also times the same database with the platform's views
+       (``signoff-platform``).
+     - signoff slack with the kit's views and ``make signoff-platform`` on
+       the release run; ``runs/closure.rst`` (3.21)
+   * - L23
+     - The repair stages optimize a timing model that the sign-off does not
+       use: the platform's RC table reads Metal5 at 0.086 fF/um where this
+       block's extraction reads 0.227, Metal1 at zero, and every cut at 2 ohm
+       where the kit's cuts have 20. Global-route repair saw -0.252 ns on
+       rel16's base, which read -1.997 ns once routed and extracted.
+     - high
+     - Every estimating stage reads a table fitted to this block's own
+       extraction (``scripts/fit_rc.py``, ``flow/rc_table.tcl``,
+       ``runs/rc_fit.txt``); global-route repair keeps the same 20% margin
+       as the repair after the tree, since the table now sees the detours
+       round the SRAMs; ``make grt-correlation`` compares the global
+       route's slack with the extracted slack, endpoint by endpoint.
+     - ``runs/rc_fit.txt``, ``runs/closure.rst`` (3.21: d1, g1, d2, g2)

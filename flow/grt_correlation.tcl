@@ -39,6 +39,10 @@ if {![llength $lines]} {
 }
 
 set out [open $::env(OUT) w]
+puts $out "# Written by flow/grt_correlation.tcl (make grt-correlation): slow corner, setup,"
+puts $out "# global-route estimate after its repair (grt_ns) against the routed base database"
+puts $out "# with extracted parasitics (ext_ns), the flow's constraints of that database."
+puts $out "# Database: [file tail [file dirname $::env(DATABASE)]]/[file tail $::env(DATABASE)], SPEF: [file tail $::env(SPEF)]"
 puts $out [format "%-8s %-9s %9s %9s %8s  %s" group check grt_ns ext_ns diff_ns endpoint]
 set count 0
 set sum 0.0

@@ -33,6 +33,18 @@ rel15's database, written by a whole sign-off with `--record` (the command
 takes no `--record` beside `--release`), and rel16's record check passed
 against it (19 of 19). Release 1.0 was commit c6ff9b2 (run rel15).
 
+**Main after release 1.0.1 is on its way to release 1.1 and is not signed
+off.** From commit 574a31d the flow, the block's Liberty views, the hand-off
+SDC check, the activity and IR steps and the sign-off read the kit's own
+reference views (`libs.ref`: standard cells at revision 0.1.4, the SRAM at
+1.0.4) in place of the flow platform's (standard cells 0.1.3), `make
+signoff` also times the final database with the platform's views (`make
+signoff-platform`), and every stage that estimates parasitics reads a table
+fitted to this block's extraction (`flow/rc_table.tcl`, `runs/rc_fit.txt`).
+The figures below are release 1.0.1's, signed off with the platform's
+views; the runs toward release 1.1 (d1 to d3) are in `runs/README.rst` and
+`runs/closure.rst`, section 3.21.
+
 RTL was frozen at commit 14c4933; one change after freeze, a register stage
 in each readout column (commit 817a0ba), has its reason from run rel2's
 sign-off (Block Specification, section 12). The outline is 2,646 x 1,890 um.
@@ -107,8 +119,11 @@ stage's result it then runs the power-virus activity and the IR drop at 1.25
 times its power (`make activity`, `make ir-virus` with its self-test), the
 hand-off views (`make views`), the whole sign-off (`signoff run
 signoff/quail_aeq.toml`: every group, modes func and shift, slow, typical
-and fast corners), the flow's own timing of each mode and corner (`make
-signoff-timing`), the check of the hand-off SDC against that timing with its
+and fast corners, with the kit's Liberty views), the same database's
+slack, clocks and electrical checks with the flow platform's views (`make
+signoff-platform`), the flow's own timing of each mode and corner (`make
+signoff-timing`), the global route's slack against the extracted base
+database (`make grt-correlation`), the check of the hand-off SDC against that timing with its
 self-test (`make check-handoff-sdc`), memory BIST with and without the planted fault on the
 final netlist (`make bench-netlist`), the abstract check with its self-test,
 and the floorplan, utilization, scan, reset and loop checks with their
@@ -137,6 +152,9 @@ Other targets:
 | `make activity`, `make ir-virus` | workload SAIF on the final netlist, power by group, static IR drop at 1.25 x fed at the ten pads (fails over 24 mV) |
 | `make views`, `make check-abstract` | hand-off views in `build/views`, and the check of the LEF abstract against the chip's keep-out and feed pads |
 | `make check-handoff-sdc` | each hand-off SDC (plain SDC for each mode at the slow and fast corners) in a fresh OpenSTA session with the hand-off netlist and SPEF and the Liberty views that the sign-off reads: worst setup and hold slack of register-to-register paths and of each port group within 5 ps of `make signoff-timing`'s; after `make views` and `make signoff-timing` |
+| `make signoff-platform` | the sign-off's slack, clocks and electrical checks on the same final database with the flow platform's Liberty views (`-D views=platform`), in `build/signoff_platform` |
+| `make grt-correlation` | the worst setup endpoints of each path group as global-route repair left them, against the same endpoints on the base flow's routed database, extracted; after `make eco-build` |
+| `make rc-fit` | fits `flow/rc_table.tcl` and `runs/rc_fit.txt` to a routed database of the record and its sign-off SPEF at maximum RC (`RC_RUN`, `RC_DEF`, `RC_SPEF`); the rebuild reads the committed table and never runs it |
 | `make bench-netlist` | memory BIST and the planted SRAM fault on the final netlist |
 | `make timing` | worst paths of the placed database |
 | `make check-floorplan` | floorplan, pin, grid and scan rules on the placed database |
