@@ -82,6 +82,11 @@ rel14      release run, record failed      +0.154   0.000    +0.050 0        0  
 rel15      release 1.0, SIGNOFF PASS       +0.154   0.000    +0.050 0        0     1,047,163
 rel15r     release-flow of c6ff9b2 again   +0.154   0.000    +0.050 0        0     -
 rel16      release 1.0.1, SIGNOFF PASS     +0.154   0.000    +0.050 0        0     1,047,163
+d1         tree; global route stopped      -0.461   -1.434   0.049  -        -     -
+g1         global route of d1's tree       -0.409   -36.00   0.048  0        -     -
+d2-base    release-flow, before the ECO    -0.835   -11.09   -0.007 0        0     -
+d2         ECO stage; sign-off: fanout     +0.052   0.000    +0.050 0        0     1,054,415
+g2         global route, chains removed    -0.874   -57.95   0.050  0        -     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -177,7 +182,20 @@ signoff-timing check-handoff-sdc`` on its result; setup and hold from that
 router markers (``runs/closure.rst``, 3.20). rel16: ``make signoff
 SIGNOFF_RUN_FLAGS=--release`` from a clean clone of 8873761, release 1.0.1;
 its figures from its whole sign-off (SIGNOFF PASS), overflow of its global
-route; its final database equals rel15r's byte for byte.
+route; its final database equals rel15r's byte for byte. From d1 on the
+flow reads the kit's Liberty views (``libs.ref``) and the fitted parasitic
+table, and every figure is with the kit's views (``runs/closure.rst``,
+3.21). d1: ``make release-flow`` that stopped at global route (GRT-0116
+after the repair); WNS, TNS and Hold after the tree's repair, placement
+parasitics. g1: global route of d1's tree with the 20% margins, its own
+estimate after repair. d2-base: d2's base routed database with the
+sign-off's extraction, one session a mode and corner (``make
+signoff-timing``, func slow; Hold the worst over the corners), overflow of
+its global route, DRC the ECO check's count of the input's router
+markers. d2: figures and cell area from a whole sign-off of its ECO
+database (failed electrical: clock fanout). g2: global route of d2's
+placement with the repair's buffer chains removed, its own estimate;
+stopped.
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
