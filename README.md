@@ -195,6 +195,7 @@ s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r and rel16
 - Supply: at 1.25 x the workload, the TopVia1 cuts under the first north
   VDD pad carry 93% of the technology LEF's DC current limit (`make
   ir-virus`, rel14, rel15 and rel16); every other via stack is at 70% or less.
+  On main's run d3 the same cuts carry 105% and the check fails (below).
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
 - DRC coverage: the release run's drc check leaves out the kit's extra
   rules for a layout of over 10,000 cells (its note in rel15 and rel16);
@@ -203,12 +204,20 @@ s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r and rel16
   Neither run checks density: the sign-off's deck does not, and the block
   has no fill of its own beyond the filler cells (what the chip's fill must
   do: `doc/integration.rst`, section 5).
-- Liberty revision: the block is signed off with the standard-cell views
-  that the flow's platform holds (revision 0.1.3), which the sign-off reads.
-  With the kit's own revision 0.1.4 in their place, the hand-off files
-  read func setup -0.162 ns at the slow corner (run rel15r; hold met,
-  +0.015 ns at the fast corner); closing the block on that revision is
-  open (`doc/integration.rst`, section 4).
+- Release 1.1 (issue: the kit's cell views and a fitted parasitic
+  estimate) is open. Main reads the kit's views and the fitted table; the
+  best run so far, d3 (commit 9a5816c), meets setup and hold in both modes
+  at every corner with the kit's views after the ECO stage (func +0.105 ns
+  at the slow corner, hold +0.050 ns at the fast corner, `make
+  signoff-timing`), but its `make ir-virus` fails: at 1.25 x the workload
+  (66.35 mW) the TopVia1 cuts under the first north VDD pad carry 105% of
+  the technology LEF's DC current limit (93% in rel16), the drop itself
+  being 10.50 mV on VDD and 11.00 mV on VSS. The base flow's routed
+  database reads -0.434 ns before the ECO stage (target -0.150 ns); the
+  global route's estimate is now 0.29 ns pessimistic on average, and
+  optimistic on the readout chains, whose weak stages drive 0.15 to 0.25
+  pF (`runs/closure.rst`, 3.21). Until release 1.1 the committed Liberty
+  views of the block and `runs/signoff.csv` stay release 1.0.1's.
 - Hand-off SDC: one file for each mode at the slow and fast corners; the
   typical corner has neither SPEF nor SDC in the hand-off (its Liberty view
   serves there).
