@@ -172,7 +172,17 @@ check's sessions:
 
 The block therefore meets setup only with the views it was signed off with.
 A chip timed with revision 0.1.4 sees the slow-corner setup miss above;
-closing the block on that revision is open.
+closing the block on that revision is the work of release 1.1, which is
+not released. From commit 574a31d the flow, ``make views``, ``make
+check-handoff-sdc``, the activity and IR steps and the sign-off read the
+kit's ``libs.ref`` views (standard cells 0.1.4, SRAM 1.0.4), and ``make
+signoff`` also times the final database with the platform's views (``make
+signoff-platform``). On run d3's final database (commit 9a5816c, not
+released) the flow's own timing with the kit's views (``make
+signoff-timing``) reads func setup +0.105 ns at the slow corner, +2.886 ns
+typical and +3.409 ns fast, hold +0.050 ns and more, and the hand-off SDC
+check with the kit's views passes (4 of 4 sessions within 5 ps). This
+section gives release 1.0.1's figures until release 1.1 replaces them.
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from

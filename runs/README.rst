@@ -87,6 +87,8 @@ g1         global route of d1's tree       -0.409   -36.00   0.048  0        -  
 d2-base    release-flow, before the ECO    -0.835   -11.09   -0.007 0        0     -
 d2         ECO stage; sign-off: fanout     +0.052   0.000    +0.050 0        0     1,054,415
 g2         global route, chains removed    -0.874   -57.95   0.050  0        -     -
+d3-base    release-flow, before the ECO    -0.434   -7.063   -0.044 0        0     -
+d3         ECO stage; ir-virus failed      +0.105   0.000    +0.050 0        0     -
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -102,6 +104,13 @@ Overflow is the global placer's final overflow. Records:
   way (commit c6ff9b2). signoff's record check compares later runs with it.
   Earlier versions (from rel2's, rel5's base, rel7's first ECO round and
   rel12's slack items) are in the history.
+- ``rc_fit.txt``: the fit of the flow's parasitic estimate to rel16's
+  extraction, written by ``make rc-fit`` (``scripts/fit_rc.py``) with the
+  committed table ``flow/rc_table.tcl``.
+- ``grt_correlation.txt``: run d3's global-route slack against its
+  extracted base database at the worst setup endpoints of each path group,
+  written by ``make grt-correlation``; the line that names the run was added
+  when the file was committed.
 - ``closure.rst``: the closure of the first full pass (timing correlation,
   the readout register stage, grid joins and row halo, clock leaves, the
   ECO stage inside ``make signoff``), with runs s1, eco-rel2 and rel3; then
@@ -195,7 +204,8 @@ its global route, DRC the ECO check's count of the input's router
 markers. d2: figures and cell area from a whole sign-off of its ECO
 database (failed electrical: clock fanout). g2: global route of d2's
 placement with the repair's buffer chains removed, its own estimate;
-stopped.
+stopped. d3-base and d3: as d2-base, and ``make signoff-timing`` on d3's
+ECO database (its whole sign-off is in ``runs/closure.rst``, 3.21).
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
