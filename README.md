@@ -212,7 +212,11 @@ s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r and rel16
   signoff-timing`), but its `make ir-virus` fails: at 1.25 x the workload
   (66.35 mW) the TopVia1 cuts under the first north VDD pad carry 105% of
   the technology LEF's DC current limit (93% in rel16), the drop itself
-  being 10.50 mV on VDD and 11.00 mV on VSS. The base flow's routed
+  being 10.50 mV on VDD and 11.00 mV on VSS, and `make check-utilization`
+  fails at 55.62% (53 to 55% allowed); its whole sign-off with the kit's
+  views passed (30 checks, no release bars), and the same database timed
+  with the platform's views passed slack, clocks and electrical (`make
+  signoff-platform`). The base flow's routed
   database reads -0.434 ns before the ECO stage (target -0.150 ns); the
   global route's estimate is now 0.29 ns pessimistic on average, and
   optimistic on the readout chains, whose weak stages drive 0.15 to 0.25
