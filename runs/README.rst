@@ -88,7 +88,7 @@ d2-base    release-flow, before the ECO    -0.835   -11.09   -0.007 0        0  
 d2         ECO stage; sign-off: fanout     +0.052   0.000    +0.050 0        0     1,054,415
 g2         global route, chains removed    -0.874   -57.95   0.050  0        -     -
 d3-base    release-flow, before the ECO    -0.434   -7.063   -0.044 0        0     -
-d3         ECO stage; ir-virus failed      +0.105   0.000    +0.050 0        0     -
+d3         ECO; ir-virus, utilization fail +0.105   0.000    +0.050 0        0     1,086,766
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -204,8 +204,10 @@ its global route, DRC the ECO check's count of the input's router
 markers. d2: figures and cell area from a whole sign-off of its ECO
 database (failed electrical: clock fanout). g2: global route of d2's
 placement with the repair's buffer chains removed, its own estimate;
-stopped. d3-base and d3: as d2-base, and ``make signoff-timing`` on d3's
-ECO database (its whole sign-off is in ``runs/closure.rst``, 3.21).
+stopped. d3-base: as d2-base. d3: setup, hold and cell area from a whole
+sign-off of its ECO database with the kit's views (SIGNOFF PASS, no
+release bars); ``make ir-virus`` and ``make check-utilization`` failed on it
+(``runs/closure.rst``, 3.21).
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
