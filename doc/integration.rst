@@ -181,7 +181,9 @@ signoff-platform``). On run d3's final database (commit 9a5816c, not
 released) the flow's own timing with the kit's views (``make
 signoff-timing``) reads func setup +0.105 ns at the slow corner, +2.886 ns
 typical and +3.409 ns fast, hold +0.050 ns and more, and the hand-off SDC
-check with the kit's views passes (4 of 4 sessions within 5 ps). This
+check with the kit's views passes (4 of 4 sessions within 5 ps); the same
+database timed by the sign-off with the platform's views reads setup
++0.212 ns and hold +0.063 ns at worst (``make signoff-platform``). This
 section gives release 1.0.1's figures until release 1.1 replaces them.
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
