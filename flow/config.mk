@@ -122,13 +122,23 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/connect.tcl
 
 # Liberty's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE       = 8
-# Repeaters every 100 um on the trunks. At 300 um the tree on run d1's
-# placement had 1,559 buffers and a mean register arrival of 2.5 ns at the
-# slow corner against 2,114 and 3.2 ns, so less of the 5% derate between
-# branches, but the top buffers of 37 gated subtrees drove 16 buffers each
-# against Liberty's fanout limit of 8 (run d2's sign-off, electrical); at
-# 200 um 4 did, at 150 and 100 um one (flow/cts_post.tcl splits it).
-export CTS_BUF_DISTANCE       = 100
+# With no list the tree builder took sg13g2_buf_16 for every tree buffer:
+# 1,951 of them took 14.4 of run d3's 53.09 mW (the sign-off's power table),
+# and the workload then pushed the TopVia1 cuts under a VDD pad to 105% of
+# their DC limit. On d3's placement, trees of one buffer type were built and
+# repaired in the clock-tree stage alone (runs c1 to c6). sg13g2_buf_8 with
+# repeaters every 300 um came out best: tree area 41,074 um2 against 92,796,
+# setup after repair -0.281 ns (TNS -0.48) against -0.461 ns (TNS -1.43).
+# sg13g2_buf_4 put the clk_core registers 1.1 ns later and left TNS at
+# -73.7 ns.
+export CTS_BUF_LIST           = sg13g2_buf_8
+# Repeaters every 300 um. At 300 um the tree on run d1's placement had
+# 1,559 buffers and a mean register arrival of 2.5 ns at the slow corner,
+# against 2,114 and 3.2 ns at 100 um, but the top buffers of 37 gated
+# subtrees drove 16 buffers each against Liberty's fanout limit of 8 (run
+# d2's sign-off, electrical). flow/cts_post.tcl splits such nets into
+# groups of 8 (run c5: 74 buffers on 37 nets).
+export CTS_BUF_DISTANCE       = 300
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 
