@@ -89,6 +89,12 @@ d2         ECO stage; sign-off: fanout     +0.052   0.000    +0.050 0        0  
 g2         global route, chains removed    -0.874   -57.95   0.050  0        -     -
 d3-base    release-flow, before the ECO    -0.434   -7.063   -0.044 0        0     -
 d3         ECO; ir-virus, utilization fail +0.105   0.000    +0.050 0        0     1,086,766
+c1         tree of buf_4, 100 um, repair   -0.549   -73.69   +0.034 -        -     1,017,086
+c2         tree of buf_8, 100 um, repair   -0.560   -10.99   +0.046 -        -     1,032,775
+c3         tree of buf_16, 100 um, repair  -0.461   -1.434   +0.049 -        -     1,069,068
+c4         tree of buf_8, 200 um, repair   -0.668   -4.252   +0.046 -        -     1,023,997
+c5         tree of buf_8, 300 um, repair   -0.281   -0.480   +0.037 -        -     1,012,462
+c6         tree of buf_4, 200 um, repair   -1.017   -25.92   +0.036 -        -     1,013,050
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -208,6 +214,10 @@ stopped. d3-base: as d2-base. d3: setup, hold and cell area from a whole
 sign-off of its ECO database with the kit's views (SIGNOFF PASS, no
 release bars); ``make ir-virus`` and ``make check-utilization`` failed on it
 (``runs/closure.rst``, 3.21).
+c1 to c6: the clock-tree stage alone on d3's placement (``make cts`` with
+CTS_BUF_LIST and CTS_BUF_DISTANCE on the command line, four threads),
+WNS, TNS and Hold after its repair, placement parasitics; area of all
+cells after the stage (``runs/closure.rst``, 3.22).
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed
