@@ -13,7 +13,7 @@ rel2) added L1 to L11; runs rel3 and e1 to e9 of the closure showed L12
 and L13, rel5 showed L14 and L15, rel7 with runs g13 and e13 showed
 L16 and L17, rel9 with runs e15 and s15 showed L18, and the kit's own
 cell views and the flow's parasitic estimate (rel15r, rel16 and runs d1 to
-d2) showed L22 and L23. The findings are listed below with
+d2) showed L22 and L23, and the clock tree's power on run d3 showed L24. The findings are listed below with
 the failing case, the fix now in the specification or the flow and the test or run that covers
 it. The outcome of each L finding on the release run is given in
 ``runs/closure.rst``.
@@ -343,3 +343,20 @@ the top-level testbench.
        round the SRAMs; ``make grt-correlation`` compares the global
        route's slack with the extracted slack, endpoint by endpoint.
      - ``runs/rc_fit.txt``, ``runs/closure.rst`` (3.21: d1, g1, d2, g2)
+   * - L24
+     - With no buffer list the tree builder takes ``sg13g2_buf_16`` for the
+       root, every repeater and every sink buffer. In run d3 1,951 of them
+       took 14.4 of the workload's 53.09 mW, and at 1.25 x the workload the
+       TopVia1 cuts under the first north VDD pad carried 105% of their DC
+       current limit (``make ir-virus`` failed); the tree's 92,796 um2 also
+       put utilization at 55.62%, over the 53 to 55% that the floorplan
+       allows.
+     - high
+     - The tree is built of ``sg13g2_buf_8`` with repeaters every 300 um
+       (``flow/config.mk``, CTS_BUF_LIST and CTS_BUF_DISTANCE), and the
+       nets over the fanout limit of 8 that this spacing gives are split
+       after the tree (``flow/cts_post.tcl``). Run d4: tree 9.24 mW of
+       44.15 mW, TopVia1 at 90%, utilization 54.32%.
+     - ``make ir-virus``, ``make check-utilization`` and signoff
+       electrical on the release run; ``runs/closure.rst`` (3.22: c1 to c6,
+       d4)

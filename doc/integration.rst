@@ -58,26 +58,31 @@ east 2, y = 3H/4                    (2,626, 1,417.5)      (2,566, 1,417.5)
 The block's share of the chip's IR budget is 24 mV on each rail at 1.25
 times the power of the power-virus workload, measured from these pads with
 no other source. ``make ir-virus`` checks it on the final database. On
-release 1.0.1's database (run rel16, make signoff SIGNOFF_RUN_FLAGS=--release from a
-clean clone of 8873761) the workload drew 51.016 mW at the
-typical corner (clock 18.847, registers 12.788, logic 16.614, macros
-2.767 mW), 1.25 times that is 63.771 mW, and the worst static drop was
-8.99 mV on VDD at (932.89, 1269.48) um and 8.77 mV on VSS at (432.00, 1432.62) um. Each pad
-carries the current below (the chip's grid must deliver it):
+run d4's database (the record of release 1.1, which rel17's final
+database equals byte for byte) the workload drew 44.132 mW
+at the typical corner (clock 10.385, registers 12.714, logic 18.266,
+macros 2.767 mW), 1.25 times that is 55.167 mW, and the worst static drop
+was 8.45 mV on VDD at (508.32, 937.44) um and 9.30 mV on VSS at (10.32,
+1220.94) um. Each pad carries the current below (the chip's grid must
+deliver it):
 
 =================================== ===================== =====================
 Feed                                VDD current (mA)      VSS current (mA)
 =================================== ===================== =====================
-north 1, x = W/6                    15.952                14.214
-north 2, x = W/2                    10.995                9.788
-north 3, x = 5W/6                   5.735                 4.091
-east 1, y = H/4                     12.101                14.752
-east 2, y = 3H/4                    8.358                 10.298
+north 1, x = W/6                    15.015                13.009
+north 2, x = W/2                    8.378                 7.574
+north 3, x = 5W/6                   4.819                 3.411
+east 1, y = H/4                     10.735                13.251
+east 2, y = 3H/4                    7.028                 8.724
 =================================== ===================== =====================
 
 The current density at each pad's via stack is checked against the
 technology LEF's DC current limits (``ir_virus.txt`` of the hand-off); the
-highest share was 93% of the limit, on TopVia1 at the VDD pad at (411.0, 1870.0) um.
+highest share was 90% of the limit, on TopVia1 at the VDD pad at (411.0,
+1870.0) um. With the grid and the pads fixed, that via stack bounds the
+block's power: at the same share of the current it reaches its limit at
+about 49 mW of workload. Release 1.0.1 (run rel16, the platform's views)
+drew 51.016 mW and reached 93% there.
 
 4. Clocks, Resets and Test
 ==========================
@@ -86,21 +91,26 @@ clk_core (133 MHz) and clk_reg (50 MHz) are asynchronous in functional mode.
 Each reset is asynchronous, active low and at least 80 ns long, and it may
 be asserted alone while the other domain runs. The chip's clock tree must
 allow for the block's insertion delay, the mean clock arrival at the block's
-registers from its clock pin, which the port budgets count from. On run rel16's
-database (release 1.0.1; the sign-off's extraction and timing, both modes alike):
+registers from its clock pin, which the port budgets count from. On run
+d4's database (the record of release 1.1; the sign-off's extraction and
+timing with the kit's views, both modes alike), as the mean arrival at the
+registers on port paths:
 
 ========== =============== =============== ===============
 Clock      Slow (ns)       Typical (ns)    Fast (ns)
 ========== =============== =============== ===============
-clk_core   2.945           1.911           1.330
-clk_reg    2.903           1.834           1.244
+clk_core   2.235           1.393           0.922
+clk_reg    2.648           1.666           1.129
 ========== =============== =============== ===============
 
 The chip balances its own registers that talk to the block against these
-figures. The block's registers on port paths lie within 0.425 ns of
-clk_core's mean and 0.032 ns of clk_reg's at the slow corner (the
+figures. The block's registers on port paths lie within 0.303 ns of
+clk_core's mean and 0.039 ns of clk_reg's at the slow corner (the
 specification allows 0.5 and 0.6 ns); the worst clock-pin slew is
-66.5 ps at the typical corner (150 ps allowed).
+91.1 ps at the typical corner (150 ps allowed). Release 1.0.1 (run rel16)
+had 2.945 and 2.903 ns at the slow corner, 0.425 ns of port skew and
+66.5 ps of slew: its tree was built of ``sg13g2_buf_16``, release 1.1's of
+``sg13g2_buf_8``.
 
 The project's constraints are ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, which the sign-off reads. Port budgets count from
@@ -127,17 +137,16 @@ reference pin is the insertion delay of the table above at that corner
 (the registers' mean), as near as a register comes to it, so a port delay
 in these files counts from that insertion delay, and the chip's flow reads
 them unchanged with the hand-off netlist and SPEF. Both modes have the same
-pins; on run rel15r's database, which equals release 1.0.1's, they are:
+pins; on run d4's database they are:
 
-========== ====== ========================================== ===============
-Clock      Corner Reference pin                              Arrival less
-                                                             the mean (ps)
-========== ====== ========================================== ===============
-clk_core   slow   ``g_bank[2].u_bank/ren_q$_DFF_PN0_/CLK``   -4.78
-clk_core   fast   ``u_raster/hit1_err_r[2]$_DFF_PN0_/CLK``   -0.03
-clk_reg    slow   ``u_regif/reg_rdata[31]$_DFF_PN0_/CLK``    -2.16
-clk_reg    fast   ``u_regif/req_addr[12]$_DFF_P_/CLK``       +0.01
-========== ====== ========================================== ===============
+========== ====== ==============================================
+Clock      Corner Reference pin
+========== ====== ==============================================
+clk_core   slow   ``g_bank[11].u_bank/word_q[32]$_DFF_PN0_/CLK``
+clk_core   fast   ``g_bank[6].u_bank/word_q[9]$_DFF_PN0_/CLK``
+clk_reg    slow   ``u_regif/reg_rdata[30]$_DFF_PN0_/CLK``
+clk_reg    fast   ``u_regif/reg_rdata[16]$_DFF_PN0_/CLK``
+========== ====== ==============================================
 
 The pins are named as in the hand-off netlist, whose flat instance names
 hold ``/`` and ``$`` inside escaped identifiers; the files give them in
@@ -149,47 +158,41 @@ register-to-register paths and of each port group (samples, symbols,
 register port, scan, resets) to that of ``make signoff-timing`` on the same
 database within 5 ps, and ``make signoff`` runs it with its self-test.
 
-The timing was signed off with the IHP SG13G2 Liberty views that
-OpenROAD-flow-scripts installs with its platform, which the sign-off reads:
-standard cells at revision 0.1.3, and the SRAM's views as the kit gives them
-(the flow reads a copy with A_DOUT's capacitance limit in the library's
-unit). ``make check-handoff-sdc`` reads the same views. The kit's own
-reference libraries (``libs.ref``) hold revision 0.1.4 of the standard-cell
-views, whose pin capacitances are given as ranges with a larger maximum.
-With those views in place of 0.1.3, the same hand-off files (netlist, SPEF,
-SDC) on run rel15r's database, which equals release 1.0.1's, read in the
-check's sessions:
+Release 1.1 is timed and signed off with the kit's own reference views
+(``libs.ref``): standard cells at revision 0.1.4, whose pin capacitances are
+given as ranges with a larger maximum than 0.1.3's, and the SRAM at 1.0.4.
+The flow, ``make views``, ``make check-handoff-sdc``, the activity and IR
+steps and the sign-off all read them. On run d4's final database (the
+record of release 1.1):
 
-- func, slow corner: setup -0.162 ns on register-to-register paths
-  (``u_carrier/pe_q[1]`` to ``u_nco/st_phase[3]``, which has +0.159 ns
-  with 0.1.3: its launch clock arrives 0.030 ns later, its capture clock
-  0.034 ns earlier, and each of its data stages is 3 to 9% slower); the port
-  groups' setup +2.079 ns (scan) and more; hold +0.078 ns and more.
-- func, fast corner: setup +3.323 ns and more; hold +0.015 ns on
-  register-to-register paths (+0.050 ns with 0.1.3), +0.075 ns and more
-  on the port groups.
-- shift: setup +16.861 ns (slow) and more; hold +0.015 ns (fast) and more.
+====================== =================== =====================
+Figure                 Kit's views (0.1.4) Platform views (0.1.3)
+====================== =================== =====================
+func setup, slow       +0.078 ns           +0.224 ns
+func setup, typical    +2.834 ns           +2.937 ns
+func setup, fast       +3.372 ns           +3.373 ns
+func hold, slow        +0.071 ns           +0.087 ns
+func hold, typical     +0.062 ns           +0.074 ns
+func hold, fast        +0.050 ns           +0.060 ns
+shift setup, slow      +17.542 ns          +17.583 ns
+shift hold, fast       +0.050 ns           +0.060 ns
+====================== =================== =====================
 
-The block therefore meets setup only with the views it was signed off with.
-A chip timed with revision 0.1.4 sees the slow-corner setup miss above;
-closing the block on that revision is the work of release 1.1, which is
-not released. From commit 574a31d the flow, ``make views``, ``make
-check-handoff-sdc``, the activity and IR steps and the sign-off read the
-kit's ``libs.ref`` views (standard cells 0.1.4, SRAM 1.0.4), and ``make
-signoff`` also times the final database with the platform's views (``make
-signoff-platform``). On run d3's final database (commit 9a5816c, not
-released) the flow's own timing with the kit's views (``make
-signoff-timing``) reads func setup +0.105 ns at the slow corner, +2.886 ns
-typical and +3.409 ns fast, hold +0.050 ns and more, and the hand-off SDC
-check with the kit's views passes (4 of 4 sessions within 5 ps); the same
-database timed by the sign-off with the platform's views reads setup
-+0.212 ns and hold +0.063 ns at worst (``make signoff-platform``). This
-section gives release 1.0.1's figures until release 1.1 replaces them.
+The kit's column is the whole sign-off's (``signoff run ... --record``);
+the platform's is ``make signoff-platform``, the sign-off's slack, clocks
+and electrical checks of the same database with the Liberty views that
+OpenROAD-flow-scripts installs with its IHP SG13G2 platform (standard cells
+0.1.3), which a chip built on that platform reads; both passed. Setup is the
+worst of register and output paths, hold likewise. ``make
+check-handoff-sdc`` with the kit's views: 44 of 44 group figures 0.0 ps
+from the flow's own timing (rel17). Release 1.0.1 was signed off with the platform's
+views; with the kit's, its database read func setup -0.162 ns at the slow
+corner (run rel15r).
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
 scan_in[c] to scan_out[c]. Each of the eight chains holds 674 flops in
-rel16's netlist (``scan_chains.txt`` of the flow results, 5,392 flops in
+rel16's and d4's netlists (``scan_chains.txt`` of the flow results, 5,392 flops in
 all). The chain that passes from clk_reg to clk_core registers has one
 lockup latch (``scan_lockup_7``).
 
@@ -203,7 +206,7 @@ holds one bit for each failing bank and BIST_SIG the command signature,
 ===========
 
 ``make views`` builds the hand-off files from the final database into
-``build/views``, listed below with their sizes in rel16 (release 1.0.1). The LEF and the
+``build/views``, listed below with their sizes in run d4 (the record of release 1.1). The LEF and the
 three Liberty views are also committed in ``views/``, and the sign-off holds
 them equal to the rebuilt ones. ``make views`` copies the activity and the IR
 report, which ``make activity`` and ``make ir-virus`` write; ``make
@@ -212,26 +215,26 @@ signoff`` runs all three in that order.
 =============================== ============ =================================================
 File                            Size (bytes) Content
 =============================== ============ =================================================
-quail_aeq.gds                   88,501,666       merged layout
+quail_aeq.gds                   90,094,220   merged layout
 quail_aeq.lef                   27,064       abstract: OVERLAP outline without the keep-out,
                                              the ten feed pads as supply pins, obstructions
 quail_aeq_slow.lib              125,777      timing model at the slow corner, without driving
                                              cells (each corner in a session of its own)
 quail_aeq_typ.lib               125,772      timing model at the typical corner
 quail_aeq_fast.lib              125,777      timing model at the fast corner
-quail_aeq.v                     11,968,475      final netlist without supply pins
-quail_aeq.pg.v                  14,136,331       final netlist with supply pins
-quail_aeq_rcmax.spef            69,939,723     parasitics at maximum RC
-quail_aeq_rcmin.spef            69,939,723     parasitics at minimum RC
-quail_aeq_func_slow.sdc         72,110       constraints of mode func at the slow corner
+quail_aeq.v                     12,381,785   final netlist without supply pins
+quail_aeq.pg.v                  14,655,841   final netlist with supply pins
+quail_aeq_rcmax.spef            71,234,495   parasitics at maximum RC
+quail_aeq_rcmin.spef            71,234,495   parasitics at minimum RC
+quail_aeq_func_slow.sdc         73,016       constraints of mode func at the slow corner
                                              (plain SDC, with quail_aeq_rcmax.spef)
-quail_aeq_func_fast.sdc         71,609       mode func at the fast corner (with
+quail_aeq_func_fast.sdc         72,714       mode func at the fast corner (with
                                              quail_aeq_rcmin.spef)
-quail_aeq_shift_slow.sdc        70,754       mode shift at the slow corner
-quail_aeq_shift_fast.sdc        70,253       mode shift at the fast corner
-quail_aeq_workload.saif.gz      812,582      power-virus activity on the final netlist
+quail_aeq_shift_slow.sdc        71,660       mode shift at the slow corner
+quail_aeq_shift_fast.sdc        71,358       mode shift at the fast corner
+quail_aeq_workload.saif.gz      872,851      power-virus activity on the final netlist
                                              (make activity)
-ir_virus.txt                    6,695        IR drop at 1.25 x, worst place, pad currents
+ir_virus.txt                    6,697        IR drop at 1.25 x, worst place, pad currents
                                              and via stack current densities (make ir-virus;
                                              it names the database's path, so
                                              its size follows the build folder)

@@ -544,9 +544,10 @@ VSS feed pads               (471, 1870), (1353, 1870), (2235, 1870),
 =========================== ===================================================
 
 The routed figure is checked by ``make check-utilization`` against 54% with a
-tolerance of one point: run rel16 (release 1.0.1, ``make signoff`` from a clean clone of
-8873761) measured 54.77%, 1,047,163 um2 of standard cells in 72,229 cells
-and 1,490,889 um2 of SRAM in 4,634,004 um2. A later RTL change needs a
+tolerance of one point: run rel17 (release 1.1, ``make signoff`` from a clean clone of
+6d46054) measured 54.32%, 1,026,506 um2 of standard cells in 75,769 cells
+and 1,490,889 um2 of SRAM in 4,634,004 um2 (release 1.0.1, run rel16:
+54.77%). A later RTL change needs a
 reason from a report, a review or a failing test.
 
 A square keep-out of side W/5 at the southwest corner is reserved for the
@@ -618,11 +619,14 @@ power-virus workload. The drop is linear in current, so the limit is 1.6%
 workload power of 60 mW each rail carries up to 50 mA, so the grid may have
 about 0.38 ohm between the feed points and the worst cell.
 
-Run rel16 (release 1.0.1) measured 51.02 mW on the workload at the typical corner (clock
-18.85, registers 12.79, logic 16.61, macros 2.77 mW) and, at 1.25 times
-that (63.77 mW) fed only at the ten pads, a worst static drop of 8.99 mV on
-VDD and 8.77 mV on VSS (``make ir-virus``); 53.14 mA flow through each
-rail's pads together.
+Run rel17 (release 1.1) measured 44.13 mW on the workload at the typical
+corner (clock 10.39, registers 12.71, logic 18.27, macros 2.77 mW) and, at
+1.25 times that (55.17 mW) fed only at the ten pads, a worst static drop of
+8.45 mV on VDD and 9.30 mV on VSS (``make ir-virus``); 45.97 mA flow
+through each rail's pads together. The TopVia1 cuts under the first north
+VDD pad then carry 90% of their DC current limit, which bounds the workload
+at about 49 mW with the grid and pads as they are (release 1.0.1, run
+rel16: 51.02 mW, 93%).
 
 11. Verification
 ================

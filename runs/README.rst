@@ -95,25 +95,28 @@ c3         tree of buf_16, 100 um, repair  -0.461   -1.434   +0.049 -        -  
 c4         tree of buf_8, 200 um, repair   -0.668   -4.252   +0.046 -        -     1,023,997
 c5         tree of buf_8, 300 um, repair   -0.281   -0.480   +0.037 -        -     1,012,462
 c6         tree of buf_4, 200 um, repair   -1.017   -25.92   +0.036 -        -     1,013,050
+d4-base    release-flow, before the ECO    -0.713   -11.65   -0.096 0        0     -
+d4         ECO stage; SIGNOFF PASS         +0.078   0.000    +0.050 0        0     1,026,506
+rel17      release 1.1, SIGNOFF PASS       +0.078   0.000    +0.050 0        0     1,026,506
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``signoff.csv``: the main figures of the whole sign-off of rel15's final
-  database (release 1.0), written by ``signoff run signoff/quail_aeq.toml
-  --record -j 12`` in a run of its own on rel15's build (verdict SIGNOFF
-  PASS: 31 checks passed; frozen, levels and record not applicable), since
-  the command takes no ``--record`` beside ``--release``; it equals, line for
-  line, the file that a whole sign-off of rel14's database wrote the same
-  way (commit c6ff9b2). signoff's record check compares later runs with it.
-  Earlier versions (from rel2's, rel5's base, rel7's first ECO round and
-  rel12's slack items) are in the history.
+- ``signoff.csv``: the main figures of the whole sign-off of run d4's final
+  database (633ab77's flow, the kit's views), written by ``signoff run
+  signoff/quail_aeq.toml --record -j 10`` in a run of its own in d4's
+  build folder (verdict SIGNOFF PASS: 30 checks passed; lock, frozen, levels
+  and record not applicable), since the command takes no ``--record``
+  beside ``--release``; committed in 6d46054. signoff's record check
+  compares later runs with it. Earlier versions (release 1.0's from rel15,
+  and those of rel2, rel5's base, rel7's first ECO round and rel12's slack
+  items) are in the history.
 - ``rc_fit.txt``: the fit of the flow's parasitic estimate to rel16's
   extraction, written by ``make rc-fit`` (``scripts/fit_rc.py``) with the
   committed table ``flow/rc_table.tcl``.
-- ``grt_correlation.txt``: run d3's global-route slack against its
+- ``grt_correlation.txt``: run d4's global-route slack against its
   extracted base database at the worst setup endpoints of each path group,
   written by ``make grt-correlation``; the line that names the run was added
   when the file was committed.
@@ -218,6 +221,13 @@ c1 to c6: the clock-tree stage alone on d3's placement (``make cts`` with
 CTS_BUF_LIST and CTS_BUF_DISTANCE on the command line, four threads),
 WNS, TNS and Hold after its repair, placement parasitics; area of all
 cells after the stage (``runs/closure.rst``, 3.22).
+d4-base: as d2-base. d4: setup, hold and cell area from a whole sign-off
+of its ECO database with the kit's views (SIGNOFF PASS, no release bars),
+whose record is ``signoff.csv`` (``runs/closure.rst``, 3.22).
+rel17: ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of
+6d46054, release 1.1; its figures from its whole sign-off (SIGNOFF PASS),
+overflow of its global route; its final database equals d4's byte for
+byte (``runs/closure.rst``, 3.23).
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed

@@ -10,40 +10,31 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of release 1.0.1's database (run rel16, make signoff --release from a clean clone of commit 8873761; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of release 1.1's database (run rel17, make signoff --release from a clean clone of commit 6d46054; flow/layout_image.tcl)](runs/layout.png)
 
-**Release 1.0.1 is commit 8873761.** Run rel16, `make signoff
-SIGNOFF_RUN_FLAGS=--release` from a clean clone of 8873761 on twelve
+**Release 1.1 is commit 6d46054.** Run rel17, `make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean clone of 6d46054 on twelve
 threads, ended in SIGNOFF PASS under the release bars: 32 checks passed
 (frozen and levels not applicable), among them the kit's DRC deck, LVS,
 antennas, routing, grid, IR, power, slack at every corner and mode,
 clocks, electrical, the rebuilt views and the record, and the flow and
-all 22 steps of `make signoff` after it passed (2 h 59 min in all), the
-new hand-off SDC check and its self-test among them. Release 1.0.1 changes
-no flow input of release 1.0 (commit c6ff9b2): it hands off the
-constraints as plain SDC, one file for each mode at the slow and fast
-corners, which a fresh OpenSTA session reads with the hand-off netlist and
-SPEF to the same slack as the flow's own timing (`make
-check-handoff-sdc`, 0.0 ps apart in every group). rel16's final database
-equals byte for byte that of run rel15r, a rebuild of c6ff9b2 in place of
-rel15's database, which was not kept; its sign-off figures equal rel15's
-record in `runs/signoff.csv` (to the file's six digits), so the figures
-below are rel16's and rel15's alike. `runs/signoff.csv` is the record of
-rel15's database, written by a whole sign-off with `--record` (the command
-takes no `--record` beside `--release`), and rel16's record check passed
-against it (19 of 19). Release 1.0 was commit c6ff9b2 (run rel15).
-
-**Main after release 1.0.1 is on its way to release 1.1 and is not signed
-off.** From commit 574a31d the flow, the block's Liberty views, the hand-off
-SDC check, the activity and IR steps and the sign-off read the kit's own
-reference views (`libs.ref`: standard cells at revision 0.1.4, the SRAM at
-1.0.4) in place of the flow platform's (standard cells 0.1.3), `make
-signoff` also times the final database with the platform's views (`make
-signoff-platform`), and every stage that estimates parasitics reads a table
-fitted to this block's extraction (`flow/rc_table.tcl`, `runs/rc_fit.txt`).
-The figures below are release 1.0.1's, signed off with the platform's
-views; the runs toward release 1.1 (d1 to d3) are in `runs/README.rst` and
-`runs/closure.rst`, section 3.21.
+all 24 steps of `make signoff` after it passed (1 h 49 min in all).
+Release 1.1 is timed and signed off with the kit's own reference views
+(`libs.ref`: standard cells at revision 0.1.4, the SRAM at 1.0.4), which a
+chip owner reads, and the same database also passes the sign-off's slack,
+clocks and electrical checks with the views of the flow's platform
+(standard cells 0.1.3; `make signoff-platform`). Every stage that
+estimates parasitics reads a table fitted to this block's own extraction
+(`flow/rc_table.tcl`, `runs/rc_fit.txt`), and the clock tree is built of
+`sg13g2_buf_8` (release 1.0.1's of `sg13g2_buf_16`), which took the
+workload from 53.09 to 44.15 mW on the same placement (runs d3 and d4).
+`runs/signoff.csv` is the record of run d4's database, written by a whole
+sign-off with `--record` (the command takes no `--record` beside
+`--release`); rel17's final database equals d4's byte for byte, and its record check
+passed against it (19 of 19). The runs toward release 1.1 (d1 to d4, c1 to c6) are
+in `runs/README.rst` and `runs/closure.rst`, sections 3.21 to 3.23.
+Release 1.0.1 was commit 8873761 (run rel16), release 1.0 commit c6ff9b2
+(run rel15); both were signed off with the platform's views.
 
 RTL was frozen at commit 14c4933; one change after freeze, a register stage
 in each readout column (commit 817a0ba), has its reason from run rel2's
@@ -55,28 +46,29 @@ times), and the design is neither padded nor cut to meet the estimate.
 ## Targets and Results
 
 The specification's targets are listed below with the figure measured and
-the run that gave it (run records in `runs/`). rel16 is release 1.0.1, `make
-signoff SIGNOFF_RUN_FLAGS=--release` from a clean clone of 8873761; its figures are the sign-off's unless the row
-names another source.
+the run that gave it (run records in `runs/`). rel17 is release 1.1, `make
+signoff SIGNOFF_RUN_FLAGS=--release` from a clean clone of 6d46054; its
+figures are the sign-off's with the kit's views unless the row names
+another source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel16 |
+| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel17 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,361 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze); signoff size passes | signoff size, rel16 |
-| Setup, 133 MHz | closed at every corner and mode | func +0.154 ns slow, +2.893 typical, +3.322 fast; shift +16.923 ns slow and more at the other corners; recovery and removal met | signoff slack, rel16 |
-| Hold | closed at every corner and mode | func +0.100 ns slow, +0.081 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners | signoff slack, rel16 |
-| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.425 ns and 0.032 ns at the slow corner; 66.5 ps at the typical corner; insertion 2.945 ns (clk_core) and 2.903 ns (clk_reg) at the slow corner | signoff clocks, rel16 |
-| Utilization | 54% after routing | 54.77% of the core less the keep-out (cells 1,047,163 um2, macros 1,490,889 um2) | `make check-utilization`, rel16 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (63.77 mW), fed at the ten pads only: VDD 8.99 mV at (932.89, 1269.48) um, VSS 8.77 mV at (432.00, 1432.62) um; 1.0 x: VDD 7.26 mV (0.60%), VSS 7.10 mV (0.59%) | `make ir-virus` and signoff ir, rel16 |
-| Power | workload (power virus) | 51.03 mW at the typical corner on the workload's activity from the final netlist: clock 18.85, registers 12.79, logic 16.61, macros 2.77 mW | signoff power and `make activity`, rel16 |
-| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel16 |
-| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel16 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel16), signoff faults |
-| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel16 |
-| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel16 |
-| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, no `source` line; in a fresh OpenSTA session with the hand-off netlist and SPEF, the worst setup and hold slack of register-to-register paths and of each port group equals the flow's own timing (44 of 44 figures 0.0 ps apart; limit 5 ps); seen to fail with the `source` line put back and with an input delay 0.5 ns later | `make check-handoff-sdc` with its self-test, rel16 |
+| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,362 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze), 75,769 in the final database with the tree, repair, taps and diodes; signoff size passes | signoff size and `make check-utilization`, rel17 |
+| Setup, 133 MHz | closed at every corner and mode | kit's views: func +0.078 ns slow, +2.834 typical, +3.372 fast; shift +17.542 ns slow and more at the other corners; recovery and removal met. Platform views: func +0.224, +2.937, +3.373 ns; shift +17.583 ns and more | signoff slack and `make signoff-platform`, rel17 |
+| Hold | closed at every corner and mode | kit's views: func +0.071 ns slow, +0.062 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners. Platform views: +0.087, +0.074, +0.060 ns in both modes | signoff slack and `make signoff-platform`, rel17 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.303 ns and 0.039 ns at the slow corner; 91.1 ps at the typical corner; insertion 2.235 ns (clk_core) and 2.648 ns (clk_reg) at the slow corner | signoff clocks, rel17 |
+| Utilization | 54% after routing | 54.32% of the core less the keep-out (cells 1,026,506 um2, macros 1,490,889 um2) | `make check-utilization`, rel17 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (55.17 mW), fed at the ten pads only: VDD 8.45 mV at (508.32, 937.44) um, VSS 9.30 mV at (10.32, 1220.94) um; 1.0 x: VDD 6.82 mV (0.57%), VSS 7.51 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, rel17 |
+| Power | workload (power virus) | 44.15 mW at the typical corner on the workload's activity from the final netlist: clock 10.39, registers 12.71, logic 18.27, macros 2.77 mW | signoff power and `make activity`, rel17 |
+| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel17 |
+| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel17 |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel17), signoff faults |
+| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel17 |
+| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel17 |
+| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, no `source` line; in a fresh OpenSTA session with the hand-off netlist and SPEF and the kit's views, the worst setup and hold slack of register-to-register paths and of each port group equals the flow's own timing (44 of 44 figures 0.0 ps apart; limit 5 ps); seen to fail with the `source` line put back and with an input delay 0.5 ns later | `make check-handoff-sdc` with its self-test, rel17 |
 | Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
 | Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants at 14c4933 (RTL freeze) |
@@ -179,49 +171,40 @@ Open sign-off items stand in `signoff/pending`: only the project's own
 testplan rows are left there (bench cases that the testbench cannot reach
 within its budget, each with its reason). `runs/closure.rst` records the
 causes, the fixes and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9,
-s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r and rel16
-(release 1.0.1).
+s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r, rel16
+(release 1.0.1), d1 to d4, c1 to c6 and rel17 (release 1.1).
 
-- Setup margin: +0.154 ns at the slow corner after the ECO (rel12,
-  rel14 and rel15). The base flow's routed database starts the ECO at -1.997 ns
-  (`u_raster/ret_word[31]`), and the ECO's first round loses 0.03 to
-  0.22 ns between its estimate and its routed result.
+- Base flow before the ECO: the base flow's routed database reads
+  -0.713 ns of setup at the slow corner, extracted with the kit's views
+  (d4; d3 -0.434 ns), against release 1.1's target of -0.150 ns, missed in
+  four attempts (d1 to d4). The global route's estimate is 0.30 ns
+  pessimistic on average and optimistic on the readout chains, whose weak
+  stages drive 0.15 to 0.25 pF, and the setup repair after the tree strings
+  chains of `sg13g2_buf_1` on paths whose hold needs no delay. The ECO
+  stage does most of the closure (474 cells in d4's first round).
+- Setup margin: +0.078 ns at the slow corner after the ECO (d4, rel17),
+  on `u_taps/same_sign_q` to the tap coefficients; release 1.0.1 had
+  +0.154 ns with the platform's views.
 - Clock balance: the tree builder leaves the free registers' tree later
   than the gated branches; in rel11 `u_taps/same_sign_q` was clocked
-  0.44 ns after the tap coefficients that it updates, and every path of
-  rel11's first ECO round within the margin started there. No clock
-  balancing step is in the flow; rel12, rel14 and rel15 met setup without one.
-- Port skew: 0.425 ns on clk_core at the slow corner against 0.5 ns.
+  0.44 ns after the tap coefficients that it updates, and its paths are
+  the worst at global route in d3 and d4 and after the ECO in d4 and
+  rel17. No
+  clock balancing step is in the flow.
+- Port skew: 0.303 ns on clk_core at the slow corner against 0.5 ns.
 - Supply: at 1.25 x the workload, the TopVia1 cuts under the first north
-  VDD pad carry 93% of the technology LEF's DC current limit (`make
-  ir-virus`, rel14, rel15 and rel16); every other via stack is at 70% or less.
-  On main's run d3 the same cuts carry 105% and the check fails (below).
+  VDD pad carry 90% of the technology LEF's DC current limit (`make
+  ir-virus`, d4 and rel17; 93% in release 1.0.1, 105% in run d3 with a tree
+  of `sg13g2_buf_16`). With the grid and pads fixed, that via stack bounds
+  the workload at about 49 mW.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
 - DRC coverage: the release run's drc check leaves out the kit's extra
   rules for a layout of over 10,000 cells (its note in rel15 and rel16);
-  the record run of rel15's database ran the deck with them and passed
-  (drc 2,381 s).
+  the record runs of rel15's and d4's databases ran the deck with them
+  (862 rules in d4's, 1,636 s) and passed.
   Neither run checks density: the sign-off's deck does not, and the block
   has no fill of its own beyond the filler cells (what the chip's fill must
   do: `doc/integration.rst`, section 5).
-- Release 1.1 (issue: the kit's cell views and a fitted parasitic
-  estimate) is open. Main reads the kit's views and the fitted table; the
-  best run so far, d3 (commit 9a5816c), meets setup and hold in both modes
-  at every corner with the kit's views after the ECO stage (func +0.105 ns
-  at the slow corner, hold +0.050 ns at the fast corner, `make
-  signoff-timing`), but its `make ir-virus` fails: at 1.25 x the workload
-  (66.35 mW) the TopVia1 cuts under the first north VDD pad carry 105% of
-  the technology LEF's DC current limit (93% in rel16), the drop itself
-  being 10.50 mV on VDD and 11.00 mV on VSS, and `make check-utilization`
-  fails at 55.62% (53 to 55% allowed); its whole sign-off with the kit's
-  views passed (30 checks, no release bars), and the same database timed
-  with the platform's views passed slack, clocks and electrical (`make
-  signoff-platform`). The base flow's routed
-  database reads -0.434 ns before the ECO stage (target -0.150 ns); the
-  global route's estimate is now 0.29 ns pessimistic on average, and
-  optimistic on the readout chains, whose weak stages drive 0.15 to 0.25
-  pF (`runs/closure.rst`, 3.21). Until release 1.1 the committed Liberty
-  views of the block and `runs/signoff.csv` stay release 1.0.1's.
 - Hand-off SDC: one file for each mode at the slow and fast corners; the
   typical corner has neither SPEF nor SDC in the hand-off (its Liberty view
   serves there).
