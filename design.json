@@ -63,15 +63,15 @@
       "+test=workload",
       "+test=mbist",
       "+test=cma",
-      "+test=dd",
+      "+test=dd,lock_bounce",
       "+test=clear",
       "+test=bist",
-      "+test=overflow",
+      "+test=overflow,hist_sat",
       "+test=phase",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=registers,sticky,sticky_race",
+      "+test=reset_core,sticky_reset_core",
+      "+test=reset_reg,sticky_reset_reg,sticky_reset_write",
+      "+test=reset_both,sticky_reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,9 +8,9 @@ QUAIL-AEQ Verification
 The self-checking testbench ``tb/quail_aeq_tb.sv`` drives the ports of
 ``quail_aeq`` and compares every symbol output, in every core cycle, and
 every register read with the reference model ``model/aeq_model.v``. Both
-were written from the block and interface specifications without reading
-the RTL. The model is cycle-exact at the ports. The clocks run at 7.518 ns
-and 20.0 ns, and every reset is held for the minimum of 80 ns.
+were written from the block and interface specifications. The model is
+cycle-exact at the ports. The clocks run at 7.518 ns and 20.0 ns, and every
+reset is held for the minimum of 80 ns.
 
 The register port is asynchronous, so the bench cannot see in which slot a
 register access lands. It therefore writes loop state and configuration only
@@ -19,6 +19,30 @@ the model's history of that bin: the value read must be one that the bin
 held between the request and the acknowledge. After a clear during traffic
 every bin must lie between its hits after the acknowledge and its hits after
 the request. Without traffic every comparison is exact.
+
+The model sets STATUS.LOCK_LOST at the edge at which its lock flag falls, and
+it finds the dropped hits by replaying its hit log against the bin words,
+with HIST_SAT set three edges after the dropped hit's update read (B+3). A
+write of 1 to either bit clears it at one edge between the request and the
+acknowledge, or on the one edge that the bench names where it knows it. A
+bit whose set falls between the request and the acknowledge of its clear is
+not compared. The same holds for HIST_SAT after a drop on a bin whose word
+is uncertain because a clear or BIST overlapped its hits.
+
+Runs sticky_race and hist_sat need the core edge on which a register access
+executes. With the port idle, ``aeq_regif`` registers a request raised after
+a clk_reg falling edge at the next rising edge and raises the request level
+at the rising edge after that. ``aeq_csr`` then executes the access at the
+third core edge after the level rises, two for the synchronizer and one for
+the access. The bench predicts that edge and proves the prediction at the
+ports. A SYMBOLS read executed on edge C returns the symbols put out in the
+cycles up to C-2, and symbols leave every fourth cycle at full rate, so one
+read for each remainder of C modulo 4 fixes the prediction to the cycle.
+Three clk_reg periods are 7.98 core periods, so only three remainders are
+reachable at a time. The bench waits for the beat of the two clocks to
+bring the fourth, which takes at most about 160 clk_reg periods. A
+prediction is not used where a core edge lies within 0.2 ns of the request
+level's change.
 
 2. Runs
 =======
@@ -63,7 +87,97 @@ bist_fault          BIST with A_DOUT[37] of bank 5's SRAM forced to 0, then
                     Each faulty BIST must end with BIST_DONE set, BIST_PASS
                     clear and BIST_FAIL exactly 0x0020, the fault-free one
                     with BIST_FAIL zero, and BIST_SIG must stay 0xC401.
+sticky              LOCK_LOST and HIST_SAT from their events, held over three
+                    reads and over writes of 0, of all ones but bits 5 and 6,
+                    and a read with all ones on reg_wdata. A clear of one bit
+                    leaves the other, in both orders. One bad symbol with
+                    LOCK_ON 255 and LOCK_OFF 252 keeps the lock and leaves
+                    LOCK_LOST at 0, also as the last symbol before a gap.
+                    Bin (0,0) at its I-sum limit leaves HIST_SAT at 0 until
+                    a hit is dropped.
+sticky_race         A STATUS clear on a predicted core edge C against a lock
+                    fall, then a dropped hit, on C-2 to C+2. The bit must read
+                    1 unless the set came before the clear. The run counts
+                    the trials in which the model puts the set on C and fails
+                    if either count is 0.
+lock_bounce         Two reads with LOCKED at 1 around a lock lost and regained
+                    in 16 core cycles. LOCK_LOST is 0 at the first read and
+                    1 at the second, and stays 0 across one bad symbol.
+hist_sat            Bins of banks 0 and 15 driven to their I-sum limits in
+                    4,098 hits with none dropped, so HIST_SAT is 0. A dropped
+                    hit in each bank sets it. Clears one edge before, on and
+                    one edge after B+3 read 1, 1 and 0.
+sticky_reset_core   Core reset at 80 ns in traffic with both bits set and the
+                    lock held, and a STATUS read waiting across it. The read
+                    runs in the first cycles after release and returns
+                    0x0000_0002. The reset that dropped the lock does not set
+                    LOCK_LOST.
+sticky_reset_reg    Register reset at 80 ns in traffic with a read in flight.
+                    Both bits read 1 in the first clk_reg cycle after release.
+                    A lock fall and two drops during a register reset are
+                    read after it.
+sticky_reset_both   Both resets at 80 ns from a random power-up state with
+                    samples presented, then in traffic with both bits set.
+                    Both bits read 0 in the first clk_reg cycle after
+                    release.
+sticky_reset_write  A register reset in each core cycle of a LOCK_LOST clear.
+                    An acknowledged clear must have landed, HIST_SAT stays 1,
+                    and nothing changes 40 cycles later. Both outcomes must
+                    occur. Then a core reset in each core cycle of a clear
+                    of both bits, which must be acknowledged once, and both
+                    resets at the start, middle and end of one.
 =================== ===========================================================
+
+The sign-off bench holds at most twelve runs, so ``design.json`` starts each
+release 1.2 run after a related earlier run in the same simulation, as a
+list such as ``+test=overflow,hist_sat``. Each run of a list starts from its
+own reset, with its own watchdog and check count. The earlier run comes
+first, with the same seed and start state as before. ``make bench`` runs
+each alone. The entries of ``design.json`` that hold more than one run are
+listed below.
+
+=================================================== ==========================
+Entry                                               Runs
+=================================================== ==========================
+``+test=dd,lock_bounce``                            dd, lock_bounce
+``+test=overflow,hist_sat``                         overflow, hist_sat
+``+test=registers,sticky,sticky_race``              registers, sticky,
+                                                    sticky_race
+``+test=reset_core,sticky_reset_core``              reset_core,
+                                                    sticky_reset_core
+``+test=reset_reg,sticky_reset_reg,``               reset_reg,
+``sticky_reset_write``                              sticky_reset_reg,
+                                                    sticky_reset_write
+``+test=reset_both,sticky_reset_both`` with the     reset_both,
+random start of reset_both                          sticky_reset_both
+=================================================== ==========================
+
+The results of ``make bench`` on the release 1.2 RTL are listed below, with
+the wall time of each run. Every run ended with BENCH PASS.
+
+=================== ======== ==================== ========
+Run                 Time (s) Run                  Time (s)
+=================== ======== ==================== ========
+workload            0.26     bist_fault           0.13
+mbist               0.10     sticky               0.19
+cma                 0.17     sticky_race          0.17
+dd                  0.45     lock_bounce          0.05
+clear               0.16     hist_sat             0.26
+bist                0.21     sticky_reset_core    0.17
+overflow            2.14     sticky_reset_reg     0.15
+phase               0.19     sticky_reset_both    0.17
+registers           0.12     sticky_reset_write   0.22
+reset_core          0.14
+reset_reg           0.08
+reset_both          0.13
+=================== ======== ==================== ========
+
+``signoff run signoff/quail_aeq.toml --only lock,design,bench``, the part of
+CI that holds the bench, passed its three checks in 97 s of wall time, of
+which the twelve runs took 3.9 s and the bench's build the rest. Run
+sticky_race met the clear and the set on one edge once for each bit, and
+hist_sat once. Each sticky run also passed with seeds 2 to 12
+(``+seed=N``).
 
 Run bist_fault is the only run that reaches inside ``quail_aeq``. The
 testbench forces a data output pin of the SRAM macro itself, which exercises
@@ -109,20 +223,45 @@ A_DOUT[2] stuck at 1        0x0000_0008  0x0000_0020  0x0000_C401
 =======================
 
 Coverage and mutants are run by ``signoff run signoff/quail_aeq.toml --only
-coverage,mutants`` in CI on every landing. The figures of the run at commit
-38e4493 are listed below. The run on the frozen RTL (commit 14c4933, with the
-readout chains) and CI at 361cafa and 5e07896 gave the same percentages and
-the same four survivors.
+coverage,mutants`` in CI on every landing. The figures of ``signoff run
+signoff/quail_aeq.toml --only bench,coverage,mutants`` on the release 1.2 RTL
+and bench are listed below. On release 1.1's RTL the run at commit 38e4493
+covered 592 of 592 lines and 215 of 216 branches with the same mutant figures
+and the same four survivors, and so did the run on the frozen RTL (commit
+14c4933, with the readout chains) and CI at 361cafa and 5e07896.
 
 =================== ===================================================
 Figure              Result
 =================== ===================================================
-Lines               100%, 592 of 592
-Branches            99.5%, 215 of 216; the test_mode arm of the reset
+Lines               100%, 616 of 616
+Branches            99.6%, 223 of 224; the test_mode arm of the reset
                     synchronizer, which only scan reaches, is not hit
-Mutants, all        28 of 30 caught (93.3%)
-Mutants, control    18 of 20 caught (90%)
+Mutants, all        28 of 30 caught (93.3%), one more proved equivalent
+Mutants, control    18 of 20 caught (90%), one more set aside
 =================== ===================================================
+
+This draw places no mutant in the release 1.2 logic (LOCK_LOST, HIST_SAT and
+their clear in ``aeq_csr``, HIT_DROP in ``aeq_bank`` and the lock fall in
+``aeq_carrier``). Four more draws were made with ``signoff run
+signoff/quail_aeq.toml --only mutants --seed N``. Their figures are listed
+below.
+
+====== ================= ================= ==================================
+Seed   All modules       Control           In the release 1.2 logic
+====== ================= ================= ==================================
+2      28 of 30 (93.3%)  17 of 20 (85%)    none
+3      28 of 30 (93.3%)  17 of 20 (85%)    LOCK_LOST's clear term stuck at 1,
+                                           caught by
+                                           ``+test=reset_both,sticky_reset_both``
+4      25 of 30 (83.3%)  19 of 20 (95%)    bank 15's HIT_DROP term with
+                                           overflow stuck at 0, caught by
+                                           ``+test=overflow,hist_sat``
+5      25 of 30 (83.3%)  20 of 20 (100%)   none
+====== ================= ================= ==================================
+
+Seeds 4 and 5 fall below the bar of 85% over all modules. Every survivor of
+the four draws lies in logic that release 1.2 did not change, and they are
+listed in section 4.
 
 The first mutation run, at commit 22950a1, caught 26 of 30 and 14 of 20. Its
 survivors that a test could reach (a symbol output without its asynchronous
@@ -163,4 +302,55 @@ banks overflow one sum alone, and some sums overflow only toward the negative
 limit. A tap, FREQ or PHASE write that
 lands in the same slot as a loop update, and a configuration write during
 traffic, are not checked, because the bench cannot choose the slot in which
-the write lands. These rows stand in ``signoff/pending``.
+the write lands.
+
+HIST_SAT is set by dropped hits in banks 0 and 15 only (run hist_sat). A bin
+takes at least 2,048 hits, or about 8,200 core cycles, to reach a sum limit,
+so the HIT_DROP flags of the other fourteen banks reach the OR in
+``aeq_csr`` without a run that drops a hit there. Run overflow drops hits in
+every bank, but it reads no STATUS, since the earlier runs are kept as they
+were.
+
+The reset of a bank's HIT_DROP register cannot be seen at the ports. A core
+reset puts the raster's bank bus into a clear write, which no bank takes as
+a hit, so the flag is 0 after the first edge in reset, while HIST_SAT is
+held in reset for at least ten cycles.
+A clear of STATUS that a core reset interrupts is executed again after
+release, but it then finds both bits at 0, so the bits cannot show whether
+it ran once or twice. Run sticky_reset_write checks the single acknowledge.
+
+The races of sticky_race and hist_sat rest on the predicted edge of a
+register access, which follows the stages of ``aeq_regif`` and ``aeq_sync``.
+A change to those stages would fail the SYMBOLS reads that prove the
+prediction rather than pass unnoticed.
+
+The survivors of the review draws with seeds 2 to 5 are listed below. None
+has a test yet.
+
+====== ====================================================
+Seed   Survivor
+====== ====================================================
+2      u_carrier.locked_q never reset
+2      bank 12's sum_i_ovf with bank_err_i[11] stuck at 1
+2      bank 4's BIST clock-gate open with ~rst_n stuck at 1
+2      bank 5's hit_write with ~bank_all stuck at 1
+2      bank 14's overflow with count_ovf stuck at 0
+3      u_regif.u_cg_rdata clock inverted
+3      bank 3's count_ovf with base[9] stuck at 1
+3      u_csr.ack_level never reset
+3      bank 11's bist_en_q never reset
+3      bank 2's hit_write stuck at 1
+4      u_error.sq_i_q[6] stuck at 1
+4      bank 12's BIST clock-gate open with rst_n stuck at 0
+4      u_csr.u_sync_req.stage2_q never reset
+4      bank 0's addr_q[2] stuck at 0
+4      bank 0's fail_q stuck at 0
+4      bank 15's count_ovf stuck at 0
+5      bank 1's A_ADDR[2] stuck at 1
+5      bank 5's clear_match with bank_addr[5] stuck at 1
+5      bank 12's dout_q[19] stuck at 0 on the readout chain
+5      bank 0's fail_q with bist_en_q stuck at 1
+5      tap 3's adapted flag with ~total[20] stuck at 1
+====== ====================================================
+
+These rows stand in ``signoff/pending``.

@@ -28,6 +28,12 @@ module aeq_model #(
     localparam integer HIT_DEPTH = 65536;
     localparam integer SWEEP_MIN = 1016;
     localparam integer SWEEP_MAX = 1100;
+    localparam integer WINDOWS   = 256;
+
+    // Times within this of each other are one edge. A drop's set time is a
+    // hit time plus three periods, and the bench computes a clear's edge
+    // from the release, so the two can differ in the last bits.
+    localparam real    SAME_EDGE = 0.01;
 
     // ------------------------------------------------------------------------
     // Configuration and loop state
@@ -99,6 +105,29 @@ module aeq_model #(
     realtime    zero_from;
     realtime    zero_to;
     integer     scratch  [0:HIT_DEPTH-1];
+
+    // zeroing windows in order
+    realtime    window_from [0:WINDOWS-1];
+    realtime    window_to   [0:WINDOWS-1];
+    realtime    window_skip [0:WINDOWS-1];
+    integer     windows;
+
+    // ------------------------------------------------------------------------
+    // Sticky status bits, last set and last clear
+    // ------------------------------------------------------------------------
+    realtime    sticky_base;
+    realtime    lost_set;
+    realtime    lost_clear_from;
+    realtime    lost_clear_to;
+    realtime    sat_clear_from;
+    realtime    sat_clear_to;
+    realtime    drop_certain;
+    realtime    drop_possible;
+    integer     replay_hits;
+    integer     replay_windows;
+    reg  [63:0] replay_word  [0:4095];
+    reg         replay_fuzzy [0:4095];
+    reg         replay_moved [0:4095];
 
     // ------------------------------------------------------------------------
     // Quarter-wave sine table
@@ -179,6 +208,30 @@ module aeq_model #(
     // ------------------------------------------------------------------------
     // Reset values
     // ------------------------------------------------------------------------
+    task automatic sticky_reset;
+        begin
+            sticky_base     = $realtime;
+            lost_set        = -1.0;
+            lost_clear_from = -1.0;
+            lost_clear_to   = -1.0;
+            sat_clear_from  = -1.0;
+            sat_clear_to    = -1.0;
+        end
+    endtask
+
+    task automatic add_window(input realtime from_time, input realtime to_time, input realtime skip_to);
+        begin
+            if (windows < WINDOWS) begin
+                window_from[windows] = from_time;
+                window_to[windows]   = to_time;
+                window_skip[windows] = skip_to;
+                windows = windows + 1;
+            end else begin
+                $error("aeq_model: zeroing window list full");
+            end
+        end
+    endtask
+
     task automatic reset_state;
         integer k;
         integer s;
@@ -226,6 +279,10 @@ module aeq_model #(
         period       = 0.0;
         sync_stage1  = 1'b0;
         sync_stage2  = 1'b0;
+        windows      = 0;
+        replay_hits  = -1;
+        replay_windows = -1;
+        sticky_reset();
         reset_state();
     end
 
@@ -341,6 +398,7 @@ module aeq_model #(
         longint  next_phase;
         integer  bin_i;
         integer  bin_q;
+        reg      was_locked;
         begin
             if (!fl_hold[slot]) begin
                 for (k = 0; k < NTAPS; k = k + 1) begin
@@ -355,6 +413,7 @@ module aeq_model #(
                 phase      = next_phase & 64'hFFFFFF;
             end
 
+            was_locked = lock_flag;
             if (fl_good[slot])
                 lock_count = (lock_count == 255) ? 255 : lock_count + 1;
             else
@@ -363,6 +422,8 @@ module aeq_model #(
                 lock_flag = 1'b1;
             else if (lock_count < lock_off)
                 lock_flag = 1'b0;
+            if (was_locked && !lock_flag)
+                lost_set = $realtime;
 
             if (raster_en) begin
                 bin_i = ((fl_z_r[slot] >>> 6) + 32) & 63;
@@ -391,6 +452,7 @@ module aeq_model #(
         if (!rst_core_n) begin
             sync_stage1 <= 1'b0;
             sync_stage2 <= 1'b0;
+            sticky_reset();
             reset_state();
         end else begin
             period    = $realtime - last_edge;
@@ -403,6 +465,7 @@ module aeq_model #(
                 reset_state();
                 zero_from    = $realtime + SWEEP_MIN * period;
                 zero_to      = $realtime + SWEEP_MAX * period;
+                add_window(sticky_base, zero_to, zero_from);
             end else if (sync_stage2) begin
 
                 // sample of cycle 'cycle'
@@ -530,7 +593,8 @@ module aeq_model #(
                 16'h0002: value = {21'd0, ki, 1'b0, kp, 1'b0, tap_gain};
                 16'h0003: value = {8'd0, cma_r2};
                 16'h0004: value = {16'd0, lock_off, lock_on};
-                16'h0005: value = {16'd0, lock_count[7:0], 3'd0, bist_done, bist_done, 2'b00, lock_flag};
+                16'h0005: value = {16'd0, lock_count[7:0], 1'b0, hist_sat_value(1'b0), lock_lost_value(1'b0),
+                                   bist_done, bist_done, 2'b00, lock_flag};
                 16'h0006: value = freq;
                 16'h0007: value = {8'd0, phase[23:0]};
                 16'h0008: value = symbol_count;
@@ -553,6 +617,7 @@ module aeq_model #(
         begin
             zero_from = from_time;
             zero_to   = to_time;
+            add_window(from_time, to_time, from_time);
         end
     endtask
 
@@ -646,6 +711,126 @@ module aeq_model #(
                 if ((bin < 0 || hit_bin[h] == bin) && hit_time[h] >= from_time && hit_time[h] <= to_time)
                     n = n + 1;
             hits_between = n;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Sticky status bits
+    // ------------------------------------------------------------------------
+
+    // The clear lands on one core edge between from_time and to_time. Where
+    // the bench knows the edge, it gives that instant for both.
+    task automatic status_write(input [31:0] data, input realtime from_time, input realtime to_time);
+        begin
+            if (data[5]) begin
+                lost_clear_from = from_time;
+                lost_clear_to   = to_time;
+            end
+            if (data[6]) begin
+                sat_clear_from = from_time;
+                sat_clear_to   = to_time;
+            end
+        end
+    endtask
+
+    // Replays the hit log to find the dropped hits. A hit inside a zeroing
+    // window may have met the word before or after the zeroing, and so may
+    // every later hit on that bin until the next window, so their drops are
+    // only possible. HIST_SAT rises three edges after the hit's update read.
+    function automatic void replay_drops;
+        integer     h;
+        integer     b;
+        integer     w;
+        integer     j;
+        reg  [63:0] next;
+        realtime    t;
+        realtime    set_time;
+        bit         in_window;
+        bit         skipped;
+        begin
+            if (replay_hits != hit_total || replay_windows != windows) begin
+                for (b = 0; b < 4096; b = b + 1) begin
+                    replay_word[b]  = 64'd0;
+                    replay_fuzzy[b] = 1'b0;
+                    replay_moved[b] = 1'b0;
+                end
+                drop_certain  = -1.0;
+                drop_possible = -1.0;
+                w = 0;
+                for (h = 0; h < hit_total; h = h + 1) begin
+                    t = hit_time[h];
+                    b = hit_bin[h];
+                    while (w < windows && window_to[w] <= t) begin
+                        for (j = 0; j < 4096; j = j + 1) begin
+                            replay_fuzzy[j] = replay_moved[j];
+                            replay_moved[j] = 1'b0;
+                            replay_word[j]  = 64'd0;
+                        end
+                        w = w + 1;
+                    end
+                    in_window  = 1'b0;
+                    skipped = 1'b0;
+                    for (j = w; j < windows; j = j + 1) begin
+                        if (window_from[j] <= t && t < window_to[j]) begin
+                            in_window  = 1'b1;
+                            skipped = skipped | (t < window_skip[j]);
+                        end
+                    end
+                    if (!skipped) begin
+                        next     = add_hit(replay_word[b], hit_e_r[h], hit_e_i[h]);
+                        set_time = t + 3 * period;
+                        if (next == replay_word[b] && t >= sticky_base) begin
+                            drop_possible = set_time;
+                            if (!in_window && !replay_fuzzy[b])
+                                drop_certain = set_time;
+                        end
+                        replay_word[b] = next;
+                        if (in_window)
+                            replay_moved[b] = 1'b1;
+                    end
+                end
+                replay_hits    = hit_total;
+                replay_windows = windows;
+            end
+        end
+    endfunction
+
+    // set wins over a clear on the same edge
+    function automatic bit lock_lost_value(input bit unsure);
+        bit certain;
+        bit possible;
+        begin
+            certain  = lost_set >= sticky_base && lost_set > lost_clear_to - SAME_EDGE;
+            possible = lost_set >= sticky_base && lost_set > lost_clear_from - SAME_EDGE;
+            lock_lost_value = unsure ? (possible && !certain) : certain;
+        end
+    endfunction
+
+    function automatic bit hist_sat_value(input bit unsure);
+        bit certain;
+        bit possible;
+        begin
+            replay_drops();
+            certain  = drop_certain >= sticky_base && drop_certain > sat_clear_to - SAME_EDGE;
+            possible = drop_possible >= sticky_base && drop_possible > sat_clear_from - SAME_EDGE;
+            hist_sat_value = unsure ? (possible && !certain) : certain;
+        end
+    endfunction
+
+    // undecided STATUS bits
+    function automatic [31:0] status_unsure;
+        begin
+            status_unsure = 32'd0;
+            status_unsure[5] = lock_lost_value(1'b1);
+            status_unsure[6] = hist_sat_value(1'b1);
+        end
+    endfunction
+
+    // last certain HIST_SAT set, -1 for none
+    function automatic realtime last_drop;
+        begin
+            replay_drops();
+            last_drop = drop_certain;
         end
     endfunction
 

@@ -23,7 +23,8 @@ module aeq_bank #(
     input  wire [3:0]  ret_bank,
     input  wire [63:0] chain_in,
     output wire [63:0] chain_out,
-    output wire        fail
+    output wire        fail,
+    output wire        hit_drop
 );
 
     // ------------------------------------------------------------------------
@@ -95,6 +96,23 @@ module aeq_bank #(
             read_issued <= (men_q & ren_q) | (bist_men_q & bist_ren_q);
         end
     end
+
+    // Dropped-hit flag (release 1.2): set for one cycle after a hit whose
+    // bin word would overflow has been left uncounted. It is registered
+    // here, next to the overflow decision, since the banks lie up to about
+    // 1,350 um from the register logic that ORs the sixteen flags into
+    // STATUS.HIST_SAT one cycle later.
+    reg drop_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_q <= 1'b0;
+        end else begin
+            drop_q <= hit_write & overflow;
+        end
+    end
+
+    assign hit_drop = drop_q;
 
     aeq_clock_gate u_cg_addr (
         .clk       (clk),

@@ -25,6 +25,7 @@ module aeq_carrier (
     output wire        freq_clip,
     output wire [23:0] phase_step,
     output wire        st_locked,
+    output wire        st_lock_fall,
     output wire [7:0]  st_lock_count,
     output wire [23:0] st_freq,
     output wire        symbol_locked,
@@ -140,6 +141,10 @@ module aeq_carrier (
 
     assign st_locked     = locked_q;
     assign st_lock_count = count_q;
+
+    // The lock flag falls at the next edge (release 1.2, STATUS.LOCK_LOST).
+    // A core reset clears the flag without this term.
+    assign st_lock_fall  = update & locked_q & ~lock_next;
 
     // ------------------------------------------------------------------------
     // Lock flag carried with the symbol

@@ -25,6 +25,7 @@ module aeq_csr #(
     output reg  [7:0]   cfg_lock_on,
     output reg  [7:0]   cfg_lock_off,
     input  wire         st_locked,
+    input  wire         st_lock_fall,
     input  wire [7:0]   st_lock_count,
     input  wire [23:0]  st_freq,
     input  wire [23:0]  st_phase,
@@ -52,7 +53,8 @@ module aeq_csr #(
     input  wire         bist_done,
     input  wire         bist_pass,
     input  wire [15:0]  bist_signature,
-    input  wire [15:0]  bank_fail
+    input  wire [15:0]  bank_fail,
+    input  wire [15:0]  bank_drop
 );
 
     // ------------------------------------------------------------------------
@@ -243,6 +245,30 @@ module aeq_csr #(
     end
 
     // ------------------------------------------------------------------------
+    // Sticky status bits (release 1.2)
+    // ------------------------------------------------------------------------
+
+    // LOCK_LOST is set in the cycle in which the lock flag falls, HIST_SAT
+    // one cycle after a bank's dropped-hit flag. A write to STATUS with 1 in
+    // a bit clears it at the edge that raises the acknowledge level, so a
+    // read issued after the write's acknowledge sees the clear. A set and
+    // its clear in the same cycle leave the bit set.
+    reg  lock_lost_q;
+    reg  hist_sat_q;
+
+    wire status_clear = finish & req_we & (req_addr == 16'h0005);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_lost_q <= 1'b0;
+            hist_sat_q  <= 1'b0;
+        end else begin
+            lock_lost_q <= st_lock_fall | (lock_lost_q & ~(status_clear & req_wdata[5]));
+            hist_sat_q  <= (|bank_drop) | (hist_sat_q & ~(status_clear & req_wdata[6]));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Symbol counter
     // ------------------------------------------------------------------------
 
@@ -284,7 +310,7 @@ module aeq_csr #(
                 16'h0002: read_value = {21'd0, cfg_ki, 1'b0, cfg_kp, 1'b0, cfg_tap_gain};
                 16'h0003: read_value = {8'd0, cfg_cma_r2};
                 16'h0004: read_value = {16'd0, cfg_lock_off, cfg_lock_on};
-                16'h0005: read_value = {16'd0, st_lock_count, 3'd0, bist_pass, bist_done, bist_busy, sweep_busy, st_locked};
+                16'h0005: read_value = {16'd0, st_lock_count, 1'b0, hist_sat_q, lock_lost_q, bist_pass, bist_done, bist_busy, sweep_busy, st_locked};
                 16'h0006: read_value = {{8{st_freq[23]}}, st_freq};
                 16'h0007: read_value = {8'd0, st_phase};
                 16'h0008: read_value = symbols;

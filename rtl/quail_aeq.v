@@ -115,6 +115,7 @@ module quail_aeq #(
     wire [7:0]   cfg_lock_on;
     wire [7:0]   cfg_lock_off;
     wire         st_locked;
+    wire         st_lock_fall;
     wire [7:0]   st_lock_count;
     wire [23:0]  st_freq;
     wire [23:0]  st_phase;
@@ -168,6 +169,7 @@ module quail_aeq #(
     wire [1023:0] bank_chain;    // bank b drives bits b*64 +: 64
     wire [127:0] column_dout;
     wire [15:0]  bank_fail;
+    wire [15:0]  bank_drop;
 
     // ------------------------------------------------------------------------
     // Samples and delay line
@@ -323,6 +325,7 @@ module quail_aeq #(
         .freq_clip      (freq_clip),
         .phase_step     (phase_step),
         .st_locked      (st_locked),
+        .st_lock_fall   (st_lock_fall),
         .st_lock_count  (st_lock_count),
         .st_freq        (st_freq),
         .symbol_locked  (symbol_locked),
@@ -464,7 +467,8 @@ module quail_aeq #(
                 .ret_bank   (ret_bank),
                 .chain_in   (chain_in),
                 .chain_out  (bank_chain[b*64 +: 64]),
-                .fail       (bank_fail[b])
+                .fail       (bank_fail[b]),
+                .hit_drop   (bank_drop[b])
             );
         end
     endgenerate
@@ -530,6 +534,7 @@ module quail_aeq #(
         .cfg_lock_on    (cfg_lock_on),
         .cfg_lock_off   (cfg_lock_off),
         .st_locked      (st_locked),
+        .st_lock_fall   (st_lock_fall),
         .st_lock_count  (st_lock_count),
         .st_freq        (st_freq),
         .st_phase       (st_phase),
@@ -557,7 +562,8 @@ module quail_aeq #(
         .bist_done      (bist_done),
         .bist_pass      (bist_pass),
         .bist_signature (bist_signature),
-        .bank_fail      (bank_fail)
+        .bank_fail      (bank_fail),
+        .bank_drop      (bank_drop)
     );
 
 endmodule

@@ -23,9 +23,11 @@ BENCH_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 # One entry per run. design.json lists all but bist_fault, which forces an
 # SRAM pin inside the design and is built only with SRAM_FAULT.
 BENCH_RUNS := workload mbist cma dd clear bist overflow phase registers reset_core reset_reg \
-              reset_both bist_fault
+              reset_both bist_fault sticky sticky_race lock_bounce hist_sat sticky_reset_core \
+              sticky_reset_reg sticky_reset_both sticky_reset_write
 BENCH_DEFINES ?= -DSRAM_FAULT
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
+BENCH_ARGS_sticky_reset_both := +verilator+rand+reset+2 +verilator+seed+11
 
 BENCH_BIN := $(BENCH_DIR)/obj_dir/$(BENCH_TOP)
 

@@ -34,6 +34,8 @@ module quail_aeq_tb;
     localparam integer ST_BUSY   = 2;
     localparam integer ST_DONE   = 3;
     localparam integer ST_PASS   = 4;
+    localparam integer ST_LOST   = 5;
+    localparam integer ST_SAT    = 6;
 
     // sample sources and spacings
     localparam integer SRC_RANDOM  = 0;
@@ -41,9 +43,19 @@ module quail_aeq_tb;
     localparam integer SRC_HOT     = 2;
     localparam integer SRC_CHANNEL = 3;
     localparam integer SRC_PLAN    = 4;
+    localparam integer SRC_SCRIPT  = 5;
     localparam integer GAP_FULL    = 0;
     localparam integer GAP_SINGLE  = 1;
     localparam integer GAP_RANDOM  = 2;
+
+    // The sticky-bit runs use 4-QAM with the reset taps, so z is about four
+    // times the sample. LOCK_ON 255 and LOCK_OFF 252 keep the flag through
+    // one bad symbol and drop it on the second of two.
+    localparam integer    GOOD_LEVEL  = 256;
+    localparam integer    SAT_LEVEL   = -512;
+    localparam integer    SAT_HIGH    = 511;
+    localparam [31:0]     LOCK_BOUNCE = 32'h0000_FCFF;
+    localparam integer    LOCK_CYCLES = 1120;
 
     // ------------------------------------------------------------------------
     // Ports
@@ -123,6 +135,8 @@ module quail_aeq_tb;
     // Run state
     // ------------------------------------------------------------------------
     string   test_name;
+    string   run_list;
+    realtime deadline;
     integer  seed;
     real     core_period;
     real     reg_offset;
@@ -262,6 +276,23 @@ module quail_aeq_tb;
     integer  pair_phase_lagged [0:3];
     integer  last_second_cycle;
 
+    // scripted stream
+    integer  script_good_i;
+    integer  script_good_q;
+    integer  script_bad_i;
+    integer  script_bad_q;
+    integer  script_from;
+    integer  script_to;
+    integer  stream_stop;
+    integer  released_samples;
+    integer  second_cycle;
+
+    // saturating burst
+    bit      burst_on;
+    integer  burst_base;
+    integer  burst_a;
+    integer  burst_b;
+
     // channel at T/2 spacing, with its symbol history
     real     ch_r [0:7];
     real     ch_i [0:7];
@@ -377,6 +408,21 @@ module quail_aeq_tb;
                     channel_sample(out_i, out_q);
                 SRC_PLAN:
                     plan_sample(out_i, out_q);
+                SRC_SCRIPT: begin
+                    if (burst_on && (released_samples - burst_base) / 2 < burst_a) begin
+                        out_i = SAT_LEVEL;
+                        out_q = SAT_LEVEL;
+                    end else if (burst_on && (released_samples - burst_base) / 2 < burst_a + burst_b) begin
+                        out_i = SAT_HIGH;
+                        out_q = SAT_HIGH;
+                    end else if (core_cycle >= script_from && core_cycle <= script_to) begin
+                        out_i = script_bad_i;
+                        out_q = script_bad_q;
+                    end else begin
+                        out_i = script_good_i;
+                        out_q = script_good_q;
+                    end
+                end
                 default: begin
                     out_i = $signed(bits[9:0]);
                     out_q = $signed(bits[25:16]);
@@ -407,17 +453,20 @@ module quail_aeq_tb;
     always @(negedge clk_core) begin : sample_driver
         integer v_i;
         integer v_q;
-        if (core_edges < 2)
-            core_cycle = -1;
-        else
+        if (core_edges < 2) begin
+            core_cycle       = -1;
+            released_samples = 0;
+        end else begin
             core_cycle = core_cycle + 1;
+        end
 
         smp_valid = 1'b0;
         if (core_edges == 1) begin
             // keeps cycle 0 free for a sample, at most every other cycle
             since_last = 2;
         end else if (stream_on && (since_last >= next_gap || (core_cycle == 0 && since_last >= 2))
-            && (align < 0 || (core_cycle >= 0 && core_cycle % 4 == align))) begin
+            && (align < 0 || (core_cycle >= 0 && core_cycle % 4 == align))
+            && (stream_stop < 0 || released_samples < stream_stop)) begin
             make_sample(v_i, v_q);
             smp_valid  = 1'b1;
             smp_i      = v_i[9:0];
@@ -433,6 +482,9 @@ module quail_aeq_tb;
                 if (taken % 2 == 0 && core_cycle - last_second_cycle == 2)
                     pair_phase_lagged[(core_cycle - 2) % 4] = pair_phase_lagged[(core_cycle - 2) % 4] + 1;
                 taken = taken + 1;
+                if (released_samples % 2 == 1)
+                    second_cycle = core_cycle;
+                released_samples = released_samples + 1;
             end
         end else if (since_last < 100000) begin
             since_last = since_last + 1;
@@ -726,6 +778,8 @@ module quail_aeq_tb;
         begin
             reg_access(1'b1, address, data, rdata, t_req, t_ack);
             model.reg_write(address, data);
+            if (address == A_STATUS)
+                model.status_write(data, t_req, t_ack);
         end
     endtask
 
@@ -746,20 +800,29 @@ module quail_aeq_tb;
         end
     endtask
 
-    // STATUS with SWEEP_BUSY judged only where the init sweep is certain
-    task automatic status_model_check;
-        reg [31:0] data;
+    // STATUS with SWEEP_BUSY judged only where the init sweep is certain,
+    // and a sticky bit only where the model knows it
+    task automatic status_compare(output [31:0] data);
         reg [31:0] want;
+        reg [31:0] unsure;
         realtime   t_req;
         realtime   t_ack;
         begin
             reg_access(1'b0, A_STATUS, 32'd0, data, t_req, t_ack);
-            want = model.reg_read(A_STATUS);
+            want   = model.reg_read(A_STATUS);
+            unsure = model.status_unsure();
             if (t_ack < core_release_time + 1000 * core_period)
                 want[ST_SWEEP] = 1'b1;
             else if (t_req < core_release_time + 1110 * core_period)
                 want[ST_SWEEP] = data[ST_SWEEP];
-            expect_equal(data, want, "register 0x0005 (STATUS)");
+            expect_equal(data & ~unsure, want & ~unsure, "register 0x0005 (STATUS)");
+        end
+    endtask
+
+    task automatic status_model_check;
+        reg [31:0] data;
+        begin
+            status_compare(data);
         end
     endtask
 
@@ -976,6 +1039,287 @@ module quail_aeq_tb;
             error_count = 0;
         end
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Access timing on the core clock
+    // ------------------------------------------------------------------------
+    integer  dut_symbols;
+    integer  symbols_through [0:255];
+
+    // symbols sent through each cycle
+    always @(negedge clk_core) begin : symbol_log
+        if (core_edges < 2) begin
+            dut_symbols = 0;
+        end else begin
+            if (sym_valid === 1'b1)
+                dut_symbols = dut_symbols + 1;
+            symbols_through[model.cycle % 256] = dut_symbols;
+        end
+    end
+
+    // core edges from the release
+    function automatic realtime edge_time(input integer k);
+        edge_time = core_release_time + k * core_period;
+    endfunction
+
+    function automatic integer edge_of(input realtime t);
+        edge_of = $rtoi((t - core_release_time) / core_period + 0.5);
+    endfunction
+
+    // With the port idle, aeq_regif registers reg_req at the rising clk_reg
+    // edge after 'fall' and raises its level at the next one. The core's
+    // synchronizer then takes two edges and a short access a third. No edge
+    // is given within 0.2 ns of the level's change, where the order of
+    // events would decide.
+    function automatic integer access_edge(input realtime fall);
+        realtime level_time;
+        realtime gap;
+        integer  k;
+        begin
+            level_time = fall + 1.5 * REG_PERIOD;
+            k   = $rtoi($floor((level_time - core_release_time) / core_period)) + 1;
+            gap = edge_time(k) - level_time;
+            if (gap < 0.2 || gap > core_period - 0.2)
+                access_edge = -1;
+            else
+                access_edge = k + 2;
+        end
+    endfunction
+
+    // request at a chosen clk_reg edge
+    task automatic reg_access_at(input realtime fall, input bit we, input [15:0] address,
+                                 input [31:0] data, output realtime t_req);
+        begin
+            while ($realtime < fall - 0.01)
+                @(negedge clk_reg);
+            #1;
+            start_now = 1'b1;
+            reg_access_start(we, address, data, t_req);
+            expect_true(t_req - fall > 0.99 && t_req - fall < 1.01,
+                        $sformatf("request at %0.3f ns, planned for %0.3f ns", t_req, fall + 1.0));
+        end
+    endtask
+
+    // Three clk_reg periods are 7.98 core periods, so an access reaches only
+    // three of the four core edge remainders at a time. The fourth comes
+    // with the beat of the two clocks, up to about 160 clk_reg periods later.
+    task automatic find_fall(input integer lead, input integer remainder, output realtime fall,
+                             output integer access);
+        integer j;
+        begin
+            @(negedge clk_reg);
+            access = -1;
+            for (j = lead; j < lead + 400 && access < 0; j = j + 1) begin
+                fall   = $realtime + j * REG_PERIOD;
+                access = access_edge(fall);
+                if (access >= 0 && access % 4 != remainder)
+                    access = -1;
+            end
+            expect_true(access >= 0, $sformatf("no clk_reg edge lands an access on remainder %0d", remainder));
+        end
+    endtask
+
+    // A SYMBOLS read on edge C returns the symbols sent through cycle C-2.
+    // Symbols come every fourth cycle, so one read per remainder proves the
+    // predicted edge to the cycle.
+    task automatic check_access_timing;
+        integer    r;
+        integer    access;
+        realtime   fall;
+        realtime   t_req;
+        realtime   t_ack;
+        reg [31:0] data;
+        bit        acked;
+        integer    matched;
+        begin
+            matched = 0;
+            for (r = 0; r < 4; r = r + 1) begin
+                find_fall(8, r, fall, access);
+                reg_access_at(fall, 1'b0, A_SYMBOLS, 32'd0, t_req);
+                reg_access_wait(data, t_ack, acked);
+                expect_equal(data, symbols_through[(access - 2) % 256],
+                             $sformatf("SYMBOLS read on predicted core edge %0d", access));
+                if (acked && data == symbols_through[(access - 2) % 256])
+                    matched = matched + 1;
+            end
+            $display("%s: access timing proved on %0d of 4 edge remainders", test_name, matched);
+            expect_equal(matched, 4, "SYMBOLS reads that proved the access timing");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scripted events for the sticky bits
+    // ------------------------------------------------------------------------
+
+    // With the reset taps a symbol sees only x_6, the second sample of the
+    // pair three pairs back. That is 12 cycles before its own pair's second
+    // sample, which comes 1 to 4 cycles before the symbol's boundary.
+    task automatic schedule_bad(input integer start, input integer pairs);
+        integer last;
+        begin
+            last        = start - 16 + second_cycle % 4;
+            script_from = last - 4 * pairs + 2;
+            script_to   = last;
+        end
+    endtask
+
+    // bad pairs at the next chance
+    task automatic bad_pairs_soon(input integer level, input integer pairs, output integer update);
+        integer start;
+        begin
+            script_bad_i = level;
+            script_bad_q = level;
+            start  = core_cycle + 24 + 4 * pairs;
+            start  = start + (4 - start % 4) % 4;
+            schedule_bad(start, pairs);
+            update = start + 16;
+            while (core_cycle < update + 24)
+                @(negedge clk_core);
+            script_from = -100;
+            script_to   = -100;
+        end
+    endtask
+
+    // stop on a pair boundary
+    task automatic stop_script;
+        begin
+            stream_stop = released_samples + 2 + released_samples % 2;
+            while (released_samples < stream_stop)
+                @(negedge clk_core);
+            stop_stream();
+            stream_stop = -1;
+        end
+    endtask
+
+    task automatic start_script(input integer level);
+        begin
+            script_good_i = level;
+            script_good_q = level;
+            script_from   = -100;
+            script_to     = -100;
+            start_stream(SRC_SCRIPT, GAP_FULL);
+        end
+    endtask
+
+    // STATUS with both sticky bits
+    task automatic status_expect(input bit lost, input bit sat, input string what);
+        reg [31:0] data;
+        begin
+            status_compare(data);
+            expect_equal(data[ST_LOST], lost, $sformatf("STATUS.LOCK_LOST %s", what));
+            expect_equal(data[ST_SAT], sat, $sformatf("STATUS.HIST_SAT %s", what));
+        end
+    endtask
+
+    // Bin (0,0) of bank 0 takes 2,048 hits of e_r = -1024 and bin (63,63) of
+    // bank 15 takes 2,050 of e_r = 1023, which leaves each at its I-sum limit
+    // with no hit dropped. Three good pairs end the burst, so that no
+    // saturating pair is left in the delay line.
+    task automatic saturate_bins(input bit second_bank);
+        reg [63:0] word;
+        begin
+            expect_equal(released_samples % 2, 0, "stream stopped on a pair boundary");
+            burst_base  = released_samples;
+            burst_a     = 2048;
+            burst_b     = second_bank ? 2050 : 0;
+            burst_on    = 1'b1;
+            stream_stop = released_samples + 2 * (burst_a + burst_b + 3);
+            start_script(GOOD_LEVEL);
+            while (released_samples < stream_stop)
+                @(negedge clk_core);
+            stop_stream();
+            stream_stop = -1;
+            burst_on    = 1'b0;
+            word = model.bin_exact(0, $realtime);
+            expect_equal(word[19:0], 20'd2048, "model count of bin (0,0) at its I-sum limit");
+            expect_equal(word[41:20], 22'h200000, "model I sum of bin (0,0) at -2^21");
+            if (second_bank) begin
+                word = model.bin_exact(63 * 64 + 63, $realtime);
+                expect_equal(word[19:0], 20'd2050, "model count of bin (63,63) at its I-sum limit");
+                expect_equal(word[41:20], 22'h1FFFFE, "model I sum of bin (63,63) one below 2^21 - 1023");
+            end
+            expect_equal(model.last_drop() < 0.0, 1'b1, "model drops before the limit");
+        end
+    endtask
+
+    task automatic sticky_setup;
+        begin
+            initial_reset();
+            configure(ctrl_word(3, 0, 1, 1), gains_word(2, 0, 0));
+            reg_write(A_LOCK, LOCK_BOUNCE);
+            wait_sweep();
+        end
+    endtask
+
+    // both sticky bits set
+    task automatic set_both_sticky;
+        integer update;
+        begin
+            saturate_bins(1'b0);
+            start_script(GOOD_LEVEL);
+            core_cycles(LOCK_CYCLES);
+            bad_pairs_soon(SAT_LEVEL, 1, update);
+            bad_pairs_soon(0, 2, update);
+            expect_equal(edge_of(model.lost_set), update, "model's lock fall edge");
+            status_expect(1'b1, 1'b1, "with both set");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // A STATUS clear against a set in a chosen core cycle
+    // ------------------------------------------------------------------------
+    localparam integer RACE_LOCK = 0;
+    localparam integer RACE_DROP = 1;
+
+    // The lock flag falls at S + 16 of the second of two bad symbols, and a
+    // hit on the saturated bin (0,0) sets HIST_SAT at S + 19.
+    task automatic race_trial(input integer kind, input integer offset, output bit met);
+        integer    remainder;
+        integer    access;
+        integer    event_edge;
+        integer    start;
+        integer    pairs;
+        integer    position;
+        realtime   fall;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   set_time;
+        reg [31:0] mask;
+        reg [31:0] data;
+        bit        acked;
+        begin
+            pairs     = (kind == RACE_LOCK) ? 2 : 1;
+            position  = (kind == RACE_LOCK) ? 0 : 3;
+            position  = 16 + position;
+            remainder = ((position - offset) % 4 + 4) % 4;
+            mask      = (kind == RACE_LOCK) ? 32'h20 : 32'h40;
+            find_fall(16, remainder, fall, access);
+            event_edge = access + offset;
+            start      = event_edge - position;
+            script_bad_i = (kind == RACE_LOCK) ? 0 : SAT_LEVEL;
+            script_bad_q = script_bad_i;
+            schedule_bad(start, pairs);
+            expect_true(script_from > core_cycle + 2, "bad pairs planned too late");
+
+            reg_access_at(fall, 1'b1, A_STATUS, mask, t_req);
+            reg_access_wait(data, t_ack, acked);
+            expect_true(acked, "STATUS clear acknowledged");
+            model.status_write(mask, edge_time(access), edge_time(access));
+            while (core_cycle < event_edge + 24)
+                @(negedge clk_core);
+            script_from = -100;
+            script_to   = -100;
+
+            set_time = (kind == RACE_LOCK) ? model.lost_set : model.last_drop();
+            expect_equal(edge_of(set_time), event_edge, "model's set edge against the planned one");
+            met = acked && edge_of(set_time) == access;
+
+            status_compare(data);
+            expect_equal(data[kind == RACE_LOCK ? ST_LOST : ST_SAT], offset >= 0,
+                         $sformatf("%s with its clear on edge %0d and its set on edge %0d",
+                                   kind == RACE_LOCK ? "LOCK_LOST" : "HIST_SAT", access, edge_of(set_time)));
+        end
+    endtask
 
     // ========================================================================
     // Runs
@@ -2076,19 +2420,483 @@ module quail_aeq_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // sticky: LOCK_LOST and HIST_SAT set, held and cleared bit by bit
+    // ------------------------------------------------------------------------
+    task automatic run_sticky;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        integer    update;
+        integer    start;
+        integer    k;
+        begin
+            sticky_setup();
+            status_expect(1'b0, 1'b0, "after reset");
+            start_script(GOOD_LEVEL);
+            core_cycles(LOCK_CYCLES);
+            status_expect(1'b0, 1'b0, "with the lock reached");
+            expect_true(model.lock_flag, "lock reached on good symbols");
+
+            // one bad symbol keeps the flag, two drop it
+            bad_pairs_soon(0, 1, update);
+            status_expect(1'b0, 1'b0, "after a bad symbol that kept the lock");
+
+            // After a bad last symbol the counter's next value stays below
+            // LOCK_OFF through the gap, so only the update cycle may decide
+            // a fall.
+            script_bad_i = 0;
+            script_bad_q = 0;
+            start = core_cycle + 28;
+            start = start + (4 - start % 4) % 4;
+            schedule_bad(start, 1);
+            while (second_cycle != script_to + 12)
+                @(negedge clk_core);
+            stream_stop = released_samples;
+            core_cycles(60);
+            stop_stream();
+            stream_stop = -1;
+            expect_equal({model.lock_flag, 8'(model.lock_count)}, {1'b1, 8'd253},
+                         "model's lock flag and counter after a bad last symbol");
+            status_expect(1'b0, 1'b0, "with a bad symbol last before a gap");
+            start_script(GOOD_LEVEL);
+            core_cycles(40);
+            bad_pairs_soon(0, 2, update);
+            expect_equal(edge_of(model.lost_set), update, "model's lock fall edge");
+            for (k = 0; k < 3; k = k + 1) begin
+                status_expect(1'b1, 1'b0, $sformatf("read %0d after a loss of lock", k));
+                core_cycles(150);
+            end
+            reg_write(A_STATUS, 32'h0000_0000);
+            status_expect(1'b1, 1'b0, "after a write of 0");
+            reg_write(A_STATUS, 32'hFFFF_FF9F);
+            status_expect(1'b1, 1'b0, "after a write of 1 to every other bit");
+            stop_script();
+
+            // no hit dropped at the limit, then one
+            saturate_bins(1'b0);
+            status_expect(1'b1, 1'b0, "with bin (0,0) at its limit");
+            start_script(GOOD_LEVEL);
+            core_cycles(LOCK_CYCLES);
+            status_expect(1'b1, 1'b0, "after traffic on other bins");
+            bad_pairs_soon(SAT_LEVEL, 1, update);
+            expect_equal(edge_of(model.last_drop()), update + 3, "model's HIST_SAT edge");
+            status_expect(1'b1, 1'b1, "after a dropped hit");
+            reg_write(A_STATUS, 32'h0000_0000);
+            status_expect(1'b1, 1'b1, "after a write of 0 with both set");
+            reg_access(1'b0, A_STATUS, 32'hFFFF_FFFF, data, t_req, t_ack);
+            expect_equal(data[ST_SAT:ST_LOST], 2'b11, "LOCK_LOST, HIST_SAT read with all ones on reg_wdata");
+            status_expect(1'b1, 1'b1, "after a read with all ones on reg_wdata");
+
+            // each clear takes only its own bit
+            reg_write(A_STATUS, 32'h0000_0020);
+            status_expect(1'b0, 1'b1, "after clearing LOCK_LOST");
+            reg_write(A_STATUS, 32'h0000_0040);
+            status_expect(1'b0, 1'b0, "after clearing HIST_SAT");
+            bad_pairs_soon(SAT_LEVEL, 1, update);
+            expect_equal(edge_of(model.last_drop()), update + 3, "model's HIST_SAT edge");
+            status_expect(1'b0, 1'b1, "after one dropped hit that kept the lock");
+            bad_pairs_soon(0, 2, update);
+            status_expect(1'b1, 1'b1, "after a second loss of lock");
+            reg_write(A_STATUS, 32'h0000_0040);
+            status_expect(1'b1, 1'b0, "after clearing HIST_SAT alone");
+            bad_pairs_soon(SAT_LEVEL, 1, update);
+            status_expect(1'b1, 1'b1, "after another dropped hit");
+            reg_write(A_STATUS, 32'hFFFF_FFFF);
+            status_expect(1'b0, 1'b0, "after a write of all ones");
+            stop_script();
+            bin_check_exact(0, 0);
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // sticky_race: a STATUS clear in the core cycle of the set, set wins
+    // ------------------------------------------------------------------------
+    task automatic run_sticky_race;
+        integer offset;
+        integer met_lock;
+        integer met_drop;
+        bit     met;
+        begin
+            sticky_setup();
+            saturate_bins(1'b0);
+            start_script(GOOD_LEVEL);
+            core_cycles(LOCK_CYCLES);
+            check_access_timing();
+
+            met_lock = 0;
+            met_drop = 0;
+            for (offset = -2; offset <= 2; offset = offset + 1) begin
+                race_trial(RACE_LOCK, offset, met);
+                met_lock = met_lock + met;
+                race_trial(RACE_DROP, offset, met);
+                met_drop = met_drop + met;
+            end
+            stop_script();
+            $display("sticky_race: clear and set on one edge %0d times for LOCK_LOST, %0d times for HIST_SAT",
+                     met_lock, met_drop);
+            expect_true(met_lock > 0, "no LOCK_LOST clear met its set");
+            expect_true(met_drop > 0, "no HIST_SAT clear met its set");
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // lock_bounce: the lock lost and regained between two reads
+    // ------------------------------------------------------------------------
+    task automatic run_lock_bounce;
+        reg [31:0] first;
+        reg [31:0] second;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   first_ack;
+        integer    update;
+        begin
+            sticky_setup();
+            start_script(GOOD_LEVEL);
+            core_cycles(LOCK_CYCLES);
+
+            reg_access(1'b0, A_STATUS, 32'd0, first, t_req, first_ack);
+            bad_pairs_soon(0, 1, update);
+            reg_access(1'b0, A_STATUS, 32'd0, second, t_req, t_ack);
+            expect_equal({first[ST_LOST], first[ST_LOCKED]}, 2'b01, "LOCK_LOST, LOCKED before one bad symbol");
+            expect_equal({second[ST_LOST], second[ST_LOCKED]}, 2'b01, "LOCK_LOST, LOCKED after one bad symbol");
+
+            reg_access(1'b0, A_STATUS, 32'd0, first, t_req, first_ack);
+            bad_pairs_soon(0, 2, update);
+            reg_access(1'b0, A_STATUS, 32'd0, second, t_req, t_ack);
+            $display("lock_bounce: STATUS 0x%08h, then 0x%08h, lock fell at core edge %0d", first, second, update);
+            expect_equal(first[ST_LOCKED], 1'b1, "LOCKED at the first read");
+            expect_equal(first[ST_LOST], 1'b0, "LOCK_LOST at the first read");
+            expect_equal(second[ST_LOCKED], 1'b1, "LOCKED at the second read");
+            expect_equal(second[ST_LOST], 1'b1, "LOCK_LOST at the second read");
+            expect_true(model.lost_set > first_ack && model.lost_set < t_req,
+                        "model's lock fall between the two reads");
+            expect_true(model.lock_flag, "model's lock flag regained before the second read");
+
+            reg_write(A_STATUS, 32'h0000_0020);
+            status_expect(1'b0, 1'b0, "after its clear");
+            bad_pairs_soon(0, 2, update);
+            status_expect(1'b1, 1'b0, "after a second bounce");
+            stop_script();
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // hist_sat: HIST_SAT from the first dropped hit, at edge B + 3
+    // ------------------------------------------------------------------------
+    task automatic run_hist_sat;
+        integer update;
+        bit     met;
+        begin
+            sticky_setup();
+            saturate_bins(1'b1);
+            bin_check_exact(0, 0);
+            bin_check_exact(63, 63);
+            status_expect(1'b0, 1'b0, "with bins in banks 0 and 15 at their limits, before the first dropped hit");
+            start_script(GOOD_LEVEL);
+            core_cycles(LOCK_CYCLES);
+            status_expect(1'b0, 1'b0, "after traffic on other bins");
+
+            // a drop in each bank sets it
+            bad_pairs_soon(SAT_HIGH, 1, update);
+            expect_equal(edge_of(model.last_drop()), update + 3, "model's HIST_SAT edge for bank 15");
+            status_expect(1'b0, 1'b1, "after a hit dropped in bank 15");
+            reg_write(A_STATUS, 32'h0000_0040);
+            status_expect(1'b0, 1'b0, "after its clear");
+            bad_pairs_soon(SAT_LEVEL, 1, update);
+            expect_equal(edge_of(model.last_drop()), update + 3, "model's HIST_SAT edge for bank 0");
+            status_expect(1'b0, 1'b1, "after a hit dropped in bank 0");
+            reg_write(A_STATUS, 32'h0000_0040);
+            status_expect(1'b0, 1'b0, "after its second clear");
+
+            // clears around the set edge
+            check_access_timing();
+            race_trial(RACE_DROP, 1, met);
+            race_trial(RACE_DROP, 0, met);
+            expect_true(met, "clear on the HIST_SAT edge");
+            race_trial(RACE_DROP, -1, met);
+            stop_script();
+            bin_check_exact(0, 0);
+            bin_check_exact(63, 63);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // sticky_reset_core: a core reset alone clears both
+    // ------------------------------------------------------------------------
+    task automatic run_sticky_reset_core;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        bit        acked;
+        begin
+            sticky_setup();
+            set_both_sticky();
+            expect_true(model.lock_flag, "lock held before the core reset");
+
+            // read waiting across the reset
+            reg_access_start(1'b0, A_STATUS, 32'd0, t_req);
+            core_reset(RESET_NS);
+            reg_access_wait(data, t_ack, acked);
+            expect_true(acked, "STATUS read across a core reset acknowledged");
+            expect_true(t_ack > core_release_time, "STATUS read answered before the core release");
+            expect_equal(data, 32'h0000_0002, "STATUS read in the first cycles after a core reset");
+            reg_access(1'b0, A_STATUS, 32'd0, data, t_req, t_ack);
+            expect_equal(data[ST_SAT:ST_LOST], 2'b00, "LOCK_LOST, HIST_SAT in traffic after a core reset");
+            core_cycles(600);
+            stop_script();
+            status_expect(1'b0, 1'b0, "after traffic that followed the core reset");
+            wait_sweep();
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // sticky_reset_reg: a register reset alone keeps both
+    // ------------------------------------------------------------------------
+    task automatic run_sticky_reset_reg;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   t_reset;
+        realtime   t_release;
+        bit        acked;
+        integer    start;
+        begin
+            sticky_setup();
+            set_both_sticky();
+
+            // in traffic, with a read in flight
+            fork
+                begin
+                    reg_access_start(1'b0, A_STATUS, 32'd0, t_req);
+                    reg_access_wait(data, t_ack, acked);
+                end
+                begin
+                    core_cycles(draw_below(12));
+                    reg_reset(RESET_NS);
+                end
+            join
+            wait_reg_release();
+            status_expect(1'b1, 1'b1, "in the first clk_reg cycle after a register reset");
+
+            // events during a register reset
+            reg_write(A_STATUS, 32'h0000_0060);
+            status_expect(1'b0, 1'b0, "after clearing both");
+            start = core_cycle + 48;
+            start = start + (4 - start % 4) % 4;
+            script_bad_i = SAT_LEVEL;
+            script_bad_q = SAT_LEVEL;
+            schedule_bad(start, 2);
+            while (core_cycle < start + 16 - 6)
+                @(negedge clk_core);
+            t_reset = $realtime;
+            reg_reset(RESET_NS);
+            t_release = $realtime;
+            script_from = -100;
+            script_to   = -100;
+            expect_true(model.lost_set > t_reset && model.lost_set < t_release,
+                        "model's lock fall inside the register reset");
+            expect_true(model.last_drop() > t_reset && model.last_drop() < t_release,
+                        "model's last dropped hit inside the register reset");
+            wait_reg_release();
+            status_expect(1'b1, 1'b1, "set during a register reset");
+            stop_script();
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // sticky_reset_both: both resets together clear both
+    // ------------------------------------------------------------------------
+    task automatic run_sticky_reset_both;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        begin
+            // from the power-up state, samples presented during the reset
+            start_stream(SRC_RANDOM, GAP_SINGLE);
+            power_up_reset(RESET_NS);
+            wait_reg_release();
+            reg_access(1'b0, A_STATUS, 32'd0, data, t_req, t_ack);
+            expect_equal(data[ST_SAT:ST_LOST], 2'b00, "LOCK_LOST, HIST_SAT in the first cycle after power-up");
+            expect_equal(data[ST_SWEEP], 1'b1, "SWEEP_BUSY in the first cycle after power-up");
+            stop_stream();
+
+            sticky_setup();
+            set_both_sticky();
+            fork
+                begin
+                    reg_access_start(1'b0, A_STATUS, 32'd0, t_req);
+                    reg_access_wait(data, t_ack, acked_dummy);
+                end
+                begin
+                    core_cycles(draw_below(16));
+                    both_reset(RESET_NS);
+                end
+            join
+            wait_reg_release();
+            reg_access(1'b0, A_STATUS, 32'd0, data, t_req, t_ack);
+            expect_equal(data[ST_SAT:ST_LOST], 2'b00, "LOCK_LOST, HIST_SAT in the first cycle after both resets");
+            expect_equal(data[ST_SWEEP], 1'b1, "SWEEP_BUSY in the first cycle after both resets");
+            expect_equal(data[ST_LOCKED], 1'b0, "LOCKED in the first cycle after both resets");
+            core_cycles(400);
+            stop_script();
+            status_expect(1'b0, 1'b0, "after traffic that followed both resets");
+            wait_sweep();
+            loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // sticky_reset_write: each reset in each core cycle of a STATUS clear
+    // ------------------------------------------------------------------------
+    task automatic run_sticky_reset_write;
+        reg [31:0] data;
+        reg [31:0] later;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   r_req;
+        realtime   r_ack;
+        bit        acked;
+        integer    k;
+        integer    transfer;
+        integer    update;
+        integer    executed;
+        integer    dropped;
+        begin
+            sticky_setup();
+            set_both_sticky();
+            reg_access(1'b1, A_STATUS, 32'd0, data, t_req, t_ack);
+            transfer = $rtoi((t_ack - t_req) / core_period) + 3;
+            $display("sticky_reset_write: one STATUS write takes %0d core cycles", transfer);
+
+            // LOCK_LOST clear against a register reset
+            executed = 0;
+            dropped  = 0;
+            for (k = 0; k <= transfer; k = k + 1) begin
+                if (!model.lock_lost_value(1'b0))
+                    bad_pairs_soon(0, 2, update);
+                acked = 1'b0;
+                fork
+                    begin
+                        reg_access_start(1'b1, A_STATUS, 32'h0000_0020, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #1;
+                        core_cycles(k);
+                        reg_reset(RESET_NS);
+                    end
+                join
+                wait_reg_release();
+                reg_access(1'b0, A_STATUS, 32'd0, data, r_req, r_ack);
+                expect_equal(data[ST_SAT], 1'b1, $sformatf("HIST_SAT after a LOCK_LOST clear cut by register reset %0d", k));
+                if (acked)
+                    expect_equal(data[ST_LOST], 1'b0, $sformatf("LOCK_LOST after a clear acknowledged before register reset %0d", k));
+                if (data[ST_LOST]) begin
+                    dropped = dropped + 1;
+                end else begin
+                    executed = executed + 1;
+                    model.status_write(32'h0000_0020, t_req, r_req);
+                end
+                core_cycles(40);
+                reg_access(1'b0, A_STATUS, 32'd0, later, r_req, r_ack);
+                expect_equal(later[ST_SAT:ST_LOST], data[ST_SAT:ST_LOST],
+                             $sformatf("LOCK_LOST, HIST_SAT changed late after register reset %0d", k));
+            end
+            $display("sticky_reset_write: %0d clears executed, %0d dropped by the register reset", executed, dropped);
+            expect_true(executed > 0 && dropped > 0, "register resets did not span the clear's transfer");
+            status_expect(model.lock_lost_value(1'b0), 1'b1, "after the register resets");
+
+            // clear of both against a core reset
+            for (k = 0; k <= transfer; k = k + 1) begin
+                fork
+                    begin
+                        reg_access_start(1'b1, A_STATUS, 32'h0000_0060, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #1;
+                        core_cycles(k);
+                        core_reset(RESET_NS);
+                    end
+                join
+                expect_true(acked, $sformatf("STATUS clear across core reset %0d acknowledged", k));
+                wait_core_release();
+                reg_access(1'b0, A_STATUS, 32'd0, data, r_req, r_ack);
+                expect_equal(data[ST_SAT:ST_LOST], 2'b00, $sformatf("LOCK_LOST, HIST_SAT after core reset %0d", k));
+                expect_equal(data[ST_SWEEP], 1'b1, $sformatf("SWEEP_BUSY after core reset %0d", k));
+            end
+
+            // clear of both against both resets
+            for (k = 0; k <= transfer; k = k + transfer / 2) begin
+                fork
+                    begin
+                        reg_access_start(1'b1, A_STATUS, 32'h0000_0060, t_req);
+                        reg_access_wait(data, t_ack, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #1;
+                        core_cycles(k);
+                        both_reset(RESET_NS);
+                    end
+                join
+                wait_reg_release();
+                reg_access(1'b0, A_STATUS, 32'd0, data, r_req, r_ack);
+                expect_equal(data[ST_SAT:ST_LOST], 2'b00, $sformatf("LOCK_LOST, HIST_SAT after both resets %0d", k));
+            end
+            stop_script();
+            wait_sweep();
+            loop_state_check();
+        end
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
+    // polled, so that each run of a list gets its own limit
     initial begin : watchdog
         #(1.0);
-        #(limit_ns);
-        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
-        $display("BENCH FAIL");
-        $finish;
+        forever begin
+            #(1000.0);
+            if ($realtime > deadline) begin
+                fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
     end
+
+    // next name of a comma-separated run list
+    function automatic bit next_run(input string list, inout integer position, output string name);
+        integer k;
+        begin
+            name = "";
+            if (position >= list.len()) begin
+                next_run = 1'b0;
+            end else begin
+                k = position;
+                while (k < list.len() && list.getc(k) != ",")
+                    k = k + 1;
+                name     = list.substr(position, k - 1);
+                position = k + 1;
+                next_run = 1'b1;
+            end
+        end
+    endfunction
 
     initial begin : main
         integer k;
+        integer position;
+        integer errors_before;
+        deadline     = 1.0e12;
         errors       = 0;
         checks       = 0;
         judge_core   = 1'b0;
@@ -2163,23 +2971,31 @@ module quail_aeq_tb;
         plan_turn         = 0;
         plan_i            = 0;
         plan_q            = 0;
+        script_good_i     = GOOD_LEVEL;
+        script_good_q     = GOOD_LEVEL;
+        script_bad_i      = 0;
+        script_bad_q      = 0;
+        script_from       = -100;
+        script_to         = -100;
+        stream_stop       = -1;
+        burst_on          = 1'b0;
+        burst_base        = 0;
+        burst_a           = 0;
+        burst_b           = 0;
+        released_samples  = 0;
+        second_cycle      = 0;
+        dut_symbols       = 0;
 
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "none";
+        if (!$value$plusargs("test=%s", run_list))
+            run_list = "none";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period))
             core_period = 7.518;
         rng        = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h5A5A_1234);
         reg_offset = 1.0 + (draw() % 1700) / 100.0;
-        case (test_name)
-            "workload": limit_ns = 200000.0;
-            "overflow": limit_ns = 1500000.0;
-            "dd":       limit_ns = 450000.0;
-            default:    limit_ns = 300000.0;
-        endcase
         $display("run %s, seed %0d, clk_core %0.3f ns, clk_reg %0.1f ns from %0.2f ns",
-                 test_name, seed, core_period, REG_PERIOD, reg_offset);
+                 run_list, seed, core_period, REG_PERIOD, reg_offset);
 
         // judge nothing until the first reset has acted
         #1.0;
@@ -2197,29 +3013,54 @@ module quail_aeq_tb;
         join_none
         #0.5;
 
-        case (test_name)
-            "workload":   run_workload();
-            "mbist":      run_mbist();
-            "cma":        run_cma();
-            "dd":         run_dd();
-            "clear":      run_clear();
-            "bist":       run_bist();
-            "overflow":   run_overflow();
-            "phase":      run_phase();
-            "registers":  run_registers();
-            "reset_core": run_reset_core();
-            "reset_reg":  run_reset_reg();
-            "reset_both": run_reset_both();
-`ifdef SRAM_FAULT
-            "bist_fault": run_bist_fault();
-`endif
-            default:      fail($sformatf("unknown run '%s'", test_name));
-        endcase
+        // A list such as +test=reset_both,sticky_reset_both runs one after
+        // the other in one simulation, each from its own reset.
+        position = 0;
+        while (next_run(run_list, position, test_name)) begin
+            case (test_name)
+                "workload": limit_ns = 200000.0;
+                "overflow": limit_ns = 1500000.0;
+                "dd":       limit_ns = 450000.0;
+                default:    limit_ns = 300000.0;
+            endcase
+            deadline      = $realtime + limit_ns;
+            errors_before = errors;
+            checks        = 0;
+            symbols_seen  = 0;
+            acks          = 0;
 
-        core_cycles(8);
-        expect_true(checks > 100, "too few checks made");
-        $display("run %s: %0d checks, %0d symbols compared, %0d register acknowledges, %0d errors",
-                 test_name, checks, symbols_seen, acks, errors);
+            case (test_name)
+                "workload":           run_workload();
+                "mbist":              run_mbist();
+                "cma":                run_cma();
+                "dd":                 run_dd();
+                "clear":              run_clear();
+                "bist":               run_bist();
+                "overflow":           run_overflow();
+                "phase":              run_phase();
+                "registers":          run_registers();
+                "reset_core":         run_reset_core();
+                "reset_reg":          run_reset_reg();
+                "reset_both":         run_reset_both();
+                "sticky":             run_sticky();
+                "sticky_race":        run_sticky_race();
+                "lock_bounce":        run_lock_bounce();
+                "hist_sat":           run_hist_sat();
+                "sticky_reset_core":  run_sticky_reset_core();
+                "sticky_reset_reg":   run_sticky_reset_reg();
+                "sticky_reset_both":  run_sticky_reset_both();
+                "sticky_reset_write": run_sticky_reset_write();
+`ifdef SRAM_FAULT
+                "bist_fault":         run_bist_fault();
+`endif
+                default:              fail($sformatf("unknown run '%s'", test_name));
+            endcase
+
+            core_cycles(8);
+            expect_true(checks > 100, "too few checks made");
+            $display("run %s: %0d checks, %0d symbols compared, %0d register acknowledges, %0d errors",
+                     test_name, checks, symbols_seen, acks, errors - errors_before);
+        end
         if (errors == 0)
             $display("BENCH PASS");
         else
