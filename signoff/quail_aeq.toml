@@ -9,19 +9,28 @@ include = ["signoff/quail_aeq.limits.toml", "signoff/views_$views.toml"]
 design  = "design.json"
 patience = 4
 
-# The flow's work folder and variant. make signoff builds into build/flow and
-# signs off the result of its ECO stage, variant eco. A run folder of the
-# record is judged with -D work=build/rN, the flow before the ECO with
-# -D variant=base.
+# The flow's work folder and variants. make signoff builds release 1.1's
+# layout into build/flow (variants base and eco), patches it with the sticky
+# STATUS bits (variant status) and signs that off against the synthesis of
+# rtl/ (variant r12). A run folder of the record is judged with
+# -D work=build/rN.
 [vars]
 work    = "build/flow"
-variant = "eco"
+variant = "status"
+synth   = "r12"
+start   = "eco"
 views   = "kit"
 
 [files]
-synth = "$work/results/ihp-sg13g2/quail_aeq/$variant/1_2_yosys.v"
+synth = "$work/results/ihp-sg13g2/quail_aeq/$synth/1_2_yosys.v"
 odb   = "$work/results/ihp-sg13g2/quail_aeq/$variant/6_final.odb"
 gds   = "$work/results/ihp-sg13g2/quail_aeq/$variant/6_final.gds"
+
+# Release 1.2 is an ECO on release 1.1's final database: the patch only adds
+# cells, and fillers give way to them
+[frozen]
+start  = "$work/results/ihp-sg13g2/quail_aeq/$start/6_final.odb"
+keep   = ["pins", "pin_order", "outline", "placement"]
 
 # ----------------------------------------------------------------------------
 # Modes
