@@ -225,9 +225,8 @@ STATUS_REPORT = $(STATUS_RESULTS)/rerouted.txt
 CLOCK_HOLD    = $(STATUS_RESULTS)/clock_hold
 
 status-eco-report:
-	test -s $(STATUS_RESULTS)/6_final.odb
-	env START_ODB=$(START_ODB) FINAL_ODB=$(STATUS_RESULTS)/6_final.odb OUT=$(STATUS_REPORT) \
-	  $(OPENROAD) -no_init -no_splash -exit eco/rerouted.tcl 2>&1 | tee $(STATUS_LOGS)/rerouted.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(STATUS_RESULTS)/6_final.def
+	python3 eco/rerouted.py --start $(START_RESULTS)/6_final.def --final $(STATUS_RESULTS)/6_final.def --out $(STATUS_REPORT)
 	mkdir -p $(CLOCK_HOLD)
 	sed -n 's/^clock //p' $(STATUS_REPORT) > $(CLOCK_HOLD)/nets.txt
 	@if [ ! -s $(CLOCK_HOLD)/nets.txt ]; then echo "status-eco-report: no clock net rerouted"; exit 0; fi; \

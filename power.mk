@@ -149,14 +149,18 @@ ir-virus-selftest: $(ACTIVITY_PINS)
 # Memory BIST on the final netlist
 # ------------------------------------------------------------------------------
 
-# The fault-free BIST run and the planted SRAM fault on the netlist that the
-# activity runs on, with the same cell models.
+# The fault-free BIST run, the planted SRAM fault and the runs of the sticky
+# STATUS bits on the netlist that the activity runs on, with the same cell
+# models.
 NETLIST_BENCH_DIR ?= $(POWER_DIR)/bench_netlist
+
+NETLIST_STICKY_RUNS := sticky sticky_race lock_bounce hist_sat sticky_reset_core sticky_reset_reg sticky_reset_both \
+                       sticky_reset_write
 
 .PHONY: bench-netlist
 
 bench-netlist: $(ACTIVITY_NETLIST) $(ACTIVITY_CELLS)
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(NETLIST_BENCH_DIR) BENCH_RUNS="mbist bist_fault" \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(NETLIST_BENCH_DIR) BENCH_RUNS="mbist bist_fault $(NETLIST_STICKY_RUNS)" \
 	  BENCH_RTL=$(ACTIVITY_NETLIST) BENCH_DEFINES="-DSRAM_FAULT -DNETLIST_FINAL" BENCH_JOBS=$(POWER_JOBS) \
 	  BENCH_MODELS="$(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(CELL_VERILOG)/sg13g2_udp.v $(ACTIVITY_CELLS) scripts/netlist_cells.v"

@@ -13,10 +13,13 @@ rel2) added L1 to L11; runs rel3 and e1 to e9 of the closure showed L12
 and L13, rel5 showed L14 and L15, rel7 with runs g13 and e13 showed
 L16 and L17, rel9 with runs e15 and s15 showed L18, and the kit's own
 cell views and the flow's parasitic estimate (rel15r, rel16 and runs d1 to
-d2) showed L22 and L23, and the clock tree's power on run d3 showed L24. The findings are listed below with
-the failing case, the fix now in the specification or the flow and the test or run that covers
-it. The outcome of each L finding on the release run is given in
-``runs/closure.rst``.
+d2) showed L22 and L23, and the clock tree's power on run d3 showed L24. The
+release 1.2 change request, which adds two sticky STATUS bits as an ECO on
+release 1.1's routed database, added E1 to E7, the risks of that change. The
+findings are
+listed below with the failing case, the fix now in the specification or the
+flow and the test or run that covers it. The outcome of each L finding on the
+release run is given in ``runs/closure.rst``.
 
 2. Findings
 ===========
@@ -360,3 +363,78 @@ the top-level testbench.
      - ``make ir-virus``, ``make check-utilization`` and signoff
        electrical on the release run; ``runs/closure.rst`` (3.22: c1 to c6,
        d4)
+   * - E1
+     - An event that sets LOCK_LOST or HIST_SAT in the core cycle in which a
+       write to STATUS clears the same bit is lost if the clear wins, so
+       software misses a loss of lock or a dropped hit.
+     - medium
+     - The set wins, and the bit is 1 after the write (Interface
+       Specification, section 5).
+     - ``+test=sticky_race``
+   * - E2
+     - A clear that acted in clk_reg, or after reg_ack, would need a new
+       crossing, and a STATUS read issued just after the write's reg_ack
+       could still return the old bit.
+     - medium
+     - The clear acts in clk_core at the edge at which the core raises its
+       acknowledge level. The read data and reg_ack use the existing
+       qualified crossing, and no crossing is added (Interface
+       Specification, section 4.4).
+     - ``+test=sticky``, ``+test=sticky_race``, signoff crossings
+   * - E3
+     - A core reset during a write to STATUS makes the write execute again
+       after release, which could clear an event set in between, and a
+       register reset can drop the acknowledge of a write that the core has
+       already executed.
+     - medium
+     - A core reset clears both bits, and neither can be set again before
+       the repeated write executes. Against a register reset the existing
+       rule decides whether the write reaches the core, and a write that
+       reaches it clears its bits (Interface Specification, section 5).
+     - ``+test=sticky_reset_write``, ``+test=sticky_reset_core``,
+       ``+test=sticky_reset_reg``, ``+test=sticky_reset_both``
+   * - E4
+     - The banks lie up to about 1,350 um from ``aeq_csr``, and each decides
+       the overflow after a 22-bit add. An OR of the sixteen decisions into
+       HIST_SAT in the same cycle cannot close setup at the slow corner. The
+       readout bus over the same span missed by 2.532 ns until it was
+       registered (L2).
+     - high
+     - Each bank registers its dropped-hit flag HIT_DROP where it decides the
+       overflow, and HIST_SAT is set from the OR of the flags one cycle later
+       (Block Specification, section 5.2).
+     - signoff slack on the ECO database; at the slow corner in run p12,
+       +0.155 ns into HIT_DROP (the overflow decision) and +2.17 ns from
+       the flags to HIST_SAT (an OpenSTA session on the flow's extraction)
+   * - E5
+     - The 18 new scan flops, added to one chain, would leave it 18 flops
+       longer than the others, against the rule that the eight chains differ
+       by at most one flop.
+     - medium
+     - The new flops are stitched so that the eight chains stay within one
+       flop of each other. The chip's scan patterns are regenerated for the
+       new lengths and cell order (Integration Notes, section 6.3).
+     - ``make check-scan-final``
+   * - E6
+     - Copying the changed registers' cones from a resynthesized netlist and
+       sweeping the old ones removes the dead cones of the read data bits, so
+       start cells are removed, and HIST_SAT's cone reaches back through the
+       adders of all sixteen banks, far beyond any small cell bound.
+     - high
+     - The patch is written against release 1.1's netlist and only adds
+       cells, taking its inputs from existing nets. No start cell is moved,
+       and only fillers are removed (Block Specification, section 13).
+     - signoff frozen (pins, pin order, outline and placement held)
+   * - E7
+     - Detailed routing, antenna repair and fill of an all-layer ECO also move
+       neighbouring wires and clock trunks. A target that reroutes only the
+       nets whose pins changed cannot be met, and a moved clock trunk shifts
+       hold at the fast corner.
+     - medium
+     - The changed nets are rerouted, nets_rerouted counts every net whose
+       wiring differs from release 1.1's, and the ECO's record names the
+       clock nets that moved with fast-corner hold before and after.
+     - signoff frozen (nets_rerouted 642 in run p12) and ``make
+       status-eco-report`` (570 start nets with other wiring, 241 of them
+       clock nets; fast-corner hold behind them +0.050 ns before and
+       +0.045 ns after in both modes, run p12; ``runs/closure.rst``, 3.24)

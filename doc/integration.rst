@@ -193,8 +193,8 @@ In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
 scan_in[c] to scan_out[c]. Each of the eight chains holds 674 flops in
 rel16's and d4's netlists (``scan_chains.txt`` of the flow results, 5,392 flops in
-all). The chain that passes from clk_reg to clk_core registers has one
-lockup latch (``scan_lockup_7``).
+all). Release 1.2 changes the chains (section 6.3). The chain that passes
+from clk_reg to clk_core registers has one lockup latch (``scan_lockup_7``).
 
 Memory BIST runs from the register port. A write of any value to BIST
 (0x000A) starts March C- over all sixteen banks for about 2,570 core cycles.
@@ -257,3 +257,96 @@ more over the chip. The fill keeps the kit's spacing to every shape of the
 block, and leaves the square from (0, 0) to (529.2, 529.2) um to the PLL,
 whose own fill rules apply there. Over the rest of the outline the block
 has no fill keep-out of its own.
+
+6. Release 1.2
+==============
+
+Release 1.2 adds the sticky bits LOCK_LOST and HIST_SAT to STATUS (0x0005).
+They record a loss of carrier lock and a hit dropped on overflow until
+software clears them (QUAIL-AEQ Interface Specification, section 4.4). The
+change is made as an ECO on release 1.1's routed database, and its logic and
+targets are given in the QUAIL-AEQ Block Specification, section 13.
+
+6.1 Boundary
+------------
+
+What the chip sees of the change is listed below.
+
+=========================== ====================================================
+Item                        Release 1.2 against release 1.1
+=========================== ====================================================
+Ports                       unchanged, no port added or removed
+Pins and pin order          unchanged (``quail_aeq.pins``)
+Abstract (LEF)              unchanged, with the same OVERLAP outline, keep-out,
+                            feed pads and obstructions
+Supply pads                 unchanged (section 3)
+Registers                   STATUS bits 5 (LOCK_LOST) and 6 (HIST_SAT) added,
+                            cleared by a write of 1, reset value unchanged
+Flops                       18 added, one dropped-hit flag in each bank and the
+                            two STATUS bits, all of them scan flops
+=========================== ====================================================
+
+Release 1.2 therefore replaces release 1.1 in the chip with no change to the
+PLL or the feed points.
+
+6.2 Layers and Masks
+--------------------
+
+The block has no spare cells, so the ECO places new standard cells in the
+rows. Because the new cells change the front-end layers as well as the metal
+and via layers, release 1.2 is an all-layer ECO. The layers whose shapes
+differ from release 1.1's GDS are listed below (``make status-eco-report``,
+``eco/layers.py``, run p12). TopMetal1, TopVia1, the pins and the boundary
+are unchanged, so the chip's grid and feed pads see no change.
+
+=================================== ============================================
+Layers                              Release 1.2 against release 1.1
+=================================== ============================================
+Activ, GatPoly, Cont, pSD, NWell    changed (new cells and diodes)
+Metal1 (drawing and pin)            changed
+Metal2 to Metal5, Via1 to Via4      changed (new and rerouted nets)
+Recog.diode                         changed (new antenna diodes)
+TopVia1, TopMetal1                  unchanged
+SRAM, prBoundary, text layers       unchanged
+=================================== ============================================
+
+6.3 Scan
+--------
+
+The 18 new flops are stitched into the eight chains, which stay within one
+flop of each other. The chains now hold 677, 677, 676, 676, 676, 676, 676 and 676 flops (chains 0 to 7, run p12; 674 each in release 1.1). The scan
+ports are the same, but the chain lengths and the order of cells along the
+chains have changed. The chip's scan patterns must therefore be regenerated
+for release 1.2, because release 1.1's patterns do not match its chains.
+
+6.4 Timing and Views
+--------------------
+
+The ECO database is timed and signed off with the same limits and Liberty
+views as release 1.1 (section 4). The kit's only fast Liberty view of the
+SRAM is characterized at 1.32 V and -55 C, while the standard cells' fast
+view is at 1.32 V and -40 C. The block is timed at the fast corner with that
+pair, in the flow and in the sign-off, and the fast hand-off views
+(``quail_aeq_fast.lib``, ``quail_aeq_func_fast.sdc`` and
+``quail_aeq_shift_fast.sdc``) are written with it.
+
+The figures of the ECO database that replace release 1.1's in sections 3 and
+4 are listed below, from run p12's whole sign-off with the kit's views and
+its ``make ir-virus``.
+
+=================================== ============================================
+Figure                              Release 1.2 (ECO database)
+=================================== ============================================
+func setup, slow                    +0.079 ns (release 1.1: +0.078 ns)
+func hold, fast                     +0.045 ns (release 1.1: +0.050 ns)
+clk_core mean arrival, slow         2.240 ns (release 1.1: 2.235 ns)
+clk_reg mean arrival, slow          2.647 ns (release 1.1: 2.648 ns)
+Workload power, typical             44.31 mW (release 1.1: 44.15 mW)
+Worst static drop at 1.25 x, VDD    8.46 mV (release 1.1: 8.45 mV)
+Worst static drop at 1.25 x, VSS    9.31 mV (release 1.1: 9.30 mV)
+=================================== ============================================
+
+``make views`` writes the hand-off files of release 1.2 from the ECO
+database. The pad currents, reference pins and file sizes given in sections
+3 to 5 are release 1.1's. The header of each hand-off SDC names the
+reference pins of its corner.

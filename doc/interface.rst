@@ -94,27 +94,29 @@ after its own release.
 Addresses are word addresses. The registers are listed below. Unlisted
 addresses read as zero and ignore writes, with a normal acknowledge. Writes to
 read-only registers are ignored, and write-only registers read as zero.
+STATUS is read-only except bits 5 and 6, which a write of 1 clears (type W1C,
+section 4.4).
 
-=============== ========= ===== ===================================================
-Address         Name      Type  Reset
-=============== ========= ===== ===================================================
-0x0000          ID        RO    0x51AE_NN01, NN = NTAPS (0x51AE_0C01)
-0x0001          CTRL      RW    0x0000_001C
-0x0002          GAINS     RW    0x0000_0002
-0x0003          CMA_R2    RW    0x0020_0000
-0x0004          LOCK      RW    0x0000_2040
-0x0005          STATUS    RO    0x0000_0000 (SWEEP_BUSY set after reset)
-0x0006          FREQ      RW    0x0000_0000
-0x0007          PHASE     RW    0x0000_0000
-0x0008          SYMBOLS   RO    0x0000_0000
+=============== ========= ====== ===================================================
+Address         Name      Type   Reset
+=============== ========= ====== ===================================================
+0x0000          ID        RO     0x51AE_NN01, NN = NTAPS (0x51AE_0C01)
+0x0001          CTRL      RW     0x0000_001C
+0x0002          GAINS     RW     0x0000_0002
+0x0003          CMA_R2    RW     0x0020_0000
+0x0004          LOCK      RW     0x0000_2040
+0x0005          STATUS    RO/W1C 0x0000_0000 (SWEEP_BUSY set after reset)
+0x0006          FREQ      RW     0x0000_0000
+0x0007          PHASE     RW     0x0000_0000
+0x0008          SYMBOLS   RO     0x0000_0000
 0x0009          CLEAR     WO
 0x000A          BIST      WO
-0x000B          BIST_FAIL RO    0x0000_0000
-0x000C          BIST_SIG  RO    0x0000_0000
-0x0100 + 2k     TAP_R[k]  RW    0, except 0x0004_0000 for k = NTAPS/2
-0x0101 + 2k     TAP_I[k]  RW    0
-0x2000-0x3FFF   BIN       RO    cleared by the init sweep
-=============== ========= ===== ===================================================
+0x000B          BIST_FAIL RO     0x0000_0000
+0x000C          BIST_SIG  RO     0x0000_0000
+0x0100 + 2k     TAP_R[k]  RW     0, except 0x0004_0000 for k = NTAPS/2
+0x0101 + 2k     TAP_I[k]  RW     0
+0x2000-0x3FFF   BIN       RO     cleared by the init sweep
+=============== ========= ====== ===================================================
 
 4.1 Fields
 ----------
@@ -139,6 +141,8 @@ STATUS    1       SWEEP_BUSY clear or init sweep running
 STATUS    2       BIST_BUSY  BIST running
 STATUS    3       BIST_DONE  a BIST has ended since core reset
 STATUS    4       BIST_PASS  BIST_DONE and no fail bit
+STATUS    5       LOCK_LOST  lock flag has fallen since reset or clear
+STATUS    6       HIST_SAT   a hit was dropped on overflow since reset or clear
 STATUS    15:8    LC         lock counter
 FREQ      23:0    F          frequency word, signed; reads sign-extended
 PHASE     23:0    P          carrier phase, unsigned
@@ -170,6 +174,26 @@ of any value to BIST starts memory BIST and is acknowledged once BIST has been
 accepted. BIST runs for about 2,570 core cycles. Its result is read from
 STATUS, BIST_FAIL and BIST_SIG. The fault-free BIST_SIG follows from the
 definition in the Block Specification, section 6, and is 0xC401.
+
+4.4 Sticky Status Bits
+----------------------
+
+LOCK_LOST and HIST_SAT hold events that LOCKED and the bins do not keep.
+LOCK_LOST is set in the core cycle in which the lock flag falls from 1 to 0,
+so it rises at the clk_core edge at which LOCKED falls. A core reset that
+clears the lock flag does not set it. HIST_SAT is set when a hit is left
+uncounted because its bin word would overflow, at the edge given in the Block
+Specification, section 5.2. A bit that is set stays set until it is cleared.
+
+A write to STATUS with 1 in bit 5 or bit 6 clears that bit. A 0 leaves the
+bit as it is, and the other bits of STATUS ignore the write. The clear takes
+effect at the clk_core edge at which the core raises its acknowledge level,
+so the write's reg_ack comes after the clear has taken effect. A write to
+STATUS is handled like any other register access against both resets
+(section 3.2).
+
+Both bits reset to 0. A core reset clears them. A register reset alone leaves
+them, and so do CLEAR and BIST.
 
 5. Requests That Meet
 =====================
@@ -214,5 +238,22 @@ Register access against core    Waits during the reset, executes once after
 reset                           release (section 3.2).
 Register access against         No acknowledge, dropped if not started. A
 register reset                  started clear runs to its end.
-Hit that would overflow         The whole bin word stays unchanged.
+Hit that would overflow         The whole bin word stays unchanged, and
+                                HIST_SAT records the dropped hit (section 4.4).
+Sticky bit set in the core      The set wins. The bit is 1 after the write, and
+cycle of its clear              a read issued after the write's reg_ack
+                                returns 1.
+STATUS read against a clear of  A read issued after the clear's reg_ack returns
+STATUS                          0 in each cleared bit unless an event has set
+                                it again. A read issued before the write
+                                returns the value before the clear.
+STATUS clear against core       The reset clears both bits. The write follows
+reset                           the core-reset rule of section 3.2. When it is
+                                executed after release it finds both bits at 0,
+                                because the lock flag is 0 after release and no
+                                hit is counted during the init sweep.
+STATUS clear against register   The register-reset rule of section 3.2 decides
+reset                           whether the write reaches the core. If it does,
+                                the clear takes effect, without an
+                                acknowledge.
 =============================== =================================================

@@ -250,7 +250,8 @@ is within half of its half-cell. The 8-bit lock counter LC takes symbol n's
 update at S_n + 16: LC + 1 (at most 255) for a good symbol, LC - 2 (at least 0)
 otherwise. The lock flag is then set when the new LC is at least LOCK_ON,
 otherwise cleared when it is below LOCK_OFF, and otherwise unchanged. Symbol n
-reports the lock flag as it stands in cycle S_n (sym_locked).
+reports the lock flag as it stands in cycle S_n (sym_locked). When symbol n's
+update clears the flag, STATUS.LOCK_LOST is set at the same edge, S_n + 16.
 
 4.7 Adaptation
 --------------
@@ -352,6 +353,14 @@ runs. Hits during a clear sweep count as section 5.5 states. A hit that would ov
 of the three fields leaves the whole word unchanged, so that the count and
 the sums stay consistent and the mean error stays right. The count saturates
 at 2^20 - 1 this way.
+
+The bank decides the overflow in cycle B+1 and drops the hit's write. It
+registers its dropped-hit flag HIT_DROP at edge B+2, and STATUS.HIST_SAT is
+set from the OR of the sixteen flags at edge B+3. The flag is registered in
+the bank because the banks lie up to about 1,350 um from ``aeq_csr`` and each
+decides the overflow after a 22-bit add in the same cycle. Hits that are not
+counted for any other reason (RASTER_EN clear, the init sweep or BIST) do not
+set HIST_SAT.
 
 5.3 Read-Modify-Write Slot
 --------------------------
@@ -490,7 +499,9 @@ dropped when its level falls (a register reset).
 
 The registers are listed in the QUAIL-AEQ Interface Specification, with every
 field, reset value and the outcome wherever two requests can meet on one
-address or resource.
+address or resource. STATUS is the only register with bits that a write
+clears (LOCK_LOST and HIST_SAT). The clear is executed in ``aeq_csr`` like any
+other register write, and the handshake is unchanged.
 
 7.3 Bin Readout
 ---------------
@@ -654,3 +665,86 @@ Section    Change and reason
            readout endpoints (bank 14's select through eight banks to the
            raster's return word). The register-port behaviour is unchanged.
 ========== ====================================================================
+
+The functional change of release 1.2 is made as an ECO and is described in
+section 13.
+
+13. Revision 1.2
+================
+
+13.1 Change
+-----------
+
+Release 1.2 adds two sticky bits to STATUS (0x0005), LOCK_LOST in bit 5 and
+HIST_SAT in bit 6, which are cleared by a register write of 1 (QUAIL-AEQ
+Interface Specification, section 4.4). They are set as sections 4.6 and 5.2
+state. In release 1.1 a hit that would overflow left its bin word unchanged
+without a trace. LOCKED follows the lock flag, so software that polls STATUS
+could not see a loss of lock that ended between two polls.
+
+The RTL was frozen at commit 14c4933, so the change is made as an ECO on
+release 1.1's routed database. The block has no spare cells, and the new
+cells are placed in the rows. The patch is written against release 1.1's
+netlist. It only adds cells and takes its inputs from nets that the netlist
+already has, so no existing cone is resynthesized or swept.
+
+13.2 Patch Logic
+----------------
+
+The cell count of the patch is derived from its logic, listed below with the
+IHP SG13G2 standard cells that implement each function.
+
+=============================== ========================================= =====
+Function                        Cells                                     Count
+=============================== ========================================= =====
+HIT_DROP term, per bank         sg13g2_and2_1                                16
+HIT_DROP register, per bank     sg13g2_sdfrbpq_1                             16
+OR of the sixteen flags         4 + 1 sg13g2_or4_1                            5
+STATUS address decode           3 sg13g2_nor4_1, 2 sg13g2_nor2_1,             7
+                                2 sg13g2_nand3_1
+Clear strobe                    sg13g2_and3_1                                 1
+Read select                     sg13g2_nor3_1                                 1
+Read data, bits 5 and 6         sg13g2_a21o_1                                 2
+Lock fall                       sg13g2_nand2_1, sg13g2_nor2_1                 2
+LOCK_LOST next state, register  sg13g2_nand2_1, sg13g2_a21o_1,                3
+                                sg13g2_sdfrbpq_1
+HIST_SAT next state, register   sg13g2_nand2_1, sg13g2_a21o_1,                3
+                                sg13g2_sdfrbpq_1
+Total                                                                        56
+=============================== ========================================= =====
+
+Each bank's HIT_DROP term is the AND of hit_write and overflow, taken from the
+two terms that the bank already forms for its SRAM enable. The decode compares
+req_addr with 0x0005. The clear strobe is the AND of the acknowledge, the
+write and the decode, and the read select is the read qualified by the decode.
+The read data of bits 5 and 6 is ORed into the existing D inputs of
+ack_rdata[5] and ack_rdata[6]. The lock fall is the update AND the flag AND
+NOT its next state. The 18 new registers are scan flops and join the eight
+chains (section 8).
+
+Buffers on the long wires of the bank flags, a buffer at each end of a scan
+link longer than 150 um, delay cells for hold and antenna diodes come on top
+of the patch logic, within the bound of section 13.3.
+
+13.3 Targets
+------------
+
+The ECO is signed off against the same limits as release 1.1. Its targets are
+listed below. A start cell is a cell of release 1.1's final database.
+
+=============================== ================================================
+Target                          Value
+=============================== ================================================
+Patch logic                     56 cells (section 13.2)
+Cells added in the layout       at most 200, the patch logic with the buffers,
+                                hold buffers and antenna diodes of repair
+Start cells moved               none
+Start cells removed             none except fillers
+Hand-off abstract (LEF)         unchanged from release 1.1
+Figures recorded                cells_added, cells_removed, cells_resized,
+                                cells_moved and nets_rerouted
+=============================== ================================================
+
+The sign-off's frozen check holds the pins, the pin order, the outline and
+the placement of the start cells. nets_rerouted counts the nets whose wiring
+differs from release 1.1's, since the router also moves neighbouring wires.

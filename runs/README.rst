@@ -98,21 +98,26 @@ c6         tree of buf_4, 200 um, repair   -1.017   -25.92   +0.036 -        -  
 d4-base    release-flow, before the ECO    -0.713   -11.65   -0.096 0        0     -
 d4         ECO stage; SIGNOFF PASS         +0.078   0.000    +0.050 0        0     1,026,506
 rel17      release 1.1, SIGNOFF PASS       +0.078   0.000    +0.050 0        0     1,026,506
+p0         release-flow of release 1.1     +0.078   0.000    +0.050 0        0     1,026,506
+p1-p11     release 1.2 patch, failed       -        -        -      -        -     -
+p12        release 1.2 patch               +0.079   0.000    +0.045 0        0     1,028,436
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``signoff.csv``: the main figures of the whole sign-off of run d4's final
-  database (633ab77's flow, the kit's views), written by ``signoff run
-  signoff/quail_aeq.toml --record -j 10`` in a run of its own in d4's
-  build folder (verdict SIGNOFF PASS: 30 checks passed; lock, frozen, levels
-  and record not applicable), since the command takes no ``--record``
-  beside ``--release``; committed in 6d46054. signoff's record check
-  compares later runs with it. Earlier versions (release 1.0's from rel15,
-  and those of rel2, rel5's base, rel7's first ECO round and rel12's slack
-  items) are in the history.
+- ``signoff.csv``: the main figures of the whole sign-off of run p12's final
+  database (the release 1.2 patch, the kit's views), written by ``signoff
+  run signoff/quail_aeq.toml --record -j 10 -D work=...`` in a run of its
+  own on p12's build folder (verdict SIGNOFF PASS: 32 checks passed, frozen among them; levels and record not applicable), since the command takes no
+  ``--record`` beside ``--release``. signoff's record check compares later
+  runs with it. Earlier versions (release 1.1's from d4, release 1.0's from
+  rel15, and those of rel2, rel5's base, rel7's first ECO round and rel12's
+  slack items) are in the history.
+- ``start_database.txt``: SHA-256 of release 1.1's final database, the start
+  of the release 1.2 patch (runs d4, rel17 and p0), which ``make
+  check-start`` compares.
 - ``rc_fit.txt``: the fit of the flow's parasitic estimate to rel16's
   extraction, written by ``make rc-fit`` (``scripts/fit_rc.py``) with the
   committed table ``flow/rc_table.tcl``.
@@ -228,6 +233,14 @@ rel17: ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of
 6d46054, release 1.1; its figures from its whole sign-off (SIGNOFF PASS),
 overflow of its global route; its final database equals d4's byte for
 byte (``runs/closure.rst``, 3.23).
+p0: ``make release-flow`` with release 1.1's RTL taken back from rtl/ by
+``eco/rtl.patch``; its final database equals rel17's byte for byte, so its
+figures are rel17's. p1 to p11: tries of the release 1.2 patch
+(``eco/status_eco.tcl``) on that database, each stopped by a fault of the
+script or of its result (``runs/closure.rst``, 3.24). p12: the patch,
+twelve threads; setup, hold and cell area from a whole sign-off of its
+database with ``--record``, whose record is ``signoff.csv``; DRC is the
+router's markers.
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed

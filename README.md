@@ -10,31 +10,32 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of release 1.1's database (run rel17, make signoff --release from a clean clone of commit 6d46054; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of release 1.2's database (run p12, the ECO on release 1.1's final database; flow/layout_image.tcl)](runs/layout.png)
+
+**Release 1.2** adds two sticky STATUS bits, LOCK_LOST and HIST_SAT, as a
+functional ECO on release 1.1's routed database (Block Specification,
+section 13). `make signoff` builds release 1.1's final database from
+release 1.1's RTL (rtl/ with `eco/rtl.patch` taken back), checks it against
+the hash in `runs/start_database.txt`, and then runs the patch
+(`eco/status_eco.tcl`, flow variant `status`), which adds cells only, moves
+and removes no start cell but fillers, and routes again only the nets whose
+pins changed. The release run of release 1.2 is recorded in
+`runs/closure.rst`, section 3.25, once it has been made; until then the
+figures below name the development run p12, whose final database the
+release rebuilds.
 
 **Release 1.1 is commit 6d46054.** Run rel17, `make signoff
 SIGNOFF_RUN_FLAGS=--release` from a clean clone of 6d46054 on twelve
 threads, ended in SIGNOFF PASS under the release bars: 32 checks passed
-(frozen and levels not applicable), among them the kit's DRC deck, LVS,
-antennas, routing, grid, IR, power, slack at every corner and mode,
-clocks, electrical, the rebuilt views and the record, and the flow and
-all 24 steps of `make signoff` after it passed (1 h 49 min in all).
-Release 1.1 is timed and signed off with the kit's own reference views
-(`libs.ref`: standard cells at revision 0.1.4, the SRAM at 1.0.4), which a
-chip owner reads, and the same database also passes the sign-off's slack,
-clocks and electrical checks with the views of the flow's platform
-(standard cells 0.1.3; `make signoff-platform`). Every stage that
-estimates parasitics reads a table fitted to this block's own extraction
-(`flow/rc_table.tcl`, `runs/rc_fit.txt`), and the clock tree is built of
-`sg13g2_buf_8` (release 1.0.1's of `sg13g2_buf_16`), which took the
-workload from 53.09 to 44.15 mW on the same placement (runs d3 and d4).
-`runs/signoff.csv` is the record of run d4's database, written by a whole
-sign-off with `--record` (the command takes no `--record` beside
-`--release`); rel17's final database equals d4's byte for byte, and its record check
-passed against it (19 of 19). The runs toward release 1.1 (d1 to d4, c1 to c6) are
-in `runs/README.rst` and `runs/closure.rst`, sections 3.21 to 3.23.
-Release 1.0.1 was commit 8873761 (run rel16), release 1.0 commit c6ff9b2
-(run rel15); both were signed off with the platform's views.
+(frozen and levels not applicable), and the flow and all 24 steps of `make
+signoff` after it passed (1 h 49 min in all). Release 1.1 is timed and
+signed off with the kit's own reference views (`libs.ref`: standard cells
+at revision 0.1.4, the SRAM at 1.0.4), which a chip owner reads; the same
+database also passes the sign-off's slack, clocks and electrical checks
+with the views of the flow's platform (standard cells 0.1.3; `make
+signoff-platform`). Release 1.1 stays buildable from its commit. Release
+1.0.1 was commit 8873761 (run rel16), release 1.0 commit c6ff9b2 (run
+rel15).
 
 RTL was frozen at commit 14c4933; one change after freeze, a register stage
 in each readout column (commit 817a0ba), has its reason from run rel2's
@@ -46,32 +47,38 @@ times), and the design is neither padded nor cut to meet the estimate.
 ## Targets and Results
 
 The specification's targets are listed below with the figure measured and
-the run that gave it (run records in `runs/`). rel17 is release 1.1, `make
-signoff SIGNOFF_RUN_FLAGS=--release` from a clean clone of 6d46054; its
-figures are the sign-off's with the kit's views unless the row names
-another source.
+the run that gave it (run records in `runs/`). p12 is the release 1.2 patch
+on release 1.1's final database (twelve threads), signed off whole with the
+kit's views and `--record`; the release run rebuilds it from the committed
+files. rel17 is release 1.1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
 | Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel17 |
 | Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,362 cells in the synthesized netlist with the readout stage (59,232 at RTL freeze), 75,769 in the final database with the tree, repair, taps and diodes; signoff size passes | signoff size and `make check-utilization`, rel17 |
-| Setup, 133 MHz | closed at every corner and mode | kit's views: func +0.078 ns slow, +2.834 typical, +3.372 fast; shift +17.542 ns slow and more at the other corners; recovery and removal met. Platform views: func +0.224, +2.937, +3.373 ns; shift +17.583 ns and more | signoff slack and `make signoff-platform`, rel17 |
-| Hold | closed at every corner and mode | kit's views: func +0.071 ns slow, +0.062 typical, +0.050 fast; shift +0.050 ns fast and more at the other corners. Platform views: +0.087, +0.074, +0.060 ns in both modes | signoff slack and `make signoff-platform`, rel17 |
-| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.303 ns and 0.039 ns at the slow corner; 91.1 ps at the typical corner; insertion 2.235 ns (clk_core) and 2.648 ns (clk_reg) at the slow corner | signoff clocks, rel17 |
-| Utilization | 54% after routing | 54.32% of the core less the keep-out (cells 1,026,506 um2, macros 1,490,889 um2) | `make check-utilization`, rel17 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (55.17 mW), fed at the ten pads only: VDD 8.45 mV at (508.32, 937.44) um, VSS 9.30 mV at (10.32, 1220.94) um; 1.0 x: VDD 6.82 mV (0.57%), VSS 7.51 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, rel17 |
-| Power | workload (power virus) | 44.15 mW at the typical corner on the workload's activity from the final netlist: clock 10.39, registers 12.71, logic 18.27, macros 2.77 mW | signoff power and `make activity`, rel17 |
-| DRC and LVS | clean, no waiver | the kit's deck clean (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel17 |
-| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel17 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; with A_DOUT[37] of bank 5 stuck at 0 or A_DOUT[2] stuck at 1, BIST_FAIL reads exactly 0x0020 on both; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (rel17), signoff faults |
-| Scan | eight chains within one flop | 8 x 674, one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, rel17 |
+| Sticky status (release 1.2) | LOCK_LOST and HIST_SAT set by their events, write one to clear, set wins, reset rules of the Interface Specification | eight bench runs pass on the RTL and on p12's final netlist, sticky_race met a set and its clear on one edge for each bit | `make bench`, `make bench-netlist` (p12) |
+| ECO cells added | at most 200, the patch logic of 56 cells with buffers, delay cells and diodes | 81 (signoff frozen's cells_added: 56 logic, 14 scan-link buffers, 7 wire buffers, 4 delay cells) and 20 antenna diodes | signoff frozen and `make check-status-eco`, p12 |
+| ECO start cells | none moved, none removed but fillers | cells_moved 0, cells_removed 0, cells_resized 0; 3,103 fillers gave way, 2,980 added; nets_rerouted 642 | signoff frozen (pins, pin order, outline, placement), p12 |
+| ECO equivalence | the patched layout holds to the new RTL | equiv with the synthesis of rtl/ (variant r12) and rtl pass | signoff equiv and rtl, p12 |
+| ECO start | release 1.1's final database | SHA-256 44ec1496...53210fd, the same as rel17 and d4 | `make check-start`, p0 |
+| Abstract | unchanged | the rebuilt LEF equals `views/quail_aeq.lef` | signoff rebuilt, p12 |
+| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,110 cells in the synthesized netlist of rtl/ (59,362 in release 1.1), 75,870 in the final database; signoff size passes | signoff size and `make check-utilization`, p12 |
+| Setup, 133 MHz | closed at every corner and mode | func +0.079 ns slow, +2.834 typical, +3.366 fast; shift +17.543 ns slow and more at the other corners; recovery and removal met | signoff slack, p12 |
+| Hold | closed at every corner and mode | func +0.072 ns slow, +0.063 typical, +0.045 fast; shift the same | signoff slack, p12 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.311 ns on clk_core at the slow corner; 91.2 ps at the typical corner; insertion 2.240 ns (clk_core) and 2.647 ns (clk_reg) at the slow corner | signoff clocks, p12 |
+| Utilization | 54% after routing | 54.37% of the core less the keep-out (cells 1,028,436 um2, macros 1,490,889 um2) | `make check-utilization`, p12 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (55.37 mW), fed at the ten pads only: VDD 8.46 mV at (508.32, 937.44) um, VSS 9.31 mV at (10.32, 1220.94) um; 1.0 x 7.52 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, p12 |
+| Power | workload (power virus) | 44.31 mW at the typical corner on the workload's activity: clock 10.43, registers 12.83, logic 18.28, macros 2.77 mW | signoff power, p12 |
+| DRC and LVS | clean, no waiver | the kit's deck clean (862 rules; density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
+| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, p12 |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (p12), signoff faults |
+| Scan | eight chains within one flop | 677, 677 and six of 676 (674 each in release 1.1), one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, p12 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel17 |
-| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, no `source` line; in a fresh OpenSTA session with the hand-off netlist and SPEF and the kit's views, the worst setup and hold slack of register-to-register paths and of each port group equals the flow's own timing (44 of 44 figures 0.0 ps apart; limit 5 ps); seen to fail with the `source` line put back and with an input delay 0.5 ns later | `make check-handoff-sdc` with its self-test, rel17 |
-| Line coverage | at least 90% | 100% | signoff coverage at 14c4933 (RTL freeze) |
-| Branch coverage | at least 90% | 99.5% | signoff coverage at 14c4933 (RTL freeze) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants at 14c4933 (RTL freeze) |
+| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, checked against the flow's own timing within 5 ps | `make check-handoff-sdc` with its self-test, rel17 |
+| Line coverage | at least 90% | 100% (616 lines) | signoff coverage, p12's record run |
+| Branch coverage | at least 90% | 99.6% | signoff coverage, p12's record run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants, p12's record run |
 
 ## Using the Repository
 
@@ -105,16 +112,22 @@ single-strength gate that drives a long net on a near-critical path and
 behind each driver at its largest strength near the slew limit, setup
 repair by resizing and hold repair on the routed database, then only the
 changed nets routed again in the routed database's own guides, antenna
-repair, final report and GDS as flow variant `eco`). The flow runs on twelve
-threads and repeats exactly at that count. On the ECO
-stage's result it then runs the power-virus activity and the IR drop at 1.25
+repair, final report and GDS as flow variant `eco`). The variants `base` and
+`eco` synthesize release 1.1's RTL, so their result is release 1.1's final
+database. On it the release 1.2 patch runs (`make status-eco`, variant
+`status`), against the synthesis of rtl/ (variant `r12`, `make
+synth-new-rtl`), which is the sign-off's `files.synth`. The flow runs on
+twelve threads and repeats exactly at that count. On the patched
+database it then checks the start's hash (`make check-start` with its
+self-test), times the start beside it (`make start-timing`) and runs the power-virus activity and the IR drop at 1.25
 times its power (`make activity`, `make ir-virus` with its self-test), the
 hand-off views (`make views`), the whole sign-off (`signoff run
 signoff/quail_aeq.toml`: every group, modes func and shift, slow, typical
 and fast corners, with the kit's Liberty views), the same database's
 slack, clocks and electrical checks with the flow platform's views (`make
 signoff-platform`), the flow's own timing of each mode and corner (`make
-signoff-timing`), the global route's slack against the extracted base
+signoff-timing`), the patch's record of rerouted nets, clock-net hold and
+changed GDS layers (`make status-eco-report`), the global route's slack against the extracted base
 database (`make grt-correlation`), the check of the hand-off SDC against that timing with its
 self-test (`make check-handoff-sdc`), memory BIST with and without the planted fault on the
 final netlist (`make bench-netlist`), the abstract check with its self-test,
@@ -140,6 +153,10 @@ Other targets:
 | `make place` | floorplan, grid, placement and scan stitching, `build/flow/placed.odb` |
 | `make cts`, `make grt`, `make route`, `make finish` | clock tree with repair at both corners, global route, detailed route, GDS |
 | `make eco`, `make check-eco` | the ECO stage on the routed database, as flow variant `eco`, and its check (no router marker more than the routed database had, none at a new place, no antenna net) |
+| `make status-eco`, `make check-status-eco` | the release 1.2 patch on release 1.1's final database, as flow variant `status`, its cell log (`status_eco.txt`: every cell added, removed, resized or moved) and its check (at most 200 cells added, no start cell moved or removed, no router marker, no antenna net, no touched net over the fanout limit) |
+| `make check-start` | the start database's SHA-256 against `runs/start_database.txt`, with `check-start-selftest` |
+| `make status-eco-report` | nets whose DEF wiring the patch changed, fast-corner hold behind each rerouted clock net before and after, GDS layers that differ (after `make start-timing` and `make signoff-timing`) |
+| `make eco-rtl-patch`, `make start-rtl` | `eco/rtl.patch` and `eco/release_1_1.sha256` from the history (commit 6d46054), and release 1.1's RTL in `build/flow/release_1_1/rtl` from rtl/ and the patch |
 | `make signoff-timing` | setup and hold of each mode and corner, one session each, with the sign-off's parasitics |
 | `make activity`, `make ir-virus` | workload SAIF on the final netlist, power by group, static IR drop at 1.25 x fed at the ten pads (fails over 24 mV) |
 | `make views`, `make check-abstract` | hand-off views in `build/views`, and the check of the LEF abstract against the chip's keep-out and feed pads |
@@ -198,6 +215,20 @@ s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r, rel16
   of `sg13g2_buf_16`). With the grid and pads fixed, that via stack bounds
   the workload at about 49 mW.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
+- Release 1.2's start is shown to be release 1.1's final database by its
+  hash, which equals that of rel17, whose release sign-off reproduced
+  release 1.1's record; a sign-off of the rebuilt start with release 1.1's
+  configuration was not run again (`runs/closure.rst`, 3.24).
+- HIST_SAT is exercised from banks 0 and 15 only, and the review draws of
+  the mutants with seeds 4 and 5 catch 83.3% against 85%, with every
+  survivor in logic that release 1.2 did not change (`signoff/pending`,
+  `doc/verification.rst`).
+- The patch adds 2,980 filler cells where 3,103 gave way (the fillers
+  beside the touched nets' gates are taken out before routing, so that
+  diodes find sites), and seven scan links of the new registers reach up
+  to about 0.8 mm, each with a buffer at both ends.
+- `make status-eco-report` found no hold path behind 9 of the 241 clock
+  nets whose wiring the patch changed.
 - DRC coverage: the release run's drc check leaves out the kit's extra
   rules for a layout of over 10,000 cells (its note in rel15 and rel16);
   the record runs of rel15's and d4's databases ran the deck with them
