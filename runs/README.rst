@@ -115,6 +115,11 @@ Overflow is the global placer's final overflow. Records:
   runs with it. Earlier versions (release 1.1's from d4, release 1.0's from
   rel15, and those of rel2, rel5's base, rel7's first ECO round and rel12's
   slack items) are in the history.
+- ``status_eco.txt``: excerpts of run p12's patch (every cell added but
+  fillers, the stage check, the sign-off's frozen figures, the rerouted
+  nets, fast-corner hold behind the rerouted clock nets and the GDS layers
+  that differ), cut from the stage's and ``make status-eco-report``'s
+  files.
 - ``start_database.txt``: SHA-256 of release 1.1's final database, the start
   of the release 1.2 patch (runs d4, rel17 and p0), which ``make
   check-start`` compares.
