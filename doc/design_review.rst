@@ -416,15 +416,17 @@ the top-level testbench.
        new lengths and cell order (Integration Notes, section 6.3).
      - ``make check-scan-final``
    * - E6
-     - Copying the changed registers' cones from a resynthesized netlist and
-       sweeping the old ones removes the dead cones of the read data bits, so
-       start cells are removed, and HIST_SAT's cone reaches back through the
-       adders of all sixteen banks, far beyond any small cell bound.
+     - The block's detailed placer, legalizing new cells among the start's,
+       moves start cells beside them, and cells destroyed between detailed
+       routes in one session broke the database's instance table (runs p8
+       and p9 reported 443 and 520 start cells gone).
      - high
-     - The patch is written against release 1.1's netlist and only adds
-       cells, taking its inputs from existing nets. No start cell is moved,
-       and only fillers are removed (Block Specification, section 13).
-     - signoff frozen (pins, pin order, outline and placement held)
+     - Each new cell goes to the nearest run of fillers that holds it, and
+       only the fillers under it are removed, so no legalizer runs on the
+       block. Every filler goes before the global route (Block
+       Specification, section 13; ``runs/closure.rst``, 3.24).
+     - signoff frozen (pins, pin order, outline and placement held) and
+       ``make check-status-eco`` (no start cell moved or removed, run p12)
    * - E7
      - Detailed routing, antenna repair and fill of an all-layer ECO also move
        neighbouring wires and clock trunks. A target that reroutes only the
