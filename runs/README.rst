@@ -101,6 +101,7 @@ rel17      release 1.1, SIGNOFF PASS       +0.078   0.000    +0.050 0        0  
 p0         release-flow of release 1.1     +0.078   0.000    +0.050 0        0     1,026,506
 p1-p11     release 1.2 patch, failed       -        -        -      -        -     -
 p12        release 1.2 patch               +0.079   0.000    +0.045 0        0     1,028,436
+rel18      release 1.2, SIGNOFF PASS       +0.079   0.000    +0.045 0        0     1,028,436
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -245,7 +246,9 @@ figures are rel17's. p1 to p11: tries of the release 1.2 patch
 script or of its result (``runs/closure.rst``, 3.24). p12: the patch,
 twelve threads; setup, hold and cell area from a whole sign-off of its
 database with ``--record``, whose record is ``signoff.csv``; DRC is the
-router's markers.
+router's markers. rel18: ``make signoff SIGNOFF_RUN_FLAGS=--release`` from
+a clean clone of 0eab2e0, release 1.2; its final database equals p12's
+byte for byte (``runs/closure.rst``, 3.25).
 Overflow of px-base and px-m3 is the
 global route's after 20 extra iterations on rel3's netlist after its
 repair at global route. rel5-base's and rel7-eco1's area is the sign-off's cell area. DRC is the detailed

@@ -10,19 +10,26 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of release 1.2's database (run p12, the ECO on release 1.1's final database; flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of release 1.2's database (run p12, whose final database rel18 rebuilt byte for byte; flow/layout_image.tcl)](runs/layout.png)
 
-**Release 1.2** adds two sticky STATUS bits, LOCK_LOST and HIST_SAT, as a
-functional ECO on release 1.1's routed database (Block Specification,
-section 13). `make signoff` builds release 1.1's final database from
-release 1.1's RTL (rtl/ with `eco/rtl.patch` taken back), checks it against
-the hash in `runs/start_database.txt`, and then runs the patch
-(`eco/status_eco.tcl`, flow variant `status`), which adds cells only, moves
-and removes no start cell but fillers, and routes again only the nets whose
-pins changed. The release run of release 1.2 is recorded in
-`runs/closure.rst`, section 3.25, once it has been made; until then the
-figures below name the development run p12, whose final database the
-release rebuilds.
+**Release 1.2 is commit 0eab2e0.** It adds two sticky STATUS bits,
+LOCK_LOST and HIST_SAT, as a functional ECO on release 1.1's routed
+database (Block Specification, section 13). `make signoff` builds release
+1.1's final database from release 1.1's RTL (rtl/ with `eco/rtl.patch`
+taken back), checks it against the hash in `runs/start_database.txt`, and
+then runs the patch (`eco/status_eco.tcl`, flow variant `status`), which
+adds cells only, moves and removes no start cell but fillers, and routes
+again only the nets whose pins changed. Run rel18, `make signoff
+SIGNOFF_RUN_FLAGS=--release` from a clean clone of 0eab2e0 on twelve
+threads, ended in SIGNOFF PASS under the release bars: 33 checks passed,
+frozen (pins, pin order, outline and placement of release 1.1) and the
+record (19 of 19) among them, levels not applicable, and the flow and all
+29 steps of `make signoff` after it passed (2 h 34 min in all). Its start database
+equals release 1.1's and its final database equals run p12's byte for
+byte, so the figures below, which name p12, are rel18's
+(`runs/closure.rst`, sections 3.24 and 3.25). With the flow platform's
+views the same database reads setup +0.225 ns and hold +0.059 ns at worst
+(`make signoff-platform`).
 
 **Release 1.1 is commit 6d46054.** Run rel17, `make signoff
 SIGNOFF_RUN_FLAGS=--release` from a clean clone of 6d46054 on twelve
@@ -49,8 +56,8 @@ times), and the design is neither padded nor cut to meet the estimate.
 The specification's targets are listed below with the figure measured and
 the run that gave it (run records in `runs/`). p12 is the release 1.2 patch
 on release 1.1's final database (twelve threads), signed off whole with the
-kit's views and `--record`; the release run rebuilds it from the committed
-files. rel17 is release 1.1.
+kit's views and `--record`; rel18, release 1.2, rebuilt its final database
+byte for byte. rel17 is release 1.1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,7 +77,7 @@ files. rel17 is release 1.1.
 | Utilization | 54% after routing | 54.37% of the core less the keep-out (cells 1,028,436 um2, macros 1,490,889 um2) | `make check-utilization`, p12 |
 | Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (55.37 mW), fed at the ten pads only: VDD 8.46 mV at (508.32, 937.44) um, VSS 9.31 mV at (10.32, 1220.94) um; 1.0 x 7.52 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, p12 |
 | Power | workload (power virus) | 44.31 mW at the typical corner on the workload's activity: clock 10.43, registers 12.83, logic 18.28, macros 2.77 mW | signoff power, p12 |
-| DRC and LVS | clean, no waiver | the kit's deck clean (862 rules; density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
+| DRC and LVS | clean, no waiver | the kit's deck clean, its extra rules included (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
 | Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, p12 |
 | Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (p12), signoff faults |
 | Scan | eight chains within one flop | 677, 677 and six of 676 (674 each in release 1.1), one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, p12 |
