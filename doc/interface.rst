@@ -68,13 +68,16 @@ stable until reg_ack is high for one cycle. reg_rdata is valid in that cycle
 and holds its value until the next acknowledge. A write returns zero. The host
 must drop reg_req at the edge that ends the reg_ack cycle, unless it presents
 its next request, which the port takes once the handshake is idle again.
+clk_reg may stop while no request is in flight.
 
 An access takes about two clk_reg cycles and four clk_core cycles for the two
 synchronizers, plus the time that the core needs for the access itself. Most
-registers answer in one core cycle. A bin read waits for the next slot and
-answers about four core cycles later. A clear is acknowledged after its last
-write, 1,024 core cycles after it starts. Bin reads, clears and BIST start
-wait while a sweep or BIST runs.
+registers answer in one core cycle. At the rated clocks, an access other than
+a bin read, CLEAR or BIST is acknowledged at most ten clk_reg cycles after
+reg_req rises, also when presented right after the previous acknowledge. A bin
+read waits for the next slot and answers about four core cycles later. A clear
+is acknowledged after its last write, 1,024 core cycles after it starts. Bin
+reads, clears and BIST start wait while a sweep or BIST runs.
 
 3.2 Resets
 ----------
@@ -137,8 +140,11 @@ CMA_R2    23:0    R2         CMA radius, unsigned
 LOCK      7:0     LOCK_ON    lock flag set at LC >= LOCK_ON
 LOCK      15:8    LOCK_OFF   lock flag cleared at LC < LOCK_OFF
 STATUS    0       LOCKED     lock flag
-STATUS    1       SWEEP_BUSY clear or init sweep running
-STATUS    2       BIST_BUSY  BIST running
+STATUS    1       SWEEP_BUSY clear or init sweep running, falls at the edge of
+                             the sweep's last write (edge 1,022 of the init
+                             sweep)
+STATUS    2       BIST_BUSY  BIST running, from edge B_k - 1 to edge
+                             B_k + 2,566, where BIST_DONE is set
 STATUS    3       BIST_DONE  a BIST has ended since core reset
 STATUS    4       BIST_PASS  BIST_DONE and no fail bit
 STATUS    5       LOCK_LOST  lock flag has fallen since reset or clear
@@ -222,10 +228,14 @@ BIST against traffic            Symbols keep streaming. No hit is counted from
                                 the BIST start until BIST ends. Every bin is
                                 zero when BIST ends.
 Bin read, clear or BIST start   Waits until the sweep or BIST ends, then
-during a sweep or BIST          executes. A register reset while it waits
-                                drops it.
+during a sweep or BIST          executes. A BIST start is accepted in cycle 1
+                                of the last slot of the sweep or BIST (cycle
+                                1,021 after a core reset, B_k + 2,565 after a
+                                BIST). A register reset while it waits drops
+                                it.
 BIST start during BIST          Waits until the running BIST ends, then starts
-                                a new one.
+                                a new one, accepted in cycle B_k + 2,565 of the
+                                running BIST.
 Tap, FREQ or PHASE write        Lands at the next slot boundary. A tap write
 against loop updates            discards that boundary's update of every tap.
                                 A FREQ or PHASE write discards that boundary's

@@ -105,7 +105,9 @@ rising clk_reg edge after rst_reg_n rises. In test_mode the synchronizers are
 bypassed, so the reset pins act directly.
 
 Each reset must be held low for at least 80 ns, which is four clk_reg cycles
-and ten clk_core cycles. That length lets the other domain's synchronizer see a
+and ten clk_core cycles. clk_core may run at 50 to 133 MHz and clk_reg at 10 to
+50 MHz, in any ratio. Each reset is held for the longest of 80 ns, four clk_reg
+cycles and ten clk_core cycles. That length lets the other domain's synchronizer see a
 level that the reset returned to idle, and it clears every pipeline stage of
 its own domain.
 
@@ -316,8 +318,8 @@ into the line, so the sample register and a line of NTAPS + 8 entries, LINE =
 NTAPS + 9 registers in all, hold every x_k that the taps read.
 
 The configuration acts on symbol n as it stands in these cycles: QAM_LOG2 in
-cycle S_n + 10, CMA_R2 in S_n + 12, ADAPT in S_n + 13, and TAP_GAIN, KP, KI,
-CARRIER_EN, LOCK_ON and LOCK_OFF in S_n + 15.
+cycle S_n + 10, RASTER_EN in S_n + 11, CMA_R2 in S_n + 12, ADAPT in S_n + 13,
+and TAP_GAIN, KP, KI, CARRIER_EN, LOCK_ON and LOCK_OFF in S_n + 15.
 
 4.9 Symbol Output
 -----------------
@@ -446,7 +448,9 @@ registered DOUT with the expected background two cycles after each read and
 sets its sticky fail bit on a mismatch.
 
 A write of BIST starts BIST once no sweep or BIST runs. It is accepted, and
-the write acknowledged, in cycle 1 of a slot. The next slot, k, is idle.
+the write acknowledged, in cycle 1 of a slot, at the earliest in the last slot
+of a running sweep or BIST (cycle 1,021 after a core reset, B_k + 2,565 after a
+BIST). The next slot, k, is idle.
 A_BIST_EN is high at the SRAMs from edge B_k + 1 to edge B_k + 2,565, the
 2,560 operations fall on edges B_k + 4 to B_k + 2,563, and BIST_DONE is set at
 edge B_k + 2,566. Symbols keep streaming, but hits whose update read lies in
@@ -508,8 +512,9 @@ other register write, and the handshake is unchanged.
 
 A bin is read as two 32-bit halves. Reading the low half reads the SRAM in
 the next slot and captures the whole 64-bit word. Reading the high half of the
-same bin returns the captured upper half without a new SRAM read, so two
-half-reads never mix two updates. A high-half read of another bin reads the
+same bin returns the captured upper half without a new SRAM read, so a
+low-half read followed by the high half of the same bin never mixes two
+updates. A high-half read of another bin reads the
 SRAM first.
 
 8. Scan and Clock Gating
