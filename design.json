@@ -62,14 +62,14 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=cma",
-      "+test=dd,lock_bounce",
+      "+test=cma,qam256",
+      "+test=dd,lock_bounce,qam1024",
       "+test=clear",
-      "+test=bist",
+      "+test=bist,reset_ack_bist",
       "+test=overflow,hist_sat",
       "+test=phase",
       "+test=registers,sticky,sticky_race",
-      "+test=reset_core,sticky_reset_core",
+      "+test=reset_core,sticky_reset_core,reset_ack",
       "+test=reset_reg,sticky_reset_reg,sticky_reset_write",
       "+test=reset_both,sticky_reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]

@@ -160,7 +160,7 @@ NETLIST_STICKY_RUNS := sticky sticky_race lock_bounce hist_sat sticky_reset_core
 .PHONY: bench-netlist
 
 bench-netlist: $(ACTIVITY_NETLIST) $(ACTIVITY_CELLS)
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(NETLIST_BENCH_DIR) BENCH_RUNS="mbist bist_fault $(NETLIST_STICKY_RUNS)" \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(NETLIST_BENCH_DIR) BENCH_RUNS="mbist bist_fault $(NETLIST_STICKY_RUNS)" BENCH20_RUNS= \
 	  BENCH_RTL=$(ACTIVITY_NETLIST) BENCH_DEFINES="-DSRAM_FAULT -DNETLIST_FINAL" BENCH_JOBS=$(POWER_JOBS) \
 	  BENCH_MODELS="$(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(CELL_VERILOG)/sg13g2_udp.v $(ACTIVITY_CELLS) scripts/netlist_cells.v"

@@ -133,10 +133,12 @@ CTRL      1:0     ADAPT      0 CMA until lock then DD, 1 CMA, 2 DD, 3 taps held
 CTRL      2       CARRIER_EN 1 = F and P take the loop's updates
 CTRL      3       RASTER_EN  1 = symbols are counted in the histogram
 CTRL      6:4     QAM_LOG2   bits per axis B, 1 to 5 (0 acts as 1, 6 and 7 as 5)
-GAINS     2:0     TAP_GAIN   G, tap step u << G
+GAINS     2:0     TAP_GAIN   G, tap step u 2^(G-4) on the TAP_R/I scale
 GAINS     6:4     KP         proportional shift KP + 3
 GAINS     10:8    KI         integral shift KI
-CMA_R2    23:0    R2         CMA radius, unsigned
+CMA_R2    23:0    R2         CMA radius, unsigned; 0x20_0000, 0x28_0000,
+                             0x32_0000, 0x36_8000 and 0x35_2000 for
+                             QAM_LOG2 1 to 5
 LOCK      7:0     LOCK_ON    lock flag set at LC >= LOCK_ON
 LOCK      15:8    LOCK_OFF   lock flag cleared at LC < LOCK_OFF
 STATUS    0       LOCKED     lock flag
@@ -155,7 +157,8 @@ PHASE     23:0    P          carrier phase, unsigned
 SYMBOLS   31:0    count      symbols sent since core reset, wrapping
 BIST_FAIL 15:0    fail       fail bit of each bank
 BIST_SIG  15:0    S          BIST command signature
-TAP_R/I   19:0    c          tap part, signed; reads sign-extended
+TAP_R/I   19:0    c          tap part, signed, upper 20 of its 24 bits;
+                             reads sign-extended, a write clears the 4 below
 ========= ======= ========== =====================================================
 
 Bits not listed read as zero. The reset values give 4-QAM (B = 1), automatic

@@ -46,7 +46,7 @@ Module              Function                                                    
 =================== ============================================================ =======
 aeq_input           sample registers, pair tracking, delay line of LINE samples   2,000
 aeq_ffe_lane        complex MAC of four taps, one a cycle (NTAPS/4 instances)     10,000
-aeq_taps            20-bit tap registers, sign-error update adders                4,000
+aeq_taps            24-bit tap registers, sign-error update adders                4,000
 aeq_ffe_sum         lane sum, rounding and saturation to y                          600
 aeq_derotator       y times exp(-j theta)                                         2,500
 aeq_nco             phase accumulator and quarter-wave sine table                 1,500
@@ -122,8 +122,8 @@ rst_core_n      Every core register returns to its reset value: delay line
                 empty, sym_valid low, BIST idle with its result cleared. The
                 histogram is invalid, so it is cleared by the init sweep after
                 release (section 5.6). Samples are ignored until release. A
-                register request waits and is executed once after release. The
-                register port keeps running.
+                register request waits, without reg_ack, and is executed once
+                after release. The register port keeps running.
 rst_reg_n       reg_ack and reg_rdata go low and the handshake returns to idle.
                 A request that the core has not started is dropped. A clear
                 sweep that has started runs to its end without an acknowledge.
@@ -179,8 +179,8 @@ count, so gaps in smp_valid do not disturb it.
 4.3 Feed-Forward Equalizer
 --------------------------
 
-The taps c_k (k = 0 to NTAPS-1) are 20-bit signed with 1.0 at 2^18. The MAC
-uses the upper twelve bits of each tap, ct_k = c_k >>> 8. Lane j computes taps
+The taps c_k (k = 0 to NTAPS-1) are 24-bit signed with 1.0 at 2^22. The MAC
+uses the upper twelve bits of each tap, ct_k = c_k >>> 12. Lane j computes taps
 4j to 4j+3, one a cycle in the cycles S_n to S_n+3. The output is
 
   y_r = sat_12((sum_r + 128) >>> 8)
@@ -193,7 +193,8 @@ tap at 1.0, y is four times the sample, which maps a half-scale sample onto
 the 12-bit symbol scale.
 
 The reset value of every tap is zero, except the real part of tap NTAPS/2,
-which is 2^18.
+which is 2^22. The registers TAP_R and TAP_I hold the upper 20 bits of each
+part (1.0 at 2^18). A write sets them and clears the four bits below.
 
 4.4 NCO and Derotation
 ----------------------
@@ -272,14 +273,31 @@ The DD error is e = z - d rotated back by theta_n:
 
 with the same cos and sin as the derotation of symbol n, and exact products.
 
-At S_n + 16 every tap takes c_k <- sat_20(c_k - (u_k << G)) for its real and
+At S_n + 16 every tap takes c_k <- sat_24(c_k - (u_k << G)) for its real and
 imaginary parts, with u_k = csgn(e) conj(x_k):
 
   u_k,r = se_r x_k,r + se_i x_k,i
   u_k,i = se_i x_k,r - se_r x_k,i
 
 G is TAP_GAIN (0 to 7). The minus sign descends the error surface for both
-errors.
+errors. A sign-error update never rests, so every tap dithers by about one
+step on every symbol. At TAP_GAIN 0 the step is u_k 2^-22 of 1.0, small enough
+that the dither of 20 taps stays inside the decision cells of 1024-QAM.
+
+The sign-error CMA holds the gain where the rings inside R2 and the rings at
+or outside it carry equal weight abs(d_r) + abs(d_i). For a clean square
+constellation with the decision levels of section 4.5, R2 is therefore set to
+abs(d)^2 of the ring that splits that weight in half, as listed below.
+
+======== ======= ============ ==========
+QAM_LOG2 Points  R2           CMA_R2
+======== ======= ============ ==========
+1        4       2,097,152    0x20_0000
+2        16      2,621,440    0x28_0000
+3        64      3,276,800    0x32_0000
+4        256     3,571,712    0x36_8000
+5        1024    3,481,600    0x35_2000
+======== ======= ============ ==========
 
 4.8 Loop Schedule
 -----------------
@@ -299,7 +317,7 @@ edge S+11   d, e, pe and the good flag registered
 edge S+12   symbol output registers, bin address, DD and CMA products
 edge S+13   error signs registered
 edge S+14   error signs registered beside the tap bank
-edge S+15   tap sums x_r + x_i and x_r - x_i registered
+edge S+15   signed tap steps (sign ? pick : -pick) registered
 edge S+16   taps, F, P, LC and lock flag updated (loop cycle 8)
 edge S+16   histogram read of the symbol's bin (section 5.3)
 =========== ====================================================================
@@ -310,7 +328,7 @@ update, so each symbol is computed with one tap set. A later boundary would
 need a longer line, by two entries for each four cycles.
 
 LINE is derived from the last read of the line. The tap bank reads x_k in
-cycle S_n + 14 and registers x_r + x_i and x_r - x_i for the update in cycle
+cycle S_n + 14 and registers the signed steps for the update in cycle
 S_n + 15. Sample b_n entered at most three cycles before S_n, so at most eight
 newer samples have entered by S_n + 14, and x_k lies at entry k + m with m at
 most 8. A new sample stays one cycle in the sample register before it shifts
@@ -488,14 +506,19 @@ through a four-phase level handshake:
    flag into held registers that have no reset, and raises the request level.
 2. ``aeq_csr`` sees the level through ``aeq_sync``, executes the access, puts
    the read data in a held register and raises the acknowledge level.
-3. ``aeq_regif`` sees the acknowledge level, registers reg_rdata, pulses
-   reg_ack and drops the request level.
+3. ``aeq_regif`` sees the acknowledge level, registers reg_rdata and pulses
+   reg_ack, and drops the request level at the edge after it.
 4. ``aeq_csr`` sees the request level fall and drops the acknowledge level.
    ``aeq_regif`` becomes idle when it sees that.
 
 Because each side compares levels, a reset of either side alone returns both
 to idle without a stray acknowledge, and a request in flight at a core reset
-is executed once after release. A request that is not acknowledged yet is
+is executed once after release. The core reset also clears the register
+side's acknowledge synchronizer at once, through its own ``aeq_reset_sync`` in
+the clk_reg domain, so an acknowledge level that the reset withdrew never
+becomes reg_ack. reg_ack alone decides that a request is answered, and the
+request level follows that decision, so a reset that falls at a clk_reg edge
+gives either the acknowledge or a pending request, never both. A request that is not acknowledged yet is
 dropped when its level falls (a register reset).
 
 7.2 Register Map

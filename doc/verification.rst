@@ -59,6 +59,10 @@ workload            Power virus: full-scale uncorrelated samples at full rate,
                     FIGURE symbol_cycles and the window of the sustained part.
 mbist               BIST after reset, waiting for the init sweep, with STATUS,
                     BIST_FAIL, the signature 0xC401 and zero bins checked.
+                    With SRAM_FAULT, a second BIST with bit 0 of word 17 of
+                    bank 5's array stuck at 1 must end with BIST_DONE set,
+                    BIST_PASS clear, BIST_FAIL exactly 0x0020 and BIST_SIG
+                    0xC401.
 cma                 CMA on a fixed multipath channel with gaps in smp_valid;
                     the decision error must fall below 80 and to half.
 dd                  Automatic switch to DD at lock, loss of lock after a fade,
@@ -126,25 +130,49 @@ sticky_reset_write  A register reset in each core cycle of a LOCK_LOST clear.
                     occur. Then a core reset in each core cycle of a clear
                     of both bits, which must be acknowledged once, and both
                     resets at the start, middle and end of one.
+reset_ack           A write of 0x52 to CTRL with an 80 ns core reset asserted
+                    at each spacing from reg_req rising to 40 ns past the
+                    acknowledge time without a reset, in 1 ns steps. reg_ack
+                    must be low at every clk_reg edge in the reset and come
+                    exactly once. CTRL must read 0x52 after release, or its
+                    reset value where the acknowledge came before the reset.
+reset_ack_bist      The same for a BIST start, in 2.5 ns steps. A start
+                    acknowledged after release must end with BIST_DONE and
+                    BIST_PASS set. One acknowledged before the reset must
+                    leave BIST_BUSY and BIST_DONE at 0.
+qam256              256-QAM with levels 32(2k-15) on a clean channel from the
+                    reset taps, ADAPT 0, TAP_GAIN, KP and KI 0, CMA_R2
+                    0x36_8000, 24,000 symbols at full rate. Every decision
+                    must equal the symbol sent, and the last 4,000 symbols
+                    must be locked.
+qam1024             The same for 1024-QAM with levels 16(2k-31), ADAPT 2 and
+                    CMA_R2 0x35_2000.
 =================== ===========================================================
 
+``make bench`` also builds the testbench and the design at NTAPS 20 (define
+BENCH_NTAPS) and runs qam256, qam1024 and registers there. The sign-off bench
+runs NTAPS 12 alone.
+
 The sign-off bench holds at most twelve runs, so ``design.json`` starts each
-release 1.2 run after a related earlier run in the same simulation, as a
-list such as ``+test=overflow,hist_sat``. Each run of a list starts from its
-own reset, with its own watchdog and check count. The earlier run comes
-first, with the same seed and start state as before. ``make bench`` runs
-each alone. The entries of ``design.json`` that hold more than one run are
-listed below.
+run added since release 1.1 after a related earlier run in the same
+simulation, as a list such as ``+test=overflow,hist_sat``. Each run of a
+list starts from its own reset, with its own watchdog and check count. The
+earlier run comes first, with the same seed and start state as before.
+``make bench`` runs each alone. The entries of ``design.json`` that hold
+more than one run are listed below.
 
 =================================================== ==========================
 Entry                                               Runs
 =================================================== ==========================
-``+test=dd,lock_bounce``                            dd, lock_bounce
+``+test=cma,qam256``                                cma, qam256
+``+test=dd,lock_bounce,qam1024``                    dd, lock_bounce, qam1024
+``+test=bist,reset_ack_bist``                       bist, reset_ack_bist
 ``+test=overflow,hist_sat``                         overflow, hist_sat
 ``+test=registers,sticky,sticky_race``              registers, sticky,
                                                     sticky_race
-``+test=reset_core,sticky_reset_core``              reset_core,
-                                                    sticky_reset_core
+``+test=reset_core,sticky_reset_core,reset_ack``    reset_core,
+                                                    sticky_reset_core,
+                                                    reset_ack
 ``+test=reset_reg,sticky_reset_reg,``               reset_reg,
 ``sticky_reset_write``                              sticky_reset_reg,
                                                     sticky_reset_write
@@ -179,20 +207,32 @@ sticky_race met the clear and the set on one edge once for each bit, and
 hist_sat once. Each sticky run also passed with seeds 2 to 12
 (``+seed=N``).
 
-Run bist_fault is the only run that reaches inside ``quail_aeq``. The
+Runs bist_fault and mbist reach inside ``quail_aeq``. In bist_fault the
 testbench forces a data output pin of the SRAM macro itself, which exercises
 the bank's own compare and the path of its fail bit to the register port. The
 run also checks at the macro that the forced bit differs from its fault-free
 neighbour during BIST, so that a fault that was not planted is reported as
-such and not only as a BIST pass. The sign-off bench may not reach inside the
-design and holds at most twelve runs. design.json therefore does not list
-bist_fault, the testbench compiles it only with the define SRAM_FAULT, and
-the gate-level simulation of the sign-off does not run it.
+such and not only as a BIST pass.
 
-``make bench`` runs bist_fault on the RTL. ``make bench-netlist`` runs
-mbist and bist_fault on the final netlist written from the routed database,
-with the flip-flop and latch models of ``scripts/netlist_cells.v`` in place of
-the kit's, which Verilator never clocks. ``make signoff`` runs it on the
+A fault on the read-out path also shows on a write-through, so only a fault
+in the array proves that BIST reads stored words. In mbist the testbench
+sets bit 0 of word 17 in the array of the kit's behavioural model
+(``i_SRAM_1P_behavioral_bm_bist.memory`` in bank 5's macro) on every falling
+clk_core edge. The array is written on rising edges only, so the cell reads
+1 after every write. The run counts the writes that cleared the cell, and a
+count of zero is reported as a fault that was not planted. March C- clears
+the cell three times.
+
+The sign-off bench may not reach inside the design and holds at most twelve
+runs. design.json therefore does not list bist_fault, the testbench compiles
+bist_fault and the stuck cell of mbist only with the define SRAM_FAULT, and
+neither the sign-off's bench nor its gate-level simulation runs them.
+
+``make bench`` runs bist_fault and the stuck cell of mbist on the RTL.
+``make bench-netlist`` runs mbist and bist_fault on the final netlist
+written from the routed database, with the flip-flop and latch models of
+``scripts/netlist_cells.v`` in place of the kit's, which Verilator never
+clocks. ``make signoff`` runs it on the
 signed-off database. The instance name of bank 5's SRAM differs between the
 levels, and a define selects it, as listed below.
 
@@ -218,6 +258,10 @@ A_DOUT[37] stuck at 0       0x0000_0008  0x0000_0020  0x0000_C401
 Fault released              0x0000_0018  0x0000_0000  0x0000_C401
 A_DOUT[2] stuck at 1        0x0000_0008  0x0000_0020  0x0000_C401
 =========================== ============ ============ ============
+
+With the stuck cell, mbist on the RTL ends with STATUS 0x0000_0008,
+BIST_FAIL 0x0000_0020 and BIST_SIG 0x0000_C401, from a zero, an all-ones and
+two random start states. The stuck cell has not been run on a final netlist.
 
 3. Coverage and Mutants
 =======================
@@ -278,10 +322,6 @@ A bank's address register with  The register feeds only the SRAM's port A
 one bit inverted                address, so every port-A access of that bank is
                                 renamed alike. The only other path into the
                                 words, the BIST port, leaves every word at zero.
-A bank's BIST read enable       Reads become idle cycles and writes become
-inverted                        write-throughs, and the compare follows the
-                                same enable, so a fault-free memory still
-                                passes. Only a faulty cell would show it.
 A bank's BIST clock-gate enable A power-saving enable: the registers behind it
 stuck at 1                      only take values that they already hold.
 The raster's readout-valid flag The flag only matters while a readout is in
@@ -289,6 +329,15 @@ never cleared by a new readout  flight, and the register port carries one
                                 request at a time, so no high-half read can
                                 arrive in that window.
 =============================== ================================================
+
+The fourth survivor, a bank's BIST read enable inverted, turns every BIST
+read into an idle cycle and every BIST write into a write-through. The
+compare follows the same enable, so it checks only the data just written,
+and BIST passes on the fault-free array of the sign-off bench. The stuck cell
+of run mbist in ``make bench`` kills it in bank 5, and in every bank at once.
+BIST then ends with BIST_PASS set and BIST_FAIL zero, so the run fails. In
+any other bank alone the mutant survives, because that bank's array has no
+fault.
 
 4. Not Covered
 ==============

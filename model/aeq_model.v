@@ -49,6 +49,7 @@ module aeq_model #(
     reg  [7:0]  lock_on;
     reg  [7:0]  lock_off;
 
+    // taps with four fraction bits below the register's 20: 1.0 at 2^22
     integer     tap_r [0:NTAPS-1];
     integer     tap_i [0:NTAPS-1];
     integer     freq;
@@ -247,7 +248,7 @@ module aeq_model #(
             lock_on      = 8'd64;
             lock_off     = 8'd32;
             for (k = 0; k < NTAPS; k = k + 1) begin
-                tap_r[k] = (k == NTAPS / 2) ? 262144 : 0;
+                tap_r[k] = (k == NTAPS / 2) ? 4194304 : 0;
                 tap_i[k] = 0;
             end
             freq         = 0;
@@ -331,8 +332,8 @@ module aeq_model #(
             for (k = 0; k < NTAPS; k = k + 1) begin
                 x_r  = sample_of(b - k, 1'b0);
                 x_i  = sample_of(b - k, 1'b1);
-                ct_r = tap_r[k] >>> 8;
-                ct_i = tap_i[k] >>> 8;
+                ct_r = tap_r[k] >>> 12;
+                ct_i = tap_i[k] >>> 12;
                 sum_r = sum_r + longint'(x_r) * ct_r - longint'(x_i) * ct_i;
                 sum_i = sum_i + longint'(x_r) * ct_i + longint'(x_i) * ct_r;
             end
@@ -402,8 +403,8 @@ module aeq_model #(
         begin
             if (!fl_hold[slot]) begin
                 for (k = 0; k < NTAPS; k = k + 1) begin
-                    tap_r[k] = saturate(longint'(tap_r[k]) - (longint'(fl_u_r[slot][k]) <<< tap_gain), 20);
-                    tap_i[k] = saturate(longint'(tap_i[k]) - (longint'(fl_u_i[slot][k]) <<< tap_gain), 20);
+                    tap_r[k] = saturate(longint'(tap_r[k]) - (longint'(fl_u_r[slot][k]) <<< tap_gain), 24);
+                    tap_i[k] = saturate(longint'(tap_i[k]) - (longint'(fl_u_i[slot][k]) <<< tap_gain), 24);
                 end
             end
 
@@ -536,9 +537,9 @@ module aeq_model #(
                     if (address >= 16'h0100 && address < 16'h0100 + 2 * NTAPS) begin
                         k = (address - 16'h0100) >> 1;
                         if (address[0])
-                            tap_i[k] = $signed(data[19:0]);
+                            tap_i[k] = $signed(data[19:0]) * 16;
                         else
-                            tap_r[k] = $signed(data[19:0]);
+                            tap_r[k] = $signed(data[19:0]) * 16;
                     end
                 end
             endcase
@@ -602,7 +603,7 @@ module aeq_model #(
                 default: begin
                     if (address >= 16'h0100 && address < 16'h0100 + 2 * NTAPS) begin
                         k = (address - 16'h0100) >> 1;
-                        value = address[0] ? tap_i[k] : tap_r[k];
+                        value = address[0] ? (tap_i[k] >>> 4) : (tap_r[k] >>> 4);
                     end
                 end
             endcase

@@ -42,11 +42,10 @@ module aeq_taps #(
     // ------------------------------------------------------------------------
     // Error signs
     // ------------------------------------------------------------------------
-    // Registered here at S + 14 in the form that the update uses, so that
-    // the wide fanout in cycle S + 15 starts from flip-flops beside the bank.
-    // With a sign bit of 1 for -1, c_r adds (sign_r ? pick_r : -pick_r) << G
-    // and c_i adds (sign_i ? pick_i : -pick_i) << G, where the pick is
-    // x_r + x_i or x_r - x_i as the two signs agree or differ.
+    // Registered at S + 14 in the form that the steps use. With a sign bit of
+    // 1 for -1, c_r adds (sign_r ? pick_r : -pick_r) << G and c_i adds
+    // (sign_i ? pick_i : -pick_i) << G, where the pick is x_r + x_i or
+    // x_r - x_i as the two signs agree or differ.
     reg       same_sign_q;
     reg [1:0] negate_q;
     reg       adapt_q;
@@ -66,24 +65,30 @@ module aeq_taps #(
     wire adapt_now = update & adapt_q;
 
     // ------------------------------------------------------------------------
-    // Sample sums
+    // Signed steps
     // ------------------------------------------------------------------------
-    // x_r + x_i and x_r - x_i of every tap are formed in cycle S + 14 and
-    // registered, which keeps the sample selection out of the update cycle.
+    // The step of each part before its shift, (sign ? pick : -pick), is
+    // formed in cycle S + 14 from the samples and the signs above, and
+    // registered, so that the update in cycle S + 15 starts from flip-flops
+    // beside each part and only shifts, adds and saturates.
     wire                   load_clk;
-    reg  [NTAPS*22-1:0]    sums_q;
-    wire [NTAPS*22-1:0]    sums;
+    reg  [NTAPS*24-1:0]    steps_q;
+    wire [NTAPS*24-1:0]    steps;
 
     genvar k;
     genvar p;
 
     generate
-        for (k = 0; k < NTAPS; k = k + 1) begin : g_sum
-            wire signed [10:0] x_r = {tap_x[k*20+9], tap_x[k*20 +: 10]};
-            wire signed [10:0] x_i = {tap_x[k*20+19], tap_x[k*20+10 +: 10]};
+        for (k = 0; k < NTAPS; k = k + 1) begin : g_step
+            wire signed [10:0] x_r     = {tap_x[k*20+9], tap_x[k*20 +: 10]};
+            wire signed [10:0] x_i     = {tap_x[k*20+19], tap_x[k*20+10 +: 10]};
+            wire signed [10:0] sum_ri  = x_r + x_i;
+            wire signed [10:0] diff_ri = x_r - x_i;
+            wire signed [11:0] pick_r  = same_sign_q ? sum_ri : diff_ri;
+            wire signed [11:0] pick_i  = same_sign_q ? diff_ri : sum_ri;
 
-            assign sums[k*22 +: 11]    = x_r + x_i;
-            assign sums[k*22+11 +: 11] = x_r - x_i;
+            assign steps[k*24 +: 12]    = negate_q[0] ? -pick_r : pick_r;
+            assign steps[k*24+12 +: 12] = negate_q[1] ? -pick_i : pick_i;
         end
     endgenerate
 
@@ -97,9 +102,9 @@ module aeq_taps #(
 
     always @(posedge load_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sums_q <= {NTAPS*22{1'b0}};
+            steps_q <= {NTAPS*24{1'b0}};
         end else begin
-            sums_q <= sums;
+            steps_q <= steps;
         end
     end
 
@@ -107,35 +112,25 @@ module aeq_taps #(
     // Tap bank
     // ------------------------------------------------------------------------
     // Part p = 2k + imag holds the real (p even) or imaginary part of tap k.
+    // A part has 24 bits with 1.0 at 2^22: the 20 bits of its register
+    // (1.0 at 2^18) and four fraction bits below them, so that the step
+    // u << G of the update is u * 2^(G-4) on the register's scale.
     wire [2*NTAPS*20-1:0] parts;
 
     generate
         for (k = 0; k < NTAPS; k = k + 1) begin : g_tap
-            wire [10:0] sum_ri  = sums_q[k*22 +: 11];
-            wire [10:0] diff_ri = sums_q[k*22+11 +: 11];
-            wire [10:0] pick_r  = same_sign_q ? sum_ri : diff_ri;
-            wire [10:0] pick_i  = same_sign_q ? diff_ri : sum_ri;
-            wire [21:0] picks   = {pick_i, pick_r};
-
             for (p = 0; p < 2; p = p + 1) begin : g_part
                 localparam [5:0]  PART        = 2*k + p;
-                localparam [19:0] RESET_VALUE = (k == NTAPS/2 && p == 0) ? 20'h40000 : 20'h00000;
+                localparam [23:0] RESET_VALUE = (k == NTAPS/2 && p == 0) ? 24'h400000 : 24'h000000;
 
                 wire               part_clk;
-                reg  signed [19:0] coef_q;
+                reg  signed [23:0] coef_q;
 
-                // Negation is an inversion plus one at bit G. Filling the G
-                // bits below with ones lets the carry-in at bit 0 reach it.
-                wire               neg      = negate_q[p];
-                wire        [10:0] flipped  = picks[p*11 +: 11] ^ {11{neg}};
-                wire signed [17:0] filled   = {flipped, {7{neg}}};
-                wire signed [17:0] step     = filled >>> (~cfg_tap_gain);
-                wire signed [20:0] coef     = {coef_q[19], coef_q};
-                wire signed [20:0] addend   = {{3{step[17]}}, step};
-                wire signed [20:0] carry    = {20'd0, neg};
-                wire signed [20:0] total    = coef + addend + carry;
-                wire               overflow = total[20] ^ total[19];
-                wire        [19:0] adapted  = overflow ? {total[20], {19{~total[20]}}} : total[19:0];
+                wire signed [11:0] step     = steps_q[k*24+p*12 +: 12];
+                wire signed [18:0] shifted  = {{7{step[11]}}, step} <<< cfg_tap_gain;
+                wire signed [24:0] total    = {coef_q[23], coef_q} + {{6{shifted[18]}}, shifted};
+                wire               overflow = total[24] ^ total[23];
+                wire        [23:0] adapted  = overflow ? {total[24], {23{~total[24]}}} : total[23:0];
 
                 wire write_hit = (tap_wr_sel == PART);
                 wire enable    = tap_wr_req ? (slot_last & write_hit) : adapt_now;
@@ -148,17 +143,18 @@ module aeq_taps #(
                     .gated_clk (part_clk)
                 );
 
-                // a register write discards the update of every part
+                // a register write discards the update of every part and
+                // clears the fraction bits
                 always @(posedge part_clk or negedge rst_n) begin
                     if (!rst_n) begin
                         coef_q <= RESET_VALUE;
                     end else begin
-                        coef_q <= tap_wr_req ? tap_wr_data : adapted;
+                        coef_q <= tap_wr_req ? {tap_wr_data, 4'd0} : adapted;
                     end
                 end
 
-                assign parts[(2*k+p)*20 +: 20]  = coef_q;
-                assign tap_mac[k*24+p*12 +: 12] = coef_q[19:8];
+                assign parts[(2*k+p)*20 +: 20]  = coef_q[23:4];
+                assign tap_mac[k*24+p*12 +: 12] = coef_q[23:12];
             end
         end
     endgenerate

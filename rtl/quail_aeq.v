@@ -37,6 +37,7 @@ module quail_aeq #(
     // ------------------------------------------------------------------------
     wire rst_core_int_n;
     wire rst_reg_int_n;
+    wire rst_core_reg_n;
 
     aeq_reset_sync u_rst_core_sync (
         .clk       (clk_core),
@@ -50,6 +51,15 @@ module quail_aeq #(
         .rst_in_n  (rst_reg_n),
         .test_mode (test_mode),
         .rst_out_n (rst_reg_int_n)
+    );
+
+    // The core reset as the register port sees it: it clears the port's
+    // acknowledge synchronizer at once and releases it in clk_reg's domain.
+    aeq_reset_sync u_rst_core_reg_sync (
+        .clk       (clk_reg),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_core_reg_n)
     );
 
     // Chains are stitched after placement, which drives these from the last
@@ -496,6 +506,7 @@ module quail_aeq #(
     aeq_regif u_regif (
         .clk       (clk_reg),
         .rst_n     (rst_reg_int_n),
+        .rst_core_n(rst_core_reg_n),
         .scan_en   (scan_en),
         .reg_req   (reg_req),
         .reg_we    (reg_we),

@@ -6,7 +6,13 @@
 
 module quail_aeq_tb;
 
+    // BENCH_NTAPS builds the bench for another tap count. The sign-off bench
+    // never sets it, since it may not override the design's parameters.
+`ifdef BENCH_NTAPS
+    localparam integer NTAPS      = `BENCH_NTAPS;
+`else
     localparam integer NTAPS      = 12;
+`endif
     localparam real    REG_PERIOD = 20.0;
     localparam real    RESET_NS   = 80.0;
     localparam integer ACK_LIMIT  = 6000;
@@ -44,6 +50,7 @@ module quail_aeq_tb;
     localparam integer SRC_CHANNEL = 3;
     localparam integer SRC_PLAN    = 4;
     localparam integer SRC_SCRIPT  = 5;
+    localparam integer SRC_QAM     = 6;
     localparam integer GAP_FULL    = 0;
     localparam integer GAP_SINGLE  = 1;
     localparam integer GAP_RANDOM  = 2;
@@ -84,7 +91,11 @@ module quail_aeq_tb;
     reg  [7:0]  scan_in;
     wire [7:0]  scan_out;
 
+`ifdef BENCH_NTAPS
+    quail_aeq #(.NTAPS(NTAPS)) dut (
+`else
     quail_aeq dut (
+`endif
         .clk_core   (clk_core),
         .rst_core_n (rst_core_n),
         .clk_reg    (clk_reg),
@@ -237,6 +248,7 @@ module quail_aeq_tb;
     integer  core_cycle;
     realtime core_release_time;
     realtime core_assert_time;
+    realtime core_deassert_time;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -258,6 +270,9 @@ module quail_aeq_tb;
 
     always @(negedge rst_core_n)
         core_assert_time = $realtime;
+
+    always @(posedge rst_core_n)
+        core_deassert_time = $realtime;
 
     // ------------------------------------------------------------------------
     // Sample stream
@@ -286,6 +301,14 @@ module quail_aeq_tb;
     integer  stream_stop;
     integer  released_samples;
     integer  second_cycle;
+
+    // square QAM symbols on the second sample of each pair
+    localparam integer QAM_SYMBOLS = 24000;
+    localparam integer QAM_TAIL    = 4000;
+
+    integer  qam_bits;
+    reg [4:0] qam_sent_i [0:QAM_SYMBOLS-1];
+    reg [4:0] qam_sent_q [0:QAM_SYMBOLS-1];
 
     // saturating burst
     bit      burst_on;
@@ -385,6 +408,11 @@ module quail_aeq_tb;
         end
     endtask
 
+    // 2^(9-B) (2k + 1 - 2^B), which the reset taps make the decision level
+    function automatic integer qam_level(input integer index);
+        qam_level = (512 >> qam_bits) * (2 * index + 1 - (1 << qam_bits));
+    endfunction
+
     task automatic make_sample(output integer out_i, output integer out_q);
         reg [31:0] bits;
         begin
@@ -421,6 +449,17 @@ module quail_aeq_tb;
                     end else begin
                         out_i = script_good_i;
                         out_q = script_good_q;
+                    end
+                end
+                SRC_QAM: begin
+                    if (released_samples % 2 == 1 && released_samples / 2 < QAM_SYMBOLS) begin
+                        qam_sent_i[released_samples / 2] = bits[7:0] % (1 << qam_bits);
+                        qam_sent_q[released_samples / 2] = bits[23:16] % (1 << qam_bits);
+                        out_i = qam_level(qam_sent_i[released_samples / 2]);
+                        out_q = qam_level(qam_sent_q[released_samples / 2]);
+                    end else begin
+                        out_i = 0;
+                        out_q = 0;
                     end
                 end
                 default: begin
@@ -1367,6 +1406,57 @@ module quail_aeq_tb;
     // ------------------------------------------------------------------------
     // mbist: BIST through the register port
     // ------------------------------------------------------------------------
+`ifdef SRAM_FAULT
+    // A stuck cell in the kit model's array of bank 5, word 17, bit 0. It
+    // reaches into the design, so it is built only with SRAM_FAULT, outside
+    // the sign-off bench.
+`ifdef NETLIST_FINAL
+`define STUCK_WORD dut.\g_bank[5].u_bank/u_sram/u_mem .i_SRAM_1P_behavioral_bm_bist.memory[17]
+`else
+`define STUCK_WORD dut.g_bank[5].u_bank.u_sram.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[17]
+`endif
+
+    localparam integer STUCK_BANK = 5;
+
+    bit     stuck_on;
+    integer stuck_writes;
+
+    // The array is written on rising clk_core edges only, so the cell is set
+    // again on every falling edge, ahead of the next read. Each write that
+    // cleared it is counted, to prove the fault was planted.
+    always @(negedge clk_core) begin
+        if (stuck_on) begin
+            if (`STUCK_WORD[0] !== 1'b1)
+                stuck_writes = stuck_writes + 1;
+            `STUCK_WORD[0] = 1'b1;
+        end
+    end
+
+    // BIST with the stuck cell; only its bank may fail
+    task automatic bist_stuck_cell;
+        reg [31:0] status;
+        reg [31:0] fail_bits;
+        reg [31:0] signature;
+        reg [31:0] want;
+        begin
+            `STUCK_WORD[0] = 1'b1;
+            stuck_writes   = 0;
+            stuck_on       = 1'b1;
+            bist_once(status, fail_bits, signature);
+            stuck_on       = 1'b0;
+            $display("mbist: bank %0d word 17 bit 0 stuck at 1, STATUS 0x%08h, BIST_FAIL 0x%08h, BIST_SIG 0x%08h, %0d writes undone",
+                     STUCK_BANK, status, fail_bits, signature, stuck_writes);
+
+            expect_true(stuck_writes > 0, "stuck cell never written by BIST, fault not planted");
+            want = model.reg_read(A_STATUS);
+            want[ST_PASS] = 1'b0;
+            expect_equal(status, want, "STATUS after BIST with a stuck cell");
+            expect_equal(fail_bits, 32'd1 << STUCK_BANK, "BIST_FAIL with a stuck cell");
+            expect_equal(signature, model.reg_read(A_BIST_SIG), "BIST_SIG with a stuck cell");
+        end
+    endtask
+`endif
+
     task automatic run_mbist;
         reg [31:0] data;
         realtime   t_req;
@@ -1399,6 +1489,10 @@ module quail_aeq_tb;
             reg_check(A_BIST);
             bin_check(0, 0, "after BIST");
             bin_check(63, 63, "after BIST");
+`ifdef SRAM_FAULT
+
+            bist_stuck_cell();
+`endif
         end
     endtask
 
@@ -1443,7 +1537,7 @@ module quail_aeq_tb;
         real     broken;
         begin
             initial_reset();
-            configure(ctrl_word(0, 1, 1, 1), gains_word(2, 1, 0));
+            configure(ctrl_word(0, 1, 1, 1), gains_word(6, 1, 0));
             wait_sweep();
 
             set_channel(0);
@@ -2858,6 +2952,299 @@ module quail_aeq_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // reset_ack, reset_ack_bist: a core reset at each spacing from a request
+    // to its acknowledge
+    // ------------------------------------------------------------------------
+    localparam [31:0] ACK_CTRL  = 32'h0000_0052;
+    localparam real   ACK_STEP  = 1.0;
+    localparam real   BIST_STEP = 2.5;
+
+    reg ack_watch;
+    reg core_low_at_rise;
+
+    always @(posedge clk_reg)
+        core_low_at_rise <= !rst_core_n;
+
+    // reg_ack launched at a clk_reg edge that found the core in reset
+    always @(negedge clk_reg) begin : reset_ack_monitor
+        if (ack_watch && judge_reg && core_low_at_rise === 1'b1) begin
+            checks = checks + 1;
+            if (reg_ack !== 1'b0)
+                fail("reg_ack while rst_core_n is low");
+        end
+    end
+
+    // Moves a reset edge off the core clock's edges, where the order of
+    // events would decide the cycle in which it acts.
+    function automatic real clear_of_core_edges(input real t);
+        real phase;
+        begin
+            phase = t - 0.5;
+            phase = phase - $floor(phase / (core_period / 2.0)) * (core_period / 2.0);
+            if (phase < 0.05 || phase > core_period / 2.0 - 0.05)
+                clear_of_core_edges = t + 0.1;
+            else
+                clear_of_core_edges = t;
+        end
+    endfunction
+
+    // Lets the four phases of the last access end, so that the next request
+    // meets an idle port and the acknowledge time of the sweep holds.
+    task automatic port_idle;
+        begin
+            start_now = 1'b0;
+            repeat (6) @(negedge clk_reg);
+        end
+    endtask
+
+    // A write with rst_core_n asserted for RESET_NS from 'spacing' ns after
+    // reg_req rises. Requests start 1 ns after a falling clk_reg edge, so the
+    // spacings of 0.5 ns plus whole steps keep the reset off clk_reg edges.
+    task automatic reset_trial(input [15:0] address, input [31:0] value, input real spacing,
+                               output realtime t_req, output realtime t_rise, output bit acked);
+        reg [31:0] data;
+        realtime   t_ack;
+        real       t;
+        begin
+            port_idle();
+            fork
+                begin
+                    reg_access_start(1'b1, address, value, t_req);
+                    reg_access_wait(data, t_ack, acked);
+                end
+                begin
+                    @(negedge clk_reg);
+                    #1;
+                    t = clear_of_core_edges($realtime + spacing);
+                    #(t - $realtime);
+                    rst_core_n = 1'b0;
+                    t = clear_of_core_edges($realtime + RESET_NS);
+                    #(t - $realtime);
+                    rst_core_n = 1'b1;
+                end
+            join
+            t_rise = t_ack - REG_PERIOD / 2.0;
+            expect_true(core_assert_time - t_req > spacing - 0.01 && core_assert_time - t_req < spacing + 0.11,
+                        $sformatf("core reset %0.2f ns after the request, planned at %0.1f ns", core_assert_time - t_req, spacing));
+            expect_true(acked, $sformatf("access with the core reset at %0.1f ns acknowledged", spacing));
+            if (acked)
+                expect_equal(data, 32'd0, $sformatf("read data of the write with the core reset at %0.1f ns", spacing));
+            wait_core_release();
+        end
+    endtask
+
+    task automatic run_reset_ack;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   t_rise;
+        real       latency;
+        real       spacing;
+        integer    k;
+        integer    acks_before;
+        integer    early;
+        integer    late;
+        bit        acked;
+        begin
+            initial_reset();
+            ack_watch = 1'b1;
+
+            // acknowledge time with no reset
+            port_idle();
+            reg_access(1'b1, A_CTRL, ACK_CTRL, data, t_req, t_ack);
+            model.reg_write(A_CTRL, ACK_CTRL);
+            reg_check(A_CTRL);
+            latency = t_ack - REG_PERIOD / 2.0 - t_req;
+            $display("reset_ack: CTRL write acknowledged %0.1f ns after reg_req rises", latency);
+
+            early = 0;
+            late  = 0;
+            for (k = 0; 0.5 + k * ACK_STEP < latency + 2.0 * REG_PERIOD; k = k + 1) begin
+                spacing = 0.5 + k * ACK_STEP;
+                acks_before = acks;
+                reset_trial(A_CTRL, ACK_CTRL, spacing, t_req, t_rise, acked);
+                repeat (4) @(negedge clk_reg);
+                expect_equal(acks - acks_before, 1, $sformatf("acknowledges of the write with the core reset at %0.1f ns", spacing));
+                reg_read(A_CTRL, data);
+                if (acked && t_rise < core_assert_time) begin
+                    early = early + 1;
+                    expect_equal(data, 32'h1C, $sformatf("CTRL after a core reset %0.1f ns into a write acknowledged before it", spacing));
+                end else begin
+                    late = late + 1;
+                    expect_true(t_rise > core_deassert_time,
+                                $sformatf("write with the core reset at %0.1f ns acknowledged %0.1f ns into the reset",
+                                          spacing, t_rise - core_assert_time));
+                    expect_equal(data, ACK_CTRL, $sformatf("CTRL after a write with the core reset at %0.1f ns", spacing));
+                end
+                model.reg_write(A_CTRL, data);
+            end
+            $display("reset_ack: %0d resets before the acknowledge, %0d after it", late, early);
+            expect_true(early > 0 && late > 0, "core resets did not span the write's acknowledge");
+            ack_watch = 1'b0;
+        end
+    endtask
+
+    task automatic run_reset_ack_bist;
+        reg [31:0] data;
+        realtime   t_req;
+        realtime   t_ack;
+        realtime   t_rise;
+        realtime   t_busy;
+        realtime   t_done;
+        real       latency;
+        real       spacing;
+        integer    k;
+        integer    polls;
+        integer    acks_before;
+        integer    early;
+        integer    late;
+        bit        acked;
+        begin
+            initial_reset();
+            wait_sweep();
+            ack_watch = 1'b1;
+
+            // acknowledge time with no reset
+            port_idle();
+            reg_access(1'b1, A_BIST, 32'd1, data, t_req, t_ack);
+            latency = t_ack - REG_PERIOD / 2.0 - t_req;
+            poll_bist_end(t_busy, t_done);
+            $display("reset_ack_bist: BIST start acknowledged %0.1f ns after reg_req rises", latency);
+
+            early = 0;
+            late  = 0;
+            for (k = 0; 0.5 + k * BIST_STEP < latency + 2.0 * REG_PERIOD; k = k + 1) begin
+                spacing = 0.5 + k * BIST_STEP;
+                acks_before = acks;
+                reset_trial(A_BIST, 32'd1, spacing, t_req, t_rise, acked);
+                repeat (4) @(negedge clk_reg);
+                expect_equal(acks - acks_before, 1, $sformatf("acknowledges of the BIST start with the core reset at %0.1f ns", spacing));
+                if (acked && t_rise < core_assert_time) begin
+                    early = early + 1;
+                    while (core_cycle < 1110)
+                        @(negedge clk_core);
+                    reg_read(A_STATUS, data);
+                    expect_equal(data[ST_DONE:ST_BUSY], 2'b00,
+                                 $sformatf("BIST_DONE, BIST_BUSY after a core reset %0.1f ns into a BIST start acknowledged before it", spacing));
+                end else begin
+                    late = late + 1;
+                    expect_true(t_rise > core_deassert_time,
+                                $sformatf("BIST start with the core reset at %0.1f ns acknowledged %0.1f ns into the reset",
+                                          spacing, t_rise - core_assert_time));
+                    polls = 0;
+                    data  = 32'd0;
+                    data[ST_BUSY] = 1'b1;
+                    while (data[ST_BUSY] && polls < 400) begin
+                        reg_read(A_STATUS, data);
+                        polls = polls + 1;
+                    end
+                    expect_equal(data[ST_PASS:ST_BUSY], 3'b110,
+                                 $sformatf("BIST_PASS, BIST_DONE, BIST_BUSY after a BIST start with the core reset at %0.1f ns", spacing));
+                    model.bist_finished();
+                end
+            end
+            $display("reset_ack_bist: %0d resets before the acknowledge, %0d after it", late, early);
+            expect_true(early > 0 && late > 0, "core resets did not span the BIST start's acknowledge");
+            ack_watch = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // qam256, qam1024: 256-QAM in automatic mode and 1024-QAM in DD, on a
+    // clean channel at the smallest steps
+    // ------------------------------------------------------------------------
+    reg       qam_on;
+    integer   qam_seen;
+    reg [4:0] qam_dec_i  [0:QAM_SYMBOLS-1];
+    reg [4:0] qam_dec_q  [0:QAM_SYMBOLS-1];
+    reg       qam_locked [0:QAM_SYMBOLS-1];
+
+    always @(negedge clk_core) begin : qam_collect
+        if (qam_on && sym_valid === 1'b1 && qam_seen < QAM_SYMBOLS) begin
+            qam_dec_i[qam_seen]  = sym_dec_i;
+            qam_dec_q[qam_seen]  = sym_dec_q;
+            qam_locked[qam_seen] = sym_locked;
+            qam_seen = qam_seen + 1;
+        end
+    end
+
+    function automatic bit qam_right(input integer m, input integer delay);
+        begin
+            if (m < delay)
+                qam_right = 1'b0;
+            else
+                qam_right = qam_dec_i[m] == qam_sent_i[m - delay] && qam_dec_q[m] == qam_sent_q[m - delay];
+        end
+    endfunction
+
+    task automatic run_qam(input integer bits, input integer adapt, input [31:0] radius);
+        integer delay;
+        integer best;
+        integer agreed;
+        integer d;
+        integer m;
+        integer wrong;
+        integer tail_wrong;
+        integer unlocked;
+        integer first_lock;
+        begin
+            initial_reset();
+            wait_sweep();
+            reg_write(A_CMA_R2, radius);
+            configure(ctrl_word(adapt, 1, 1, bits), gains_word(0, 0, 0));
+
+            qam_bits    = bits;
+            qam_seen    = 0;
+            qam_on      = 1'b1;
+            stream_stop = 2 * QAM_SYMBOLS;
+            start_stream(SRC_QAM, GAP_FULL);
+            while (released_samples < 2 * QAM_SYMBOLS)
+                @(negedge clk_core);
+            stop_stream();
+            qam_on      = 1'b0;
+            stream_stop = -1;
+
+            // the centre tap's delay, from the first decisions
+            best  = 0;
+            delay = 0;
+            for (d = 0; d <= NTAPS; d = d + 1) begin
+                agreed = 0;
+                for (m = NTAPS; m < NTAPS + 64; m = m + 1)
+                    if (qam_right(m, d))
+                        agreed = agreed + 1;
+                if (agreed > best) begin
+                    best  = agreed;
+                    delay = d;
+                end
+            end
+            expect_true(best >= 60, $sformatf("%0d of the first 64 decisions repeat the symbols sent %0d pairs earlier",
+                                              best, delay));
+
+            wrong      = 0;
+            tail_wrong = 0;
+            unlocked   = 0;
+            first_lock = -1;
+            for (m = delay; m < qam_seen; m = m + 1) begin
+                if (first_lock < 0 && qam_locked[m])
+                    first_lock = m;
+                if (!qam_right(m, delay)) begin
+                    wrong = wrong + 1;
+                    if (m >= qam_seen - QAM_TAIL)
+                        tail_wrong = tail_wrong + 1;
+                end
+                if (m >= qam_seen - QAM_TAIL && !qam_locked[m])
+                    unlocked = unlocked + 1;
+            end
+            $display("%s: %0d symbols, decided %0d pairs after sending, first locked symbol %0d, %0d decision errors, %0d in the last %0d, %0d of them unlocked",
+                     test_name, qam_seen, delay, first_lock, wrong, tail_wrong, QAM_TAIL, unlocked);
+            expect_equal(qam_seen, QAM_SYMBOLS, "symbols put out");
+            expect_equal(wrong, 0, "decision errors");
+            expect_equal(unlocked, 0, "unlocked symbols among the last 4,000");
+            loop_state_check();
+        end
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -2985,6 +3372,11 @@ module quail_aeq_tb;
         released_samples  = 0;
         second_cycle      = 0;
         dut_symbols       = 0;
+        core_deassert_time = 0.0;
+        ack_watch         = 1'b0;
+        qam_on            = 1'b0;
+        qam_seen          = 0;
+        qam_bits          = 1;
 
         if (!$value$plusargs("test=%s", run_list))
             run_list = "none";
@@ -3018,10 +3410,14 @@ module quail_aeq_tb;
         position = 0;
         while (next_run(run_list, position, test_name)) begin
             case (test_name)
-                "workload": limit_ns = 200000.0;
-                "overflow": limit_ns = 1500000.0;
-                "dd":       limit_ns = 450000.0;
-                default:    limit_ns = 300000.0;
+                "workload":       limit_ns = 200000.0;
+                "overflow":       limit_ns = 1500000.0;
+                "dd":             limit_ns = 450000.0;
+                "reset_ack":      limit_ns = 1000000.0;
+                "reset_ack_bist": limit_ns = 4000000.0;
+                "qam256":         limit_ns = 1000000.0;
+                "qam1024":        limit_ns = 1000000.0;
+                default:          limit_ns = 300000.0;
             endcase
             deadline      = $realtime + limit_ns;
             errors_before = errors;
@@ -3050,6 +3446,10 @@ module quail_aeq_tb;
                 "sticky_reset_reg":   run_sticky_reset_reg();
                 "sticky_reset_both":  run_sticky_reset_both();
                 "sticky_reset_write": run_sticky_reset_write();
+                "reset_ack":          run_reset_ack();
+                "reset_ack_bist":     run_reset_ack_bist();
+                "qam256":             run_qam(4, 0, 32'h0036_8000);
+                "qam1024":            run_qam(5, 2, 32'h0035_2000);
 `ifdef SRAM_FAULT
                 "bist_fault":         run_bist_fault();
 `endif
