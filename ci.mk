@@ -18,10 +18,9 @@ ci-function:
 ci-faults:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only faults --out build/signoff_faults
 
-# Mapped cells of rtl/'s synthesized netlist against the ceiling; CI builds
-# the flow variant base (release 1.1's RTL) to placement, and synthesizes rtl/
+# Mapped cells of the synthesized netlist against the ceiling; CI builds
+# only the flow variant base
 ci-size: $(PLACED)
-	$(MAKE) --no-print-directory synth-new-rtl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only size -D variant=base --out build/signoff_size
 
 # Constraints and taps of the placed database, in every mode and corner

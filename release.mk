@@ -10,7 +10,7 @@
 # build/release/signoff.log.
 
 RELEASE_DIR    := build/release
-RELEASE_VARIANT := status
+RELEASE_VARIANT := eco
 FINAL_ODB      = $(WORK)/results/ihp-sg13g2/quail_aeq/$(RELEASE_VARIANT)/6_final.odb
 UTIL_TARGET    := 54
 UTIL_TOLERANCE := 1
@@ -18,14 +18,14 @@ UTIL_TOLERANCE := 1
 # The steps after the flow run on the ECO stage's result. The views and the
 # power-virus files come first, since the sign-off compares the committed
 # views with them.
-RELEASE_STEPS := check-start check-start-selftest check-eco check-status-eco start-timing activity ir-virus ir-virus-selftest views signoff-run signoff-platform signoff-timing status-eco-report \
+RELEASE_STEPS := check-eco activity ir-virus ir-virus-selftest views signoff-run signoff-platform signoff-timing \
                  grt-correlation check-handoff-sdc \
                  check-handoff-sdc-selftest bench-netlist \
                  check-abstract check-abstract-selftest check-floorplan-final check-utilization \
                  check-utilization-selftest check-scan-final check-scan-selftest-final check-xreset \
                  check-xreset-selftest check-loop check-loop-selftest check-floorplan-selftest
 
-.PHONY: signoff release-flow check-start check-start-selftest start-timing signoff-run signoff-platform check-floorplan-final check-utilization check-utilization-selftest \
+.PHONY: signoff release-flow signoff-run signoff-platform check-floorplan-final check-utilization check-utilization-selftest \
         check-scan-final check-scan-selftest-final
 
 signoff:
@@ -50,45 +50,14 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Synthesis to the merged GDS, then the ECO stage on the routed database,
-# which gives release 1.1's final database, and the release 1.2 patch on it.
-# The placed copy feeds the placement-stage checks. The stages' own checks
-# (router markers and antennas) are release steps, so that a failing stage
-# still gets the whole sign-off.
+# Synthesis to the merged GDS, then the ECO stage on the routed database; the
+# placed copy feeds the placement-stage checks. The ECO stage's own check
+# (router markers and antennas) is the first release step, check-eco, so
+# that a failing stage still gets the whole sign-off.
 release-flow:
 	$(MAKE) --no-print-directory place
 	$(ORFS) finish
 	$(MAKE) --no-print-directory eco-build
-	$(MAKE) --no-print-directory status-eco-build
-
-# The start database against release 1.1's hash in runs/start_database.txt
-START_RECORD ?= runs/start_database.txt
-
-check-start:
-	@test -s $(START_ODB) || { echo "check-start: FAIL no start database $(START_ODB)"; exit 1; }
-	@recorded=$$(sed -n 's/^sha256 \([0-9a-f]\{64\}\)$$/\1/p' $(START_RECORD)); \
-	built=$$(sha256sum $(START_ODB) | cut -d' ' -f1); \
-	test -n "$$recorded" || { echo "check-start: FAIL no sha256 line in $(START_RECORD)"; exit 1; }; \
-	if [ "$$built" = "$$recorded" ]; then \
-	  echo "check-start: PASS $(START_ODB) is release 1.1's final database ($$built)"; \
-	else \
-	  echo "check-start: FAIL $(START_ODB) has $$built, release 1.1's is $$recorded"; exit 1; \
-	fi
-
-# The check must fail against a record with one digit changed
-check-start-selftest:
-	mkdir -p $(CHECKS)
-	awk '/^sha256 / { digit = substr($$2, 1, 1); $$2 = (digit == "0" ? "1" : "0") substr($$2, 2) } { print }' \
-	  $(START_RECORD) > $(CHECKS)/start_database_broken.txt
-	test $$(diff $(START_RECORD) $(CHECKS)/start_database_broken.txt | grep -c '^< ') -eq 1
-	if $(MAKE) --no-print-directory -s check-start START_RECORD=$(CHECKS)/start_database_broken.txt; then \
-	  echo "check-start-selftest: FAIL the check passed a changed hash"; exit 1; \
-	fi
-	@echo "check-start-selftest: PASS the check failed against a changed hash"
-
-# Sign-off timing of the start database, beside that of the release
-start-timing:
-	$(MAKE) --no-print-directory signoff-timing FLOW_VARIANT=$(ECO_VARIANT)
 
 # The whole sign-off: every group, both modes, both corners. SIGNOFF OPEN
 # (every failure pending) exits 0, SIGNOFF FAIL exits 1. A release run gives

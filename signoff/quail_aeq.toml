@@ -9,28 +9,19 @@ include = ["signoff/quail_aeq.limits.toml", "signoff/views_$views.toml"]
 design  = "design.json"
 patience = 4
 
-# The flow's work folder and variants. make signoff builds release 1.1's
-# layout into build/flow (variants base and eco), patches it with the sticky
-# STATUS bits (variant status) and signs that off against the synthesis of
-# rtl/ (variant r12). A run folder of the record is judged with
-# -D work=build/rN.
+# The flow's work folder and variant. make signoff builds into build/flow and
+# signs off the result of its ECO stage, variant eco. A run folder of the
+# record is judged with -D work=build/rN, the flow before the ECO with
+# -D variant=base.
 [vars]
 work    = "build/flow"
-variant = "status"
-synth   = "r12"
-start   = "eco"
+variant = "eco"
 views   = "kit"
 
 [files]
-synth = "$work/results/ihp-sg13g2/quail_aeq/$synth/1_2_yosys.v"
+synth = "$work/results/ihp-sg13g2/quail_aeq/$variant/1_2_yosys.v"
 odb   = "$work/results/ihp-sg13g2/quail_aeq/$variant/6_final.odb"
 gds   = "$work/results/ihp-sg13g2/quail_aeq/$variant/6_final.gds"
-
-# Release 1.2 is an ECO on release 1.1's final database: the patch only adds
-# cells, and fillers give way to them
-[frozen]
-start  = "$work/results/ihp-sg13g2/quail_aeq/$start/6_final.odb"
-keep   = ["pins", "pin_order", "outline", "placement"]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -81,7 +72,7 @@ reason = "held while the acknowledge level is high, captured only after the regi
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "asynchronous resets released through aeq_reset_sync in their own domains"
+reason = "asynchronous resets released through aeq_reset_sync in each domain that they clear; rst_core_n also clears the register port's acknowledge synchronizer through a clk_reg copy"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -127,4 +118,10 @@ built     = "build/views/quail_aeq_*.lib"
 # A stuck DOUT bit in one bank must fail the bench's memory BIST run
 [[fault]]
 patch = "tests/cases/faults/sram_stuck_bit.patch"
+fails = "bench"
+
+# A stuck cell in one bank's array, seen only when its stored word is read,
+# must fail the bench's memory BIST run too
+[[fault]]
+patch = "tests/cases/faults/sram_array_cell.patch"
 fails = "bench"

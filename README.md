@@ -79,7 +79,7 @@ byte for byte. rel17 is release 1.1.
 | Power | workload (power virus) | 44.31 mW at the typical corner on the workload's activity: clock 10.43, registers 12.83, logic 18.28, macros 2.77 mW | signoff power, p12 |
 | DRC and LVS | clean, no waiver | the kit's deck clean, its extra rules included (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
 | Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, p12 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; a planted stuck bit fails the sign-off's bench | `make bench`, `make bench-netlist` (p12), signoff faults |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; in `make bench` a stuck cell in bank 5's array (word 17, bit 0) gives BIST_FAIL exactly 0x0020 with BIST_PASS clear, and with aeq_bank's BIST read enable inverted the run fails; the sign-off's two planted faults, a stuck bit of bank 5's DOUT register and a stuck array cell of bank 5 seen only when its stored word is read, each fail its bench | `make bench` (mbist), `make bench-netlist`, signoff faults |
 | Scan | eight chains within one flop | 677, 677 and six of 676 (674 each in release 1.1), one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, p12 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel17 |
 | Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, checked against the flow's own timing within 5 ps | `make check-handoff-sdc` with its self-test, rel17 |
@@ -119,22 +119,16 @@ single-strength gate that drives a long net on a near-critical path and
 behind each driver at its largest strength near the slew limit, setup
 repair by resizing and hold repair on the routed database, then only the
 changed nets routed again in the routed database's own guides, antenna
-repair, final report and GDS as flow variant `eco`). The variants `base` and
-`eco` synthesize release 1.1's RTL, so their result is release 1.1's final
-database. On it the release 1.2 patch runs (`make status-eco`, variant
-`status`), against the synthesis of rtl/ (variant `r12`, `make
-synth-new-rtl`), which is the sign-off's `files.synth`. The flow runs on
-twelve threads and repeats exactly at that count. On the patched
-database it then checks the start's hash (`make check-start` with its
-self-test), times the start beside it (`make start-timing`) and runs the power-virus activity and the IR drop at 1.25
-times its power (`make activity`, `make ir-virus` with its self-test), the
-hand-off views (`make views`), the whole sign-off (`signoff run
-signoff/quail_aeq.toml`: every group, modes func and shift, slow, typical
-and fast corners, with the kit's Liberty views), the same database's
+repair, final report and GDS as flow variant `eco`), which the sign-off
+judges. The flow runs on twelve threads and repeats exactly at that count.
+On the ECO stage's database it then runs the power-virus activity and the IR
+drop at 1.25 times its power (`make activity`, `make ir-virus` with its
+self-test), the hand-off views (`make views`), the whole sign-off (`signoff
+run signoff/quail_aeq.toml`: every group, modes func and shift, slow,
+typical and fast corners, with the kit's Liberty views), the same database's
 slack, clocks and electrical checks with the flow platform's views (`make
 signoff-platform`), the flow's own timing of each mode and corner (`make
-signoff-timing`), the patch's record of rerouted nets, clock-net hold and
-changed GDS layers (`make status-eco-report`), the global route's slack against the extracted base
+signoff-timing`), the global route's slack against the extracted base
 database (`make grt-correlation`), the check of the hand-off SDC against that timing with its
 self-test (`make check-handoff-sdc`), memory BIST with and without the planted fault on the
 final netlist (`make bench-netlist`), the abstract check with its self-test,
@@ -151,6 +145,14 @@ may be open, and compares its figures with `runs/signoff.csv`. The command
 writes that file only in a sign-off of its own (`signoff run
 signoff/quail_aeq.toml --record`, then commit it), never in a release.
 
+The release 1.2 patch on release 1.1's database (`eco/status_eco.tcl`,
+`eco/rtl.patch`, `eco/release_1_1.sha256`, `eco/rerouted.py`,
+`eco/clock_hold.tcl`, `eco/layers.py` and `runs/start_database.txt`) is not
+part of the build or CI, since the layout is now made whole from rtl/. Its
+make targets (`make start-rtl`, `make status-eco`, `make check-start`, `make
+status-eco-report`) and the sign-off configuration that judges it are those
+of commit 7b1e474, where `make signoff` rebuilds release 1.2.
+
 Other targets:
 
 | Target | Result |
@@ -160,10 +162,6 @@ Other targets:
 | `make place` | floorplan, grid, placement and scan stitching, `build/flow/placed.odb` |
 | `make cts`, `make grt`, `make route`, `make finish` | clock tree with repair at both corners, global route, detailed route, GDS |
 | `make eco`, `make check-eco` | the ECO stage on the routed database, as flow variant `eco`, and its check (no router marker more than the routed database had, none at a new place, no antenna net) |
-| `make status-eco`, `make check-status-eco` | the release 1.2 patch on release 1.1's final database, as flow variant `status`, its cell log (`status_eco.txt`: every cell added, removed, resized or moved) and its check (at most 200 cells added, no start cell moved or removed, no router marker, no antenna net, no touched net over the fanout limit) |
-| `make check-start` | the start database's SHA-256 against `runs/start_database.txt`, with `check-start-selftest` |
-| `make status-eco-report` | nets whose DEF wiring the patch changed, fast-corner hold behind each rerouted clock net before and after, GDS layers that differ (after `make start-timing` and `make signoff-timing`) |
-| `make eco-rtl-patch`, `make start-rtl` | `eco/rtl.patch` and `eco/release_1_1.sha256` from the history (commit 6d46054), and release 1.1's RTL in `build/flow/release_1_1/rtl` from rtl/ and the patch |
 | `make signoff-timing` | setup and hold of each mode and corner, one session each, with the sign-off's parasitics |
 | `make activity`, `make ir-virus` | workload SAIF on the final netlist, power by group, static IR drop at 1.25 x fed at the ten pads (fails over 24 mV) |
 | `make views`, `make check-abstract` | hand-off views in `build/views`, and the check of the LEF abstract against the chip's keep-out and feed pads |
