@@ -59,10 +59,11 @@ workload            Power virus: full-scale uncorrelated samples at full rate,
                     FIGURE symbol_cycles and the window of the sustained part.
 mbist               BIST after reset, waiting for the init sweep, with STATUS,
                     BIST_FAIL, the signature 0xC401 and zero bins checked.
-                    With SRAM_FAULT, a second BIST with bit 0 of word 17 of
-                    bank 5's array stuck at 1 must end with BIST_DONE set,
-                    BIST_PASS clear, BIST_FAIL exactly 0x0020 and BIST_SIG
-                    0xC401.
+                    With SRAM_FAULT, BIST runs again with bit 0 of word 17
+                    stuck at 1 in the array of each bank in turn (bank 5
+                    alone on the final netlist). Each must end with
+                    BIST_DONE set, BIST_PASS clear, BIST_FAIL exactly that
+                    bank's bit and BIST_SIG 0xC401.
 cma                 CMA on a fixed multipath channel with gaps in smp_valid;
                     the decision error must fall below 80 and to half.
 dd                  Automatic switch to DD at lock, loss of lock after a fade,
@@ -217,11 +218,11 @@ such and not only as a BIST pass.
 A fault on the read-out path also shows on a write-through, so only a fault
 in the array proves that BIST reads stored words. In mbist the testbench
 sets bit 0 of word 17 in the array of the kit's behavioural model
-(``i_SRAM_1P_behavioral_bm_bist.memory`` in bank 5's macro) on every falling
-clk_core edge. The array is written on rising edges only, so the cell reads
-1 after every write. The run counts the writes that cleared the cell, and a
-count of zero is reported as a fault that was not planted. March C- clears
-the cell three times.
+(``i_SRAM_1P_behavioral_bm_bist.memory`` in one bank's macro) on every
+falling clk_core edge, for each of the sixteen banks in turn. The array is
+written on rising edges only, so the cell reads 1 after every write. The run
+counts the writes that cleared the cell, and a count of zero is reported as a
+fault that was not planted. March C- clears the cell three times.
 
 The sign-off bench may not reach inside the design and holds at most twelve
 runs. design.json therefore does not list bist_fault, the testbench compiles
@@ -233,8 +234,9 @@ neither the sign-off's bench nor its gate-level simulation runs them.
 written from the routed database, with the flip-flop and latch models of
 ``scripts/netlist_cells.v`` in place of the kit's, which Verilator never
 clocks. ``make signoff`` runs it on the
-signed-off database. The instance name of bank 5's SRAM differs between the
-levels, and a define selects it, as listed below.
+signed-off database, with the stuck cell in bank 5 alone. The instance name
+of bank 5's SRAM differs between the levels, and a define selects it, as
+listed below.
 
 =========================== ============== ===================================
 Level                       Define         Instance
@@ -243,9 +245,13 @@ RTL                         none           ``g_bank[5].u_bank.u_sram.u_mem``
 Final netlist               NETLIST_FINAL  ``\g_bank[5].u_bank/u_sram/u_mem``
 =========================== ============== ===================================
 
-A further check plants a stuck DOUT bit in bank 5 by a patch of the RTL
-(``tests/cases/faults/sram_stuck_bit.patch``), and the sign-off requires its
-bench to fail on it (the faults check).
+Two further faults are planted by patches of the RTL, and the sign-off
+requires its bench to fail on each (the faults check): a stuck DOUT register
+bit in bank 5 (``tests/cases/faults/sram_stuck_bit.patch``), and bit 0 of word
+17 of bank 5 reading 1 whenever that stored word is read, by port A or by
+BIST, but not on a write-through (``tests/cases/faults/sram_array_cell.patch``).
+Built as the sign-off builds its bench, the second fails mbist with BIST_FAIL
+0x0000_0020 and BIST_PASS clear, and fails bist too.
 
 The results of bist_fault on the RTL and on the final netlist of run rel2 are
 listed below. They were the same from a zero, an all-ones and three random
@@ -259,9 +265,8 @@ Fault released              0x0000_0018  0x0000_0000  0x0000_C401
 A_DOUT[2] stuck at 1        0x0000_0008  0x0000_0020  0x0000_C401
 =========================== ============ ============ ============
 
-With the stuck cell, mbist on the RTL ends with STATUS 0x0000_0008,
-BIST_FAIL 0x0000_0020 and BIST_SIG 0x0000_C401, from a zero, an all-ones and
-two random start states. The stuck cell has not been run on a final netlist.
+With the stuck cell in bank k, mbist on the RTL ends each BIST with STATUS
+0x0000_0008, BIST_FAIL 1 << k and BIST_SIG 0x0000_C401.
 
 3. Coverage and Mutants
 =======================
@@ -333,11 +338,11 @@ never cleared by a new readout  flight, and the register port carries one
 The fourth survivor, a bank's BIST read enable inverted, turns every BIST
 read into an idle cycle and every BIST write into a write-through. The
 compare follows the same enable, so it checks only the data just written,
-and BIST passes on the fault-free array of the sign-off bench. The stuck cell
-of run mbist in ``make bench`` kills it in bank 5, and in every bank at once.
-BIST then ends with BIST_PASS set and BIST_FAIL zero, so the run fails. In
-any other bank alone the mutant survives, because that bank's array has no
-fault.
+and BIST passes on a fault-free array. The stuck cells of run mbist in ``make
+bench`` kill it in every bank: with bank 4's enable inverted, the BIST with
+bank 4's cell stuck ends with BIST_PASS set and BIST_FAIL zero, and the run
+fails. The sign-off's bench may not reach inside the design, so it has no
+array fault, and its mutants check still counts this mutant as a survivor.
 
 4. Not Covered
 ==============

@@ -1407,52 +1407,87 @@ module quail_aeq_tb;
     // mbist: BIST through the register port
     // ------------------------------------------------------------------------
 `ifdef SRAM_FAULT
-    // A stuck cell in the kit model's array of bank 5, word 17, bit 0. It
+    // A stuck cell in the kit model's array, word 17, bit 0, of each bank in
+    // turn (bank 5 alone on the final netlist, whose names are escaped). It
     // reaches into the design, so it is built only with SRAM_FAULT, outside
     // the sign-off bench.
 `ifdef NETLIST_FINAL
-`define STUCK_WORD dut.\g_bank[5].u_bank/u_sram/u_mem .i_SRAM_1P_behavioral_bm_bist.memory[17]
+`define STUCK_CELL_5 dut.\g_bank[5].u_bank/u_sram/u_mem .i_SRAM_1P_behavioral_bm_bist.memory[17][0]
 `else
-`define STUCK_WORD dut.g_bank[5].u_bank.u_sram.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[17]
+`define STUCK_CELL(b) dut.g_bank[b].u_bank.u_sram.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[17][0]
+`define STUCK_CASE(b) begin was_clear = (`STUCK_CELL(b) !== 1'b1); `STUCK_CELL(b) = 1'b1; end
 `endif
 
-    localparam integer STUCK_BANK = 5;
-
-    bit     stuck_on;
+    integer stuck_bank = -1;
     integer stuck_writes;
+
+    // Sets the cell of one bank to 1, and tells whether a write had cleared it
+    task automatic stuck_set(input integer bank, output bit was_clear);
+        begin
+            was_clear = 1'b0;
+`ifdef NETLIST_FINAL
+            if (bank == 5) begin
+                was_clear = (`STUCK_CELL_5 !== 1'b1);
+                `STUCK_CELL_5 = 1'b1;
+            end
+`else
+            case (bank)
+                 0: `STUCK_CASE(0)
+                 1: `STUCK_CASE(1)
+                 2: `STUCK_CASE(2)
+                 3: `STUCK_CASE(3)
+                 4: `STUCK_CASE(4)
+                 5: `STUCK_CASE(5)
+                 6: `STUCK_CASE(6)
+                 7: `STUCK_CASE(7)
+                 8: `STUCK_CASE(8)
+                 9: `STUCK_CASE(9)
+                10: `STUCK_CASE(10)
+                11: `STUCK_CASE(11)
+                12: `STUCK_CASE(12)
+                13: `STUCK_CASE(13)
+                14: `STUCK_CASE(14)
+                15: `STUCK_CASE(15)
+                default: ;
+            endcase
+`endif
+        end
+    endtask
 
     // The array is written on rising clk_core edges only, so the cell is set
     // again on every falling edge, ahead of the next read. Each write that
     // cleared it is counted, to prove the fault was planted.
-    always @(negedge clk_core) begin
-        if (stuck_on) begin
-            if (`STUCK_WORD[0] !== 1'b1)
+    always @(negedge clk_core) begin : stuck_cell
+        bit was_clear;
+        if (stuck_bank >= 0) begin
+            stuck_set(stuck_bank, was_clear);
+            if (was_clear)
                 stuck_writes = stuck_writes + 1;
-            `STUCK_WORD[0] = 1'b1;
         end
     end
 
-    // BIST with the stuck cell; only its bank may fail
-    task automatic bist_stuck_cell;
+    // BIST with the stuck cell in one bank; only that bank may fail
+    task automatic bist_stuck_cell(input integer bank);
         reg [31:0] status;
         reg [31:0] fail_bits;
         reg [31:0] signature;
         reg [31:0] want;
+        bit        was_clear;
         begin
-            `STUCK_WORD[0] = 1'b1;
-            stuck_writes   = 0;
-            stuck_on       = 1'b1;
+            stuck_set(bank, was_clear);
+            stuck_writes = 0;
+            stuck_bank   = bank;
             bist_once(status, fail_bits, signature);
-            stuck_on       = 1'b0;
+            stuck_bank   = -1;
             $display("mbist: bank %0d word 17 bit 0 stuck at 1, STATUS 0x%08h, BIST_FAIL 0x%08h, BIST_SIG 0x%08h, %0d writes undone",
-                     STUCK_BANK, status, fail_bits, signature, stuck_writes);
+                     bank, status, fail_bits, signature, stuck_writes);
 
-            expect_true(stuck_writes > 0, "stuck cell never written by BIST, fault not planted");
+            expect_true(stuck_writes > 0, $sformatf("stuck cell of bank %0d never written by BIST, fault not planted", bank));
             want = model.reg_read(A_STATUS);
             want[ST_PASS] = 1'b0;
-            expect_equal(status, want, "STATUS after BIST with a stuck cell");
-            expect_equal(fail_bits, 32'd1 << STUCK_BANK, "BIST_FAIL with a stuck cell");
-            expect_equal(signature, model.reg_read(A_BIST_SIG), "BIST_SIG with a stuck cell");
+            expect_equal(status, want, $sformatf("STATUS after BIST with a stuck cell in bank %0d", bank));
+            expect_equal(fail_bits, 32'd1 << bank, $sformatf("BIST_FAIL with a stuck cell in bank %0d", bank));
+            expect_equal(signature, model.reg_read(A_BIST_SIG), $sformatf("BIST_SIG with a stuck cell in bank %0d", bank));
         end
     endtask
 `endif
@@ -1490,8 +1525,12 @@ module quail_aeq_tb;
             bin_check(0, 0, "after BIST");
             bin_check(63, 63, "after BIST");
 `ifdef SRAM_FAULT
-
-            bist_stuck_cell();
+`ifdef NETLIST_FINAL
+            bist_stuck_cell(5);
+`else
+            for (int bank = 0; bank < 16; bank++)
+                bist_stuck_cell(bank);
+`endif
 `endif
         end
     endtask
@@ -3411,6 +3450,7 @@ module quail_aeq_tb;
         while (next_run(run_list, position, test_name)) begin
             case (test_name)
                 "workload":       limit_ns = 200000.0;
+                "mbist":          limit_ns = 800000.0;
                 "overflow":       limit_ns = 1500000.0;
                 "dd":             limit_ns = 450000.0;
                 "reset_ack":      limit_ns = 1000000.0;

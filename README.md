@@ -79,7 +79,7 @@ byte for byte. rel17 is release 1.1.
 | Power | workload (power virus) | 44.31 mW at the typical corner on the workload's activity: clock 10.43, registers 12.83, logic 18.28, macros 2.77 mW | signoff power, p12 |
 | DRC and LVS | clean, no waiver | the kit's deck clean, its extra rules included (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
 | Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, p12 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; in `make bench` a stuck cell in bank 5's array (word 17, bit 0) gives BIST_FAIL exactly 0x0020 with BIST_PASS clear, and with aeq_bank's BIST read enable inverted the run fails; the sign-off's two planted faults, a stuck bit of bank 5's DOUT register and a stuck array cell of bank 5 seen only when its stored word is read, each fail its bench | `make bench` (mbist), `make bench-netlist`, signoff faults |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; in `make bench` a stuck cell (word 17, bit 0) in each bank's array in turn gives BIST_FAIL exactly that bank's bit with BIST_PASS clear (bank 5 alone on the final netlist), and with one bank's BIST read enable inverted the run fails; the sign-off's two planted faults, a stuck bit of bank 5's DOUT register and a stuck array cell of bank 5 seen only when its stored word is read, each fail its bench | `make bench` (mbist), `make bench-netlist`, signoff faults |
 | Scan | eight chains within one flop | 677, 677 and six of 676 (674 each in release 1.1), one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, p12 |
 | Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel17 |
 | Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, checked against the flow's own timing within 5 ps | `make check-handoff-sdc` with its self-test, rel17 |
