@@ -7,12 +7,14 @@
 # found capacitance violations without mending them (rel9's second round:
 # 8 found, 0 repaired). Two procedures fill those gaps:
 #
-# - eco_repair::buffer_weak_drivers puts a buffer behind a gate that has one
-#   drive strength in the library (o21ai_1, nand3_1, xnor2_1, ...) where it
-#   drives a long net on a path within the setup margin. On rel9's final
-#   database the tap update's worst path had u_taps/_14175_ (o21ai_1) driving
-#   44 fF at 0.68 ns of slew, 0.58 ns of the path's delay, and no larger cell
-#   exists; sizing and pin swaps could not mend it.
+# - eco_repair::buffer_weak_drivers puts a buffer behind a gate at the
+#   largest drive strength of its family (o21ai_1, nand3_1, xnor2_1, nand2_2,
+#   ...) where it drives a long net on a path within the setup margin. On
+#   rel9's final database the tap update's worst path had u_taps/_14175_
+#   (o21ai_1) driving 44 fF at 0.68 ns of slew, 0.58 ns of the path's delay,
+#   and no larger cell exists; sizing and pin swaps could not mend it. On
+#   n1, lane 2's worst path ended in a nand2_2 driving 126 fF at 0.62 ns,
+#   which sizing cannot mend either.
 # - eco_repair::upsize_loaded_drivers gives a driver whose load comes within
 #   the margin of its Liberty capacitance limit the next drive strength of
 #   its family (rel9: g_bank[0].u_bank/_1154_, a21o_1, 302.5 fF against
@@ -53,9 +55,9 @@ proc eco_repair::is_logic {master} {
                 && ![regexp {^sg13g2_(s?df|dl|s?lgcp|buf|inv|antenna|fill|decap|tie|sighold)} $master]}]
 }
 
-# Buffers every single-strength logic driver with at least slew_min ns of
-# slew and cap_min_ff of load at the slow corner on the worst path to each
-# endpoint within margin ns of its setup requirement. The buffer stands at
+# Buffers every logic driver at its family's largest strength with at least
+# slew_min ns of slew and cap_min_ff of load at the slow corner on the worst
+# path to each endpoint within margin ns of its setup requirement. The buffer stands at
 # the driver and takes over its net; the driver gets a new net to the
 # buffer's input. Returns the number of buffers.
 proc eco_repair::buffer_weak_drivers {margin slew_min cap_min_ff buffer prefix} {
@@ -79,7 +81,7 @@ proc eco_repair::buffer_weak_drivers {margin slew_min cap_min_ff buffer prefix} 
       }
       set inst [get_cells -of_objects $pin]
       set cell [get_property $inst ref_name]
-      if {![is_logic $cell] || [llength [sizes $cell]] != 1} {
+      if {![is_logic $cell] || $cell ne [lindex [sizes $cell] end]} {
         continue
       }
       set name [get_full_name $pin]
