@@ -25,7 +25,7 @@ FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory 
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) $(addprefix print-,$(SETTING_NAMES)) 2>/dev/null \
                   | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
 
-.PHONY: all synth floorplan place cts grt route finish eco eco-build check-eco ci-flow check-constraints check-floorplan \
+.PHONY: all synth floorplan place cts grt route finish eco eco-build eco-round4 check-eco ci-flow check-constraints check-floorplan \
         check-floorplan-selftest cells timing layout-image clean
 
 all: place
@@ -69,7 +69,7 @@ route:
 finish:
 	$(ORFS) finish
 
-# Repair on the routed database, as the flow variant "eco", in three rounds
+# Repair on the routed database, as the flow variant "eco", in four rounds
 # (flow/eco.tcl). Each round extracts parasitics per corner as at sign-off
 # (flow/extract.tcl), repairs slew and capacitance (with the next drive
 # strength for a driver near its Liberty limit), buffers single-strength
@@ -127,6 +127,17 @@ eco-build:
 	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round2.log; test $${PIPESTATUS[0]} -eq 0
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round2.odb SPEF_DIR=$(ECO_RESULTS)/spef_round2 \
 	  ECO_ROUND=3 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt ECO_CHECK=$(ECO_RESULTS)/eco_check.txt \
+	  OUT_ODB=$(ECO_RESULTS)/eco_round3.odb OUT_SDC=$(ECO_RESULTS)/eco_round3.sdc \
+	  DRC_REPORT=$(ECO_REPORTS)/eco_round3_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_round3_antennas.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round3.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory eco-round4
+
+# The last round alone, on the third round's database
+eco-round4:
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(ECO_RESULTS)/eco_round3.odb SPEF_DIR=$(ECO_RESULTS)/spef_round3 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round3.log; test $${PIPESTATUS[0]} -eq 0
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round3.odb SPEF_DIR=$(ECO_RESULTS)/spef_round3 \
+	  ECO_ROUND=4 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt ECO_CHECK=$(ECO_RESULTS)/eco_check.txt \
 	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_antennas.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log; test $${PIPESTATUS[0]} -eq 0

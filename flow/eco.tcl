@@ -135,14 +135,14 @@ if {$input_category eq "NULL"} {
 set markers_in [database_markers $input_category]
 puts "eco: router markers of the input: [llength $markers_in] ([$input_category getMarkerCount] listed)"
 
-# The stage runs in three rounds (Makefile, eco). The first writes the
-# routed database's markers to MARKERS_FILE; the third judges its result
+# The stage runs in four rounds (Makefile, eco). The first writes the
+# routed database's markers to MARKERS_FILE; the fourth judges its result
 # against them, so that the stage as a whole is held to the routed database.
 # Each round repairs on the extraction of the one before it: on rel9's base
 # the first round's estimate of +0.151 ns read -0.064 ns once routed, the
 # second's changes were an eighth as many (runs/closure.rst, section 3.15).
-if {$::env(ECO_ROUND) ni {1 2 3}} {
-  error "eco: ECO_ROUND is '$::env(ECO_ROUND)', not 1, 2 or 3"
+if {$::env(ECO_ROUND) ni {1 2 3 4}} {
+  error "eco: ECO_ROUND is '$::env(ECO_ROUND)', not 1, 2, 3 or 4"
 }
 if {$::env(ECO_ROUND) == 1} {
   set markers_file [open $::env(MARKERS_FILE) w]
@@ -338,6 +338,14 @@ load_new_nets $before
 # at 0.66 ns and 42 fF gained about 0.25 ns.
 eco_repair::buffer_weak_drivers $setup_margin 0.4 25 sg13g2_buf_4 eco$::env(ECO_ROUND)_
 load_new_nets $before
+# The last round also buffers a heavily loaded driver at a lower slew on a
+# path that still fails: on n2 a nand2_2 drove 70 fF at 0.35 ns into the
+# last hop of lane 2's worst path, -0.021 ns after three rounds, where
+# sizing gained 2 ps.
+if {$::env(ECO_ROUND) == 4} {
+  eco_repair::buffer_weak_drivers 0.0 0.3 50 sg13g2_buf_4 eco$::env(ECO_ROUND)_
+  load_new_nets $before
+}
 eco_repair::buffer_slow_slews 0.10 sg13g2_buf_4 eco$::env(ECO_ROUND)_
 load_new_nets $before
 # Resizing only. Pin swaps are left out: the SPEF names each load by its pin,
@@ -560,7 +568,7 @@ foreach marker $markers_new {
 # result, whose antenna rounds also take the nets that the others left
 # (rel5: 107 nets after the first round's reroute, 6 after one antenna
 # round, 1 after two).
-if {$::env(ECO_ROUND) < 3} {
+if {$::env(ECO_ROUND) < 4} {
   exit 0
 }
 # The verdict goes to ECO_CHECK, which make check-eco reads after the

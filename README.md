@@ -112,11 +112,12 @@ it off:
 
 It runs synthesis, floorplan, placement, clock tree, global and detailed
 routing, fill and the merged GDS (flow variant `base`), then the ECO stage
-(`make eco`, in three rounds, each on the extraction of the one before,
+(`make eco`, in four rounds, each on the extraction of the one before,
 extracted as the sign-off extracts: slew and capacitance repair with the
-next drive strength for a driver near its limit, a buffer behind each
-single-strength gate that drives a long net on a near-critical path and
-behind each driver at its largest strength near the slew limit, setup
+next drive strength for a driver near its limit, a buffer behind each gate
+at its family's largest strength that drives a long net on a near-critical
+path (in the last round also behind one that drives over 50 fF at 0.3 ns
+or more on a failing path) and behind each such driver near the slew limit, setup
 repair by resizing and hold repair on the routed database, then only the
 changed nets routed again in the routed database's own guides, antenna
 repair, final report and GDS as flow variant `eco`), which the sign-off
