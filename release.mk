@@ -18,7 +18,7 @@ UTIL_TOLERANCE := 1
 # The steps after the flow run on the ECO stage's result. The views and the
 # power-virus files come first, since the sign-off compares the committed
 # views with them.
-RELEASE_STEPS := check-eco activity ir-virus ir-virus-selftest views signoff-run signoff-platform signoff-timing \
+RELEASE_STEPS := check-eco activity ir-virus ir-virus-selftest views signoff-run signoff-platform signoff-timing tap-timing \
                  grt-correlation check-handoff-sdc \
                  check-handoff-sdc-selftest bench-netlist \
                  check-abstract check-abstract-selftest check-floorplan-final check-utilization \

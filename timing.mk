@@ -16,7 +16,7 @@ TIMING_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-director
                     $(addprefix print-,$(TIMING_SETTING_NAMES)) 2>/dev/null \
                     | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
 
-.PHONY: signoff-timing signoff-timing-selftest
+.PHONY: signoff-timing signoff-timing-selftest tap-timing
 
 # ------------------------------------------------------------------------------
 # Extraction, then one session for each mode and corner
@@ -44,6 +44,16 @@ signoff-timing:
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	  test $$(wc -l < $(TIMING_DIR)/$$mode/$$corner/groups.txt) -eq 12 || { echo "signoff-timing: $$mode $$corner groups incomplete"; exit 1; }; \
 	done; done
+
+# Worst setup slack into the tap coefficients, the tap steps and all
+# registers, func mode at the slow corner, on the parasitics above
+tap-timing:
+	test -s $(TIMING_DIR)/spef/slow.spef
+	env $(TIMING_SETTINGS) DATABASE=$(TIMING_DATABASE) SPEF=$(TIMING_DIR)/spef/slow.spef \
+	  $(OPENROAD) -no_init -no_splash -exit flow/tap_timing.tcl > $(TIMING_DIR)/tap_timing.log 2>&1 \
+	  || { tail -5 $(TIMING_DIR)/tap_timing.log; exit 1; }
+	grep "^tap_timing " $(TIMING_DIR)/tap_timing.log | tee $(TIMING_DIR)/tap_timing.txt
+	test $$(wc -l < $(TIMING_DIR)/tap_timing.txt) -eq 3
 
 # ------------------------------------------------------------------------------
 # Self-test

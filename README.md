@@ -193,7 +193,7 @@ Other targets:
 Open sign-off items stand in `signoff/pending`: only the project's own
 testplan rows are left there (bench cases that the testbench cannot reach
 within its budget, each with its reason, and testplan_mutant_review_draws, a
-missed bar of 25 of 30 mutants, 83.3% against 85%). `runs/closure.rst` records the
+missed bar: 25 and 24 of 30 mutants in two review draws, against 85%). `runs/closure.rst` records the
 causes, the fixes and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9,
 s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r, rel16
 (release 1.0.1), d1 to d4, c1 to c6 and rel17 (release 1.1).
