@@ -102,19 +102,23 @@ p0         release-flow of release 1.1     +0.078   0.000    +0.050 0        0  
 p1-p11     release 1.2 patch, failed       -        -        -      -        -     -
 p12        release 1.2 patch               +0.079   0.000    +0.045 0        0     1,028,436
 rel18      release 1.2, SIGNOFF PASS       +0.079   0.000    +0.045 0        0     1,028,436
+n1-base    release-flow, issue 32 RTL      -0.560   -7.430   -0.108 0        0     -
+n1         ECO stage, three rounds         -0.211   -0.212   +0.050 0        0     -
+n2         n1 base, widened driver rule    -0.021   -0.021   +0.050 0        0     -
+n3         fourth ECO round; clocks fail   +0.053   0.000    +0.049 0        0     1,057,521
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``signoff.csv``: the main figures of the whole sign-off of run p12's final
-  database (the release 1.2 patch, the kit's views), written by ``signoff
-  run signoff/quail_aeq.toml --record -j 10 -D work=...`` in a run of its
-  own on p12's build folder (verdict SIGNOFF PASS: 32 checks passed, frozen among them; levels and record not applicable), since the command takes no
-  ``--record`` beside ``--release``. signoff's record check compares later
-  runs with it. Earlier versions (release 1.1's from d4, release 1.0's from
-  rel15, and those of rel2, rel5's base, rel7's first ECO round and rel12's
+- ``signoff.csv``: the main figures of the whole sign-off of run n3's final
+  database (the issue 32 RTL, the kit's views), written by ``signoff run
+  signoff/quail_aeq.toml --record`` among the steps of ``make signoff``
+  after n3's flow (verdict SIGNOFF FAIL: 30 checks passed, clocks failed;
+  frozen, levels and record not applicable). Earlier versions (release
+  1.2's from p12, release 1.1's from d4, release 1.0's from rel15, and those
+  of rel2, rel5's base, rel7's first ECO round and rel12's
   slack items) are in the history.
 - ``status_eco.txt``: excerpts of run p12's patch (every cell added but
   fillers, the stage check, the sign-off's frozen figures, the rerouted
