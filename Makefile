@@ -25,7 +25,7 @@ FLOW_SETTINGS = $(shell env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory 
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) $(addprefix print-,$(SETTING_NAMES)) 2>/dev/null \
                   | grep -E '^[A-Z_]+: ' | sed -e 's/^\([A-Z_]*\): */\1="/' -e 's/ *$$/"/')
 
-.PHONY: all synth floorplan place cts grt route finish eco eco-build eco-round4 check-eco ci-flow check-constraints check-floorplan \
+.PHONY: all synth floorplan place cts grt route finish eco eco-build eco-round4 eco-clock eco-hold check-eco ci-flow check-constraints check-floorplan \
         check-floorplan-selftest cells timing layout-image clean
 
 all: place
@@ -69,8 +69,8 @@ route:
 finish:
 	$(ORFS) finish
 
-# Repair on the routed database, as the flow variant "eco", in four rounds
-# (flow/eco.tcl). Each round extracts parasitics per corner as at sign-off
+# Repair on the routed database, as the flow variant "eco", in four repair
+# rounds, a clock round and a hold round (flow/eco.tcl). Each round extracts parasitics per corner as at sign-off
 # (flow/extract.tcl), repairs slew and capacitance (with the next drive
 # strength for a driver near its Liberty limit), buffers single-strength
 # gates that drive long nets on near-critical paths, resizes and adds hold
@@ -82,8 +82,11 @@ finish:
 # on rel9's base, the first round's estimate of +0.151 ns read -0.064 ns
 # once routed (run s15). Then the flow's own final report and GDS. The
 # stage fails on an antenna violation, or when its result has more router
-# markers than the routed database, or one at a new place. Judge it with
-# signoff run ... -D variant=eco.
+# markers than the routed database, or one at a new place. The clock round
+# (make eco-clock) gives each register clock pin over CLOCK_LEAF_SLEW at the
+# typical corner (flow/clock_leaf_pins.tcl) a leaf buffer of its own, and
+# repairs hold only; the hold round (make eco-hold) repairs hold once more on
+# the clock round's extraction. Judge the stage with signoff run ... -D variant=eco.
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
 ECO_LOGS    = $(WORK)/logs/ihp-sg13g2/quail_aeq/$(ECO_VARIANT)
@@ -132,12 +135,43 @@ eco-build:
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round3.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) --no-print-directory eco-round4
 
-# The last round alone, on the third round's database
+# The fourth round, on the third round's database, then the clock round
 eco-round4:
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(ECO_RESULTS)/eco_round3.odb SPEF_DIR=$(ECO_RESULTS)/spef_round3 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round3.log; test $${PIPESTATUS[0]} -eq 0
 	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round3.odb SPEF_DIR=$(ECO_RESULTS)/spef_round3 \
 	  ECO_ROUND=4 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt ECO_CHECK=$(ECO_RESULTS)/eco_check.txt \
+	  OUT_ODB=$(ECO_RESULTS)/eco_round4.odb OUT_SDC=$(ECO_RESULTS)/eco_round4.sdc \
+	  DRC_REPORT=$(ECO_REPORTS)/eco_round4_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_round4_antennas.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round4.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory eco-clock
+
+# The clock round. The slew target is four fifths of the sign-off's 150 ps
+# clock-pin limit at the typical corner, as the ECO's own route may change
+# the trunk nets' wires (on n3's database, flow/extract.tcl's parasitics
+# read both failing pins within 0.1 ps of the sign-off's own).
+CLOCK_LEAF_SLEW ?= 0.120
+eco-clock:
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(ECO_RESULTS)/eco_round4.odb SPEF_DIR=$(ECO_RESULTS)/spef_round4 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round4.log; test $${PIPESTATUS[0]} -eq 0
+	env TYP_LIB_FILES="$(TYP_LIB_FILES_SETTING)" DATABASE=$(ECO_RESULTS)/eco_round4.odb SPEF=$(ECO_RESULTS)/spef_round4/typ.spef \
+	  SDC=constraints/func.sdc CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) OUT=$(ECO_RESULTS)/clock_leaf_pins.txt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/clock_leaf_pins.tcl 2>&1 | tee $(ECO_LOGS)/clock_leaf_pins.log; test $${PIPESTATUS[0]} -eq 0
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round4.odb SPEF_DIR=$(ECO_RESULTS)/spef_round4 \
+	  ECO_ROUND=5 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt ECO_CHECK=$(ECO_RESULTS)/eco_check.txt \
+	  CLOCK_LEAF_FILE=$(ECO_RESULTS)/clock_leaf_pins.txt \
+	  OUT_ODB=$(ECO_RESULTS)/eco_round5.odb OUT_SDC=$(ECO_RESULTS)/eco_round5.sdc \
+	  DRC_REPORT=$(ECO_REPORTS)/eco_round5_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_round5_antennas.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_round5.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory eco-hold
+
+# Hold repair again, on the clock round's extraction, then the final report
+# and GDS
+eco-hold:
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) DATABASE=$(ECO_RESULTS)/eco_round5.odb SPEF_DIR=$(ECO_RESULTS)/spef_round5 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_extract_round5.log; test $${PIPESTATUS[0]} -eq 0
+	env $(FLOW_SETTINGS) $(ECO_OVERRIDES) IN_ODB=$(ECO_RESULTS)/eco_round5.odb SPEF_DIR=$(ECO_RESULTS)/spef_round5 \
+	  ECO_ROUND=6 ECO_REROUTE=touched MARKERS_FILE=$(ECO_RESULTS)/markers_routed.txt ECO_CHECK=$(ECO_RESULTS)/eco_check.txt \
 	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	  DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ANTENNA_REPORT=$(ECO_REPORTS)/eco_antennas.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log; test $${PIPESTATUS[0]} -eq 0

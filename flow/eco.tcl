@@ -135,14 +135,19 @@ if {$input_category eq "NULL"} {
 set markers_in [database_markers $input_category]
 puts "eco: router markers of the input: [llength $markers_in] ([$input_category getMarkerCount] listed)"
 
-# The stage runs in four rounds (Makefile, eco). The first writes the
-# routed database's markers to MARKERS_FILE; the fourth judges its result
+# The stage runs in six rounds (Makefile, eco). The first writes the
+# routed database's markers to MARKERS_FILE; the sixth judges its result
 # against them, so that the stage as a whole is held to the routed database.
 # Each round repairs on the extraction of the one before it: on rel9's base
 # the first round's estimate of +0.151 ns read -0.064 ns once routed, the
 # second's changes were an eighth as many (runs/closure.rst, section 3.15).
-if {$::env(ECO_ROUND) ni {1 2 3 4}} {
-  error "eco: ECO_ROUND is '$::env(ECO_ROUND)', not 1, 2, 3 or 4"
+# A fifth round (make eco-clock) changes only the clock, and a sixth (make
+# eco-hold) repairs hold only: see "Clock round" below.
+if {$::env(ECO_ROUND) ni {1 2 3 4 5 6}} {
+  error "eco: ECO_ROUND is '$::env(ECO_ROUND)', not 1 to 6"
+}
+if {$::env(ECO_ROUND) == 5 && (![info exists ::env(CLOCK_LEAF_FILE)] || ![file exists $::env(CLOCK_LEAF_FILE)])} {
+  error "eco: the clock round needs CLOCK_LEAF_FILE, the list of flow/clock_leaf_pins.tcl"
 }
 if {$::env(ECO_ROUND) == 1} {
   set markers_file [open $::env(MARKERS_FILE) w]
@@ -330,6 +335,69 @@ proc load_new_nets {before} {
 set setup_margin 0.15
 source [file join [file dirname [info script]] eco_repair.tcl]
 
+# ------------------------------------------------------------------------------
+# Clock round
+# ------------------------------------------------------------------------------
+
+# Each register clock pin that flow/clock_leaf_pins.tcl listed (over its
+# slew target at the typical corner, where the sign-off judges clock-pin
+# slew) gets a buffer of its own, placed on the register and legalized
+# beside it, so that the trunk net it hung on drives one buffer input in
+# its place and the pin sees a short net. On n3 the two such registers had
+# setup slack of 0.33 ns and more and hold slack of 0.22 ns and more at
+# their pins, so the buffer's delay (their clock arrives later) is left to
+# the hold repair that follows. No other repair runs in this round.
+#
+# That hold repair works on the input's parasitics, with estimated loads on
+# the new nets. On n4 it read +0.050 ns of hold at the fast corner, and the
+# routed result -0.016 ns on u_symout/sym_valid's scan input: the new
+# buffer's input hangs at the far end of the trunk net, and its arc read
+# 0.193 ns once extracted. So a sixth round repairs hold again, on the
+# clock round's own extraction.
+proc clock_leaf_buffers {file cell prefix} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set channel [open $file]
+  set names [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+  close $channel
+  set count 0
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: clock pin $name of $file is not in the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set trunk [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+      -buffer_name ${prefix}$count -net_name ${prefix}net$count
+    set leaf [$iterm getNet]
+    if {$leaf eq "NULL" || $leaf eq $trunk} {
+      error "eco: no leaf buffer was put ahead of $name"
+    }
+    $leaf setSigType CLOCK
+    puts "eco: clock leaf buffer ${prefix}$count ($cell) at $location for $name, was on [$trunk getName]"
+    incr count
+  }
+  puts "eco: $count clock leaf buffers"
+  return $count
+}
+
+if {$::env(ECO_ROUND) == 5} {
+  clock_leaf_buffers $::env(CLOCK_LEAF_FILE) sg13g2_buf_4 eco_clock_leaf_
+  load_new_nets $before
+  repair_timing -hold -hold_margin 0.05 -verbose
+  load_new_nets $before
+  timing_summary eco_repaired
+  report_check_types -max_slew -max_capacitance -violators
+} elseif {$::env(ECO_ROUND) == 6} {
+  repair_timing -hold -hold_margin 0.05 -verbose
+  load_new_nets $before
+  timing_summary eco_repaired
+  report_check_types -max_slew -max_capacitance -violators
+} else {
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 eco_repair::upsize_loaded_drivers 0.10
 load_new_nets $before
@@ -357,6 +425,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 load_new_nets $before
 timing_summary eco_repaired
 report_check_types -max_slew -max_capacitance -violators
+}
 
 # Only new and resized cells may move, so that few wires have to go.
 set held {}
@@ -568,7 +637,7 @@ foreach marker $markers_new {
 # result, whose antenna rounds also take the nets that the others left
 # (rel5: 107 nets after the first round's reroute, 6 after one antenna
 # round, 1 after two).
-if {$::env(ECO_ROUND) < 4} {
+if {$::env(ECO_ROUND) < 6} {
   exit 0
 }
 # The verdict goes to ECO_CHECK, which make check-eco reads after the
