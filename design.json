@@ -64,10 +64,10 @@
       "+test=mbist",
       "+test=cma,qam256",
       "+test=dd,lock_bounce,qam1024",
-      "+test=clear",
+      "+test=clear,clear_banks",
       "+test=bist,reset_ack_bist",
       "+test=overflow,hist_sat",
-      "+test=phase",
+      "+test=phase,tap_update",
       "+test=registers,sticky,sticky_race",
       "+test=reset_core,sticky_reset_core,reset_ack",
       "+test=reset_reg,sticky_reset_reg,sticky_reset_write",

@@ -70,6 +70,11 @@ dd                  Automatic switch to DD at lock, loss of lock after a fade,
                     return to CMA and relock.
 clear               Readouts and clears during full-rate traffic on hot bins,
                     half-reads, bin (63,63) right after a clear acknowledge.
+clear_banks         A clear under a full-rate stream on one bin, at address
+                    0x55 and then 0xAA of every bank. The bin must hold no
+                    hit from before the clear, and the eight bins one address
+                    bit away must read as in the model. BIST_FAIL is read
+                    twelve times under each stream and must read zero.
 bist                BIST during traffic, bin reads and clears waiting for it,
                     a waiting clear dropped by a register reset.
 overflow            Back-to-back hits on one bin, the whole-word overflow
@@ -77,6 +82,13 @@ overflow            Back-to-back hits on one bin, the whole-word overflow
                     driven past overflow and read back exactly.
 phase               All four sample phases against the slot, single and
                     random gaps, with tap NTAPS-1 read back.
+tap_update          CMA from the reset taps on a constant sample, with CMA_R2
+                    at abs(y)^2 and at abs(y)^2 + 1, which must give
+                    different updates. 1,000 random symbols at TAP_GAIN 0,
+                    after which a fraction bit must be set in the model.
+                    Every tap part driven into its positive and its negative
+                    24-bit limit at TAP_GAIN 7. Every tap is read back after
+                    each step.
 registers           Reset values, field masks, read-only, write-only and
                     unlisted addresses, tap and FREQ edges at the largest gains.
 reset_core          Core reset in traffic and in every core cycle of a write
@@ -167,8 +179,10 @@ Entry                                               Runs
 =================================================== ==========================
 ``+test=cma,qam256``                                cma, qam256
 ``+test=dd,lock_bounce,qam1024``                    dd, lock_bounce, qam1024
+``+test=clear,clear_banks``                         clear, clear_banks
 ``+test=bist,reset_ack_bist``                       bist, reset_ack_bist
 ``+test=overflow,hist_sat``                         overflow, hist_sat
+``+test=phase,tap_update``                          phase, tap_update
 ``+test=registers,sticky,sticky_race``              registers, sticky,
                                                     sticky_race
 ``+test=reset_core,sticky_reset_core,reset_ack``    reset_core,
@@ -200,6 +214,13 @@ reset_core          0.14
 reset_reg           0.08
 reset_both          0.13
 =================== ======== ==================== ========
+
+On commit bd31330 with runs clear_banks and tap_update added, ``make bench``
+passed all 30 runs, clear_banks in 1.33 s and tap_update in 0.36 s.
+``signoff run signoff/quail_aeq.toml --only bench,coverage`` passed there,
+with the entries ``+test=clear,clear_banks`` in 1.20 s and
+``+test=phase,tap_update`` in 0.44 s, and 618 of 618 lines and 227 of 228
+branches covered.
 
 ``signoff run signoff/quail_aeq.toml --only lock,design,bench``, the part of
 CI that holds the bench, passed its three checks in 97 s of wall time, of
@@ -308,9 +329,45 @@ Seed   All modules       Control           In the release 1.2 logic
 5      25 of 30 (83.3%)  20 of 20 (100%)   none
 ====== ================= ================= ==================================
 
-Seeds 4 and 5 fall below the bar of 85% over all modules. Every survivor of
-the four draws lies in logic that release 1.2 did not change, and they are
-listed in section 4.
+Seeds 4 and 5 fell below the bar of 85% over all modules, and on the RTL of
+commit bd31330 they caught 25 and 24 of 30. Runs clear_banks and tap_update
+were added for their survivors. The draws were then repeated on that RTL
+with ``signoff run signoff/quail_aeq.toml --only mutants``, without a seed
+and with ``--seed 4`` and ``--seed 5``. Their figures are listed below. The
+default draw's figure before the new runs is that of CI on the same RTL.
+
+======= ================= ================= ==================
+Draw    All, before       All, after        Control, after
+======= ================= ================= ==================
+default 28 of 30 (93.3%)  28 of 30 (93.3%)  19 of 20 (95%)
+4       25 of 30 (83.3%)  28 of 30 (93.3%)  19 of 20 (95%)
+5       24 of 30 (80%)    28 of 30 (93.3%)  20 of 20 (100%)
+======= ================= ================= ==================
+
+The survivors that the new runs catch are listed below. Run clear_banks
+also catches a control mutant of the default draw, bank 6's BIST
+clock-gate enable stuck at 1, which CI had counted as a survivor (18 of 20).
+
+====== =========================================== ======================
+Seed   Mutant                                      Failing check
+====== =========================================== ======================
+4      u_error.sq_i_q[6] stuck at 1                tap_update, CMA_R2 at
+                                                   abs(y)^2 + 1
+4      bank 12's BIST clock-gate open with rst_n   clear_banks, BIST_FAIL
+       stuck at 0                                  under traffic
+4      bank 0's addr_q[2] stuck at 0               clear_banks, address
+                                                   neighbours
+5      tap 4's imaginary coef_q[0] stuck at 1      tap_update, TAP_GAIN 0
+5      bank 1's A_ADDR[2] stuck at 1               clear_banks, address
+                                                   neighbours
+5      bank 5's clear_match with bank_addr[5]      clear_banks, bin under
+       stuck at 1                                  the clear
+5      tap 5's imaginary saturation with           tap_update, negative
+       total[24] stuck at 0                        limit
+====== =========================================== ======================
+
+The saturation mutant gives -1 in place of the negative limit, so the
+positive limit alone would not have caught it.
 
 The first mutation run, at commit 22950a1, caught 26 of 30 and 14 of 20. Its
 survivors that a test could reach (a symbol output without its asynchronous
@@ -327,13 +384,17 @@ A bank's address register with  The register feeds only the SRAM's port A
 one bit inverted                address, so every port-A access of that bank is
                                 renamed alike. The only other path into the
                                 words, the BIST port, leaves every word at zero.
-A bank's BIST clock-gate enable A power-saving enable: the registers behind it
-stuck at 1                      only take values that they already hold.
 The raster's readout-valid flag The flag only matters while a readout is in
 never cleared by a new readout  flight, and the register port carries one
                                 request at a time, so no high-half read can
                                 arrive in that window.
 =============================== ================================================
+
+A bank's BIST clock-gate enable stuck at 1 was listed here as well, but it
+is not hidden. With the gate open the compare runs on every port-A read
+outside BIST and expects the all-one background, so the bank's fail bit is
+set for a cycle after each hit or readout of that bank. Run clear_banks reads
+BIST_FAIL under traffic in every bank and catches it.
 
 The fourth survivor, a bank's BIST read enable inverted, turns every BIST
 read into an idle cycle and every BIST write into a write-through. The
@@ -378,8 +439,11 @@ register access, which follows the stages of ``aeq_regif`` and ``aeq_sync``.
 A change to those stages would fail the SYMBOLS reads that prove the
 prediction rather than pass unnoticed.
 
-The survivors of the review draws with seeds 2 to 5 are listed below. None
-has a test yet.
+The survivors of the review draws are listed below. Those of seeds 2 and 3
+have no test yet, and those of seeds 4 and 5 are the ones that the draws on
+commit bd31330 left after runs clear_banks and tap_update. Seed 2's bank 4
+BIST clock-gate mutant is of the kind that clear_banks catches, but that
+draw was not repeated.
 
 ====== ====================================================
 Seed   Survivor
@@ -394,17 +458,38 @@ Seed   Survivor
 3      u_csr.ack_level never reset
 3      bank 11's bist_en_q never reset
 3      bank 2's hit_write stuck at 1
-4      u_error.sq_i_q[6] stuck at 1
-4      bank 12's BIST clock-gate open with rst_n stuck at 0
 4      u_csr.u_sync_req.stage2_q never reset
-4      bank 0's addr_q[2] stuck at 0
 4      bank 0's fail_q stuck at 0
-4      bank 15's count_ovf stuck at 0
-5      bank 1's A_ADDR[2] stuck at 1
-5      bank 5's clear_match with bank_addr[5] stuck at 1
+4      bank 15's count_ovf stuck at 0 (control)
 5      bank 12's dout_q[19] stuck at 0 on the readout chain
 5      bank 0's fail_q with bist_en_q stuck at 1
-5      tap 3's adapted flag with ~total[20] stuck at 1
 ====== ====================================================
 
-These rows stand in ``signoff/pending``.
+The reasons that no run sees the remaining survivors of seeds 4 and 5 are
+listed below.
+
+=============================== ================================================
+Mutant                          Reason
+=============================== ================================================
+u_csr.u_sync_req.stage2_q never The flop keeps its clock in reset and takes the
+reset                           reset value of the first stage at the first
+                                clk_core edge. Every reset lasts at least ten
+                                clk_core cycles, and every reader of the flop
+                                is held in reset meanwhile, so no port can see
+                                it.
+Bank 0's fail_q stuck at 0, and Only a failing compare in BIST sets a fail bit,
+its hold term with bist_en_q    which needs an array fault. The sign-off bench
+stuck at 1                      cannot plant one. The stuck cells of run mbist
+                                in ``make bench`` (bank 0, then bank 1) expect
+                                BIST_FAIL 0x0001 and then 0x0002, which
+                                neither mutant can give, but the mutants were
+                                not run there.
+Bank 12's dout_q[19] stuck at 0 Bit 19 of a count needs 2^19 hits on one bin,
+on the readout chain            about 2.1 million core cycles, beyond the
+                                bench's time budget.
+Bank 15's count_ovf stuck at 0  The count limit needs 2^20 hits on one bin, as
+                                stated above.
+=============================== ================================================
+
+Every draw now reaches the bar of 85%, so ``signoff/pending`` holds no row
+for the review draws.

@@ -24,7 +24,8 @@ BENCH_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 # SRAM pin inside the design and is built only with SRAM_FAULT.
 BENCH_RUNS := workload mbist cma dd clear bist overflow phase registers reset_core reset_reg \
               reset_both bist_fault sticky sticky_race lock_bounce hist_sat sticky_reset_core \
-              sticky_reset_reg sticky_reset_both sticky_reset_write reset_ack reset_ack_bist qam256 qam1024
+              sticky_reset_reg sticky_reset_both sticky_reset_write reset_ack reset_ack_bist qam256 qam1024 \
+              clear_banks tap_update
 BENCH_DEFINES ?= -DSRAM_FAULT
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_ARGS_sticky_reset_both := +verilator+rand+reset+2 +verilator+seed+11

@@ -1686,6 +1686,86 @@ module quail_aeq_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // clear_banks: a clear against a full-rate stream on one bin of every
+    // bank, with BIST_FAIL read under traffic and the bin's address
+    // neighbours read back
+    // ------------------------------------------------------------------------
+    // sample that puts z in the middle of bin index n with the reset taps
+    function automatic integer bin_sample(input integer n);
+        bin_sample = 16 * (n - 32) + 8;
+    endfunction
+
+    // stops the stream on a whole pair, so the next stream starts a pair
+    task automatic stop_on_pair;
+        begin
+            stop_stream();
+            if (taken % 2 == 1) begin
+                start_stream(source, GAP_FULL);
+                while (taken % 2 == 1)
+                    @(negedge clk_core);
+                stop_stream();
+            end
+        end
+    endtask
+
+    // Addresses 0x55 and 0xAA hold each address bit at both values in every
+    // bank, so a neighbour one bit away reads nonzero only if the hits
+    // landed on its word.
+    task automatic run_clear_banks;
+        reg [31:0] data;
+        reg [7:0]  address;
+        reg [7:0]  neighbour;
+        realtime   t_start;
+        realtime   t_req;
+        realtime   t_ack;
+        integer    bank;
+        integer    pattern;
+        integer    bin;
+        integer    poll;
+        integer    b;
+        begin
+            initial_reset();
+            configure(ctrl_word(3, 0, 1, 1), gains_word(2, 0, 0));
+            wait_sweep();
+
+            for (bank = 0; bank < 16; bank = bank + 1) begin
+                for (pattern = 0; pattern < 2; pattern = pattern + 1) begin
+                    address = pattern ? 8'hAA : 8'h55;
+                    bin     = {address[7:4], bank[3:2], address[3:0], bank[1:0]};
+                    const_i = bin_sample(bin / 64);
+                    const_q = bin_sample(bin % 64);
+                    start_stream(SRC_CONST, GAP_FULL);
+                    core_cycles(32);
+                    t_start = $realtime;
+
+                    // fail bits change only in BIST
+                    for (poll = 0; poll < 12; poll = poll + 1) begin
+                        reg_read(A_BIST_FAIL, data);
+                        expect_equal(data, 32'd0, $sformatf("BIST_FAIL under traffic on bank %0d", bank));
+                    end
+
+                    // The sweep reaches the bin in a slot that carries one of
+                    // its hits, so the bin must hold no hit from before the clear.
+                    reg_access(1'b1, A_CLEAR, 32'd1, data, t_req, t_ack);
+                    model.set_zero_window(t_req, t_ack);
+                    core_cycles(40);
+                    stop_on_pair();
+                    expect_true(model.hits_between(bin, t_start, t_req) > 10,
+                                $sformatf("too few hits on bin (%0d,%0d) before the clear", bin / 64, bin % 64));
+                    bin_check(bin / 64, bin % 64, $sformatf("of bank %0d after a clear under its hits", bank));
+
+                    for (b = 0; b < 8; b = b + 1) begin
+                        neighbour = address ^ (8'd1 << b);
+                        bin_check({neighbour[7:4], bank[3:2]}, {neighbour[3:0], bank[1:0]},
+                                  $sformatf("one address bit from (%0d,%0d)", bin / 64, bin % 64));
+                    end
+                end
+            end
+            reg_check(A_SYMBOLS);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // bist: BIST during traffic, and requests that wait for it
     // ------------------------------------------------------------------------
     task automatic poll_bist_end(output realtime last_busy, output realtime first_done);
@@ -2207,6 +2287,106 @@ module quail_aeq_tb;
                 expect_true(pair_phase_lagged[p] > 20, $sformatf("slot phase %0d not covered", p));
             end
             loop_state_check();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // tap_update: CMA radius edge, TAP_GAIN 0 fraction bits, both tap limits
+    // ------------------------------------------------------------------------
+    localparam integer TAP_MAX = 8388607;
+    localparam integer TAP_MIN = -8388608;
+
+    // writes with no samples flowing, as every loop state write of the bench
+    task automatic reset_taps;
+        integer k;
+        begin
+            for (k = 0; k < 2 * NTAPS; k = k + 1)
+                reg_write(A_TAP + k, (k == NTAPS) ? 32'h0004_0000 : 32'd0);
+        end
+    endtask
+
+    // fills the delay line with one sample while the taps hold
+    task automatic fill_line(input integer sample_i, input integer sample_q);
+        begin
+            reg_write(A_CTRL, ctrl_word(3, 0, 1, 1));
+            const_i = sample_i;
+            const_q = sample_q;
+            start_stream(SRC_CONST, GAP_FULL);
+            core_cycles(64);
+            stop_on_pair();
+        end
+    endtask
+
+    // A few CMA symbols from the reset taps on a constant sample, which
+    // makes y exactly 4x, with R2 set to abs(y)^2 + offset
+    task automatic cma_edge(input integer sample_i, input integer sample_q, input integer offset,
+                            output integer center);
+        integer radius;
+        begin
+            fill_line(sample_i, sample_q);
+            reset_taps();
+            radius = 16 * (sample_i * sample_i + sample_q * sample_q);
+            reg_write(A_CMA_R2, radius + offset);
+            reg_write(A_CTRL, ctrl_word(1, 0, 1, 1));
+            start_stream(SRC_CONST, GAP_FULL);
+            core_cycles(24);
+            stop_on_pair();
+            loop_state_check();
+            center = model.tap_r[NTAPS / 2];
+        end
+    endtask
+
+    task automatic run_tap_update;
+        integer at_radius;
+        integer below;
+        integer fraction;
+        integer limit;
+        integer k;
+        begin
+            initial_reset();
+            configure(ctrl_word(3, 0, 1, 1), gains_word(2, 0, 0));
+            wait_sweep();
+
+            // abs(y)^2 equal to R2 is outside, one below is inside
+            cma_edge(100, 3, 0, at_radius);
+            cma_edge(100, 3, 1, below);
+            expect_true(at_radius != below, "R2 = abs(y)^2 and abs(y)^2 + 1 gave the same update for y = (400, 12)");
+            cma_edge(-3, 100, 0, at_radius);
+            cma_edge(-3, 100, 1, below);
+            expect_true(at_radius != below, "R2 = abs(y)^2 and abs(y)^2 + 1 gave the same update for y = (-12, 400)");
+
+            // steps of one fraction LSB, read back after a thousand symbols
+            reset_taps();
+            reg_write(A_CMA_R2, 32'h0020_0000);
+            configure(ctrl_word(1, 0, 1, 1), gains_word(0, 0, 0));
+            start_stream(SRC_RANDOM, GAP_FULL);
+            core_cycles(4000);
+            stop_on_pair();
+            loop_state_check();
+            fraction = 0;
+            for (k = 0; k < NTAPS; k = k + 1)
+                fraction = fraction | (model.tap_r[k] & 15) | (model.tap_i[k] & 15);
+            expect_true(fraction != 0, "no fraction bit set by the TAP_GAIN 0 steps");
+
+            // With R2 above every abs(y)^2, CMA grows every part of each tap
+            // toward the limit it starts next to, for this sample.
+            reg_write(A_GAINS, gains_word(7, 0, 0));
+            fill_line(100, -200);
+            reg_write(A_CMA_R2, 32'h00FF_FFFF);
+            for (limit = 0; limit < 2; limit = limit + 1) begin
+                reg_write(A_CTRL, ctrl_word(3, 0, 1, 1));
+                for (k = 0; k < 2 * NTAPS; k = k + 1)
+                    reg_write(A_TAP + k, limit ? 32'hFFF8_0100 : 32'h0007_FF00);
+                reg_write(A_CTRL, ctrl_word(1, 0, 1, 1));
+                start_stream(SRC_CONST, GAP_FULL);
+                core_cycles(40);
+                stop_on_pair();
+                loop_state_check();
+                for (k = 0; k < NTAPS; k = k + 1) begin
+                    expect_equal(model.tap_r[k], limit ? TAP_MIN : TAP_MAX, $sformatf("model TAP_R[%0d] at its limit", k));
+                    expect_equal(model.tap_i[k], limit ? TAP_MIN : TAP_MAX, $sformatf("model TAP_I[%0d] at its limit", k));
+                end
+            end
         end
     endtask
 
@@ -3457,6 +3637,7 @@ module quail_aeq_tb;
                 "reset_ack_bist": limit_ns = 4000000.0;
                 "qam256":         limit_ns = 1000000.0;
                 "qam1024":        limit_ns = 1000000.0;
+                "clear_banks":    limit_ns = 1000000.0;
                 default:          limit_ns = 300000.0;
             endcase
             deadline      = $realtime + limit_ns;
@@ -3471,9 +3652,11 @@ module quail_aeq_tb;
                 "cma":                run_cma();
                 "dd":                 run_dd();
                 "clear":              run_clear();
+                "clear_banks":        run_clear_banks();
                 "bist":               run_bist();
                 "overflow":           run_overflow();
                 "phase":              run_phase();
+                "tap_update":         run_tap_update();
                 "registers":          run_registers();
                 "reset_core":         run_reset_core();
                 "reset_reg":          run_reset_reg();
