@@ -106,17 +106,18 @@ n1-base    release-flow, issue 32 RTL      -0.560   -7.430   -0.108 0        0  
 n1         ECO stage, three rounds         -0.211   -0.212   +0.050 0        0     -
 n2         n1 base, widened driver rule    -0.021   -0.021   +0.050 0        0     -
 n3         fourth ECO round; clocks fail   +0.053   0.000    +0.049 0        0     1,057,521
+n4         clock and hold rounds; PASS     +0.053   0.000    +0.050 0        0     1,057,650
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
 
 - ``synth.rst``: the first synthesis and the choice of NTAPS.
 - ``place.rst``: placement on the designed floorplan.
-- ``signoff.csv``: the main figures of the whole sign-off of run n3's final
+- ``signoff.csv``: the main figures of the whole sign-off of run n4's final
   database (the issue 32 RTL, the kit's views), written by ``signoff run
   signoff/quail_aeq.toml --record`` among the steps of ``make signoff``
-  after n3's flow (verdict SIGNOFF FAIL: 30 checks passed, clocks failed;
-  frozen, levels and record not applicable). Earlier versions (release
+  after n4's ECO rounds (verdict SIGNOFF PASS: 31 checks passed; frozen,
+  levels and record not applicable). Earlier versions (release
   1.2's from p12, release 1.1's from d4, release 1.0's from rel15, and those
   of rel2, rel5's base, rel7's first ECO round and rel12's
   slack items) are in the history.

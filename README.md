@@ -10,18 +10,21 @@ bin of a 64 x 64 constellation histogram in sixteen 256 x 64 SRAMs. A register
 port on its own 50 MHz clock configures the block, reads the taps and bins and
 runs memory BIST. The block is one flat level, `quail_aeq`.
 
-![Routed layout of run n3's final database (flow/layout_image.tcl)](runs/layout.png)
+![Routed layout of run n4's final database (flow/layout_image.tcl)](runs/layout.png)
 
-**The current layout, run n3, is not signed off.** It is release 1.2's RTL
-with two mends, no reg_ack during a core reset and a tap step 16 times
-finer with 24-bit taps (Block Specification, sections 4.7 and 7.1), laid
-out anew by the whole flow from rtl/ (variants base and eco, the ECO stage
-in four rounds). Its whole sign-off with the kit's views ended in SIGNOFF
-FAIL: 30 checks passed, and clocks failed on two registers' clock pins at
-the typical corner (182.65 ps against 150 ps), which hang on trunk nets of
-the register tree. Setup is +0.053 ns and hold +0.049 ns at worst, IR at
-1.25 x 7.96 mV (`runs/closure.rst`, section 3.26). The table below still
-gives release 1.2's figures (run p12) except where it names n3.
+**The current layout, run n4, is signed off: SIGNOFF PASS.** It is release
+1.2's RTL with two mends, no reg_ack during a core reset and a tap step 16
+times finer with 24-bit taps (Block Specification, sections 4.7 and 7.1),
+laid out anew by the whole flow from rtl/ (variants base and eco). The ECO
+stage runs four repair rounds, a clock round that buffers each register
+clock pin over 120 ps at the typical corner, and a hold round. The whole
+sign-off with the kit's views passed 31 checks, and every step of `make
+signoff` after the flow passed. Setup is +0.053 ns and hold +0.050 ns at
+worst, clock-pin slew 112.3 ps, IR at 1.25 x 7.96 mV (`runs/closure.rst`,
+section 3.27). `make eco-build` from n1's routed base reproduced n4's final
+database byte for byte, but no release run from a clean clone has been made
+of this commit. The table below still gives release 1.2's figures (run p12)
+except where it names n3 or n4.
 
 **Release 1.2 is commit 0eab2e0.** It adds two sticky STATUS bits,
 LOCK_LOST and HIST_SAT, as a functional ECO on release 1.1's routed
@@ -84,11 +87,11 @@ byte for byte. rel17 is release 1.1.
 | ECO start | release 1.1's final database | SHA-256 44ec1496...53210fd, the same as rel17 and d4 | `make check-start`, p0 |
 | Abstract | unchanged | the rebuilt LEF equals `views/quail_aeq.lef` | signoff rebuilt, p12 |
 | Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,110 cells in the synthesized netlist of rtl/ (59,362 in release 1.1), 75,870 in the final database; signoff size passes | signoff size and `make check-utilization`, p12 |
-| Setup, 133 MHz | closed at every corner and mode | n3: func +0.053 ns slow (the tap steps; the tap coefficients +0.167 ns), +2.795 typical, +3.319 fast. p12: func +0.079 ns slow, +2.834 typical, +3.366 fast; shift +17.543 ns slow and more at the other corners; recovery and removal met | signoff slack, p12 |
+| Setup, 133 MHz | closed at every corner and mode | n4: func +0.053 ns slow (the tap steps; the tap coefficients +0.167 ns), +2.795 typical, +3.319 fast; hold +0.050 ns fast. p12: func +0.079 ns slow, +2.834 typical, +3.366 fast; shift +17.543 ns slow and more at the other corners; recovery and removal met | signoff slack, p12 |
 | Hold | closed at every corner and mode | func +0.072 ns slow, +0.063 typical, +0.045 fast; shift the same | signoff slack, p12 |
-| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | n3 fails: 182.65 ps on `u_symout/sym_valid` and 169.8 ps on `g_bank[5].u_bank/men_q` at the typical corner. p12: 0.311 ns on clk_core at the slow corner; 91.2 ps at the typical corner; insertion 2.240 ns (clk_core) and 2.647 ns (clk_reg) at the slow corner | signoff clocks, p12 |
-| Utilization | 54% after routing | n3: 54.99% (77,301 cells, 1,057,521 um2). p12: 54.37% of the core less the keep-out (cells 1,028,436 um2, macros 1,490,889 um2) | `make check-utilization`, p12 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | n3: 1.25 x (56.04 mW) VDD 7.58 mV, VSS 7.96 mV, TopVia1 89%. p12: 1.25 x (55.37 mW), fed at the ten pads only: VDD 8.46 mV at (508.32, 937.44) um, VSS 9.31 mV at (10.32, 1220.94) um; 1.0 x 7.52 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, p12 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | n4: 0.340 ns on clk_core at the slow corner; 112.3 ps at the typical corner (n3 failed with 182.65 ps before the clock round). p12: 0.311 ns on clk_core at the slow corner; 91.2 ps at the typical corner; insertion 2.240 ns (clk_core) and 2.647 ns (clk_reg) at the slow corner | signoff clocks, p12 |
+| Utilization | 54% after routing | n4: 55.00% (77,309 cells, 1,057,648 um2). p12: 54.37% of the core less the keep-out (cells 1,028,436 um2, macros 1,490,889 um2) | `make check-utilization`, p12 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | n4: 1.25 x (56.06 mW) VDD 7.58 mV, VSS 7.96 mV, TopVia1 89%. p12: 1.25 x (55.37 mW), fed at the ten pads only: VDD 8.46 mV at (508.32, 937.44) um, VSS 9.31 mV at (10.32, 1220.94) um; 1.0 x 7.52 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, p12 |
 | Power | workload (power virus) | 44.31 mW at the typical corner on the workload's activity: clock 10.43, registers 12.83, logic 18.28, macros 2.77 mW | signoff power, p12 |
 | DRC and LVS | clean, no waiver | the kit's deck clean, its extra rules included (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
 | Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, p12 |
@@ -125,7 +128,7 @@ it off:
 
 It runs synthesis, floorplan, placement, clock tree, global and detailed
 routing, fill and the merged GDS (flow variant `base`), then the ECO stage
-(`make eco`, in four rounds, each on the extraction of the one before,
+(`make eco`, in four repair rounds, each on the extraction of the one before,
 extracted as the sign-off extracts: slew and capacitance repair with the
 next drive strength for a driver near its limit, a buffer behind each gate
 at its family's largest strength that drives a long net on a near-critical
@@ -235,9 +238,10 @@ s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r, rel16
   of `sg13g2_buf_16`). With the grid and pads fixed, that via stack bounds
   the workload at about 49 mW.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
-- Run n3 is not signed off: two registers' clock pins have 182.65 and
-  169.8 ps of slew at the typical corner against 150 ps, on trunk nets of
-  the register tree; no clock repair step exists in the flow.
+- Run n4 is signed off, but not by a release run of `make signoff` from a
+  clean clone. Bank 1's BIST clock gate has 244 ps at its clock input at
+  the typical corner, on a delay net of the base tree, which the sign-off
+  does not judge and no ECO round changes.
 - Release 1.2's start is shown to be release 1.1's final database by its
   hash, which equals that of rel17, whose release sign-off reproduced
   release 1.1's record; a sign-off of the rebuilt start with release 1.1's
