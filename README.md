@@ -21,8 +21,8 @@ clock pin over 120 ps at the typical corner, and a hold round. The whole
 sign-off with the kit's views passed 31 checks, and every step of `make
 signoff` after the flow passed. Setup is +0.053 ns and hold +0.050 ns at
 worst, clock-pin slew 112.3 ps, IR at 1.25 x 7.96 mV (`runs/closure.rst`,
-section 3.27). `make eco-build` from n1's routed base reproduced n4's final
-database byte for byte, but no release run from a clean clone has been made
+section 3.27). `make eco-build` from n1's routed base (with `make eco-hold` run after it)
+reproduced n4's final database byte for byte, but no release run from a clean clone has been made
 of this commit. The table below still gives release 1.2's figures (run p12)
 except where it names n3 or n4.
 
