@@ -107,6 +107,7 @@ n1         ECO stage, three rounds         -0.211   -0.212   +0.050 0        0  
 n2         n1 base, widened driver rule    -0.021   -0.021   +0.050 0        0     -
 n3         fourth ECO round; clocks fail   +0.053   0.000    +0.049 0        0     1,057,521
 n4         clock and hold rounds; PASS     +0.053   0.000    +0.050 0        0     1,057,650
+rel19      release run of n4, SIGNOFF PASS +0.053   0.000    +0.050 0        0     1,057,648
 ========== =============================== ======== ======== ====== ======== ===== ==========
 
 Overflow is the global placer's final overflow. Records:
@@ -121,6 +122,8 @@ Overflow is the global placer's final overflow. Records:
   1.2's from p12, release 1.1's from d4, release 1.0's from rel15, and those
   of rel2, rel5's base, rel7's first ECO round and rel12's
   slack items) are in the history.
+- ``rel19.txt``: excerpts of run rel19, the release run of n4's layout
+  (steps, the sign-off's checks and figures, the final database's hash).
 - ``status_eco.txt``: excerpts of run p12's patch (every cell added but
   fillers, the stage check, the sign-off's frozen figures, the rerouted
   nets, fast-corner hold behind the rerouted clock nets and the GDS layers

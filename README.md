@@ -12,96 +12,78 @@ runs memory BIST. The block is one flat level, `quail_aeq`.
 
 ![Routed layout of run n4's final database (flow/layout_image.tcl)](runs/layout.png)
 
-**The current layout, run n4, is signed off: SIGNOFF PASS.** It is release
-1.2's RTL with two mends, no reg_ack during a core reset and a tap step 16
-times finer with 24-bit taps (Block Specification, sections 4.7 and 7.1),
-laid out anew by the whole flow from rtl/ (variants base and eco). The ECO
-stage runs four repair rounds, a clock round that buffers each register
-clock pin over 120 ps at the typical corner, and a hold round. The whole
-sign-off with the kit's views passed 31 checks, and every step of `make
-signoff` after the flow passed. Setup is +0.053 ns and hold +0.050 ns at
-worst, clock-pin slew 112.3 ps, IR at 1.25 x 7.96 mV (`runs/closure.rst`,
-section 3.27). `make eco-build` from n1's routed base (with `make eco-hold` run after it)
-reproduced n4's final database byte for byte, but no release run from a clean clone has been made
-of this commit. The table below still gives release 1.2's figures (run p12)
-except where it names n3 or n4.
+**The current layout is run n4's, and release run rel19 signs it off:
+SIGNOFF PASS.** It is release 1.2's RTL with two mends, no reg_ack during a
+core reset and a tap step 16 times finer with 24-bit taps (Block
+Specification, sections 4.7 and 7.1), laid out by the whole flow from rtl/
+(variants base and eco). The ECO stage runs four repair rounds, a clock
+round that buffers each register clock pin over 120 ps at the typical
+corner, and a hold round. Run rel19, `make signoff SIGNOFF_RUN_FLAGS=--release`
+from a clean clone of commit f58dd71 on twelve threads, ended in SIGNOFF PASS
+under the release bars: 32 checks passed, the record (19 of 19) among them, frozen and levels not applicable, and the flow and all
+25 steps of `make signoff` after it passed (4 h 16 min in all). Its
+figures match n4's record (`runs/signoff.csv`), and its layout picture
+equals n4's pixel for pixel, so the figures below, which name rel19, are
+those of the current layout (`runs/closure.rst`, section 3.28).
 
-**Release 1.2 is commit 0eab2e0.** It adds two sticky STATUS bits,
-LOCK_LOST and HIST_SAT, as a functional ECO on release 1.1's routed
-database (Block Specification, section 13). `make signoff` builds release
-1.1's final database from release 1.1's RTL (rtl/ with `eco/rtl.patch`
-taken back), checks it against the hash in `runs/start_database.txt`, and
-then runs the patch (`eco/status_eco.tcl`, flow variant `status`), which
-adds cells only, moves and removes no start cell but fillers, and routes
-again only the nets whose pins changed. Run rel18, `make signoff
-SIGNOFF_RUN_FLAGS=--release` from a clean clone of 0eab2e0 on twelve
-threads, ended in SIGNOFF PASS under the release bars: 33 checks passed,
-frozen (pins, pin order, outline and placement of release 1.1) and the
-record (19 of 19) among them, levels not applicable, and the flow and all
-29 steps of `make signoff` after it passed (2 h 34 min in all). Its start database
-equals release 1.1's and its final database equals run p12's byte for
-byte, so the figures below, which name p12, are rel18's
-(`runs/closure.rst`, sections 3.24 and 3.25). With the flow platform's
-views the same database reads setup +0.225 ns and hold +0.059 ns at worst
-(`make signoff-platform`).
+Earlier releases, each buildable from its commit:
 
-**Release 1.1 is commit 6d46054.** Run rel17, `make signoff
-SIGNOFF_RUN_FLAGS=--release` from a clean clone of 6d46054 on twelve
-threads, ended in SIGNOFF PASS under the release bars: 32 checks passed
-(frozen and levels not applicable), and the flow and all 24 steps of `make
-signoff` after it passed (1 h 49 min in all). Release 1.1 is timed and
-signed off with the kit's own reference views (`libs.ref`: standard cells
-at revision 0.1.4, the SRAM at 1.0.4), which a chip owner reads; the same
-database also passes the sign-off's slack, clocks and electrical checks
-with the views of the flow's platform (standard cells 0.1.3; `make
-signoff-platform`). Release 1.1 stays buildable from its commit. Release
-1.0.1 was commit 8873761 (run rel16), release 1.0 commit c6ff9b2 (run
-rel15).
+- Release 1.2 is commit 0eab2e0 (run rel18, SIGNOFF PASS under the release
+  bars). It added two sticky STATUS bits, LOCK_LOST and HIST_SAT, as a
+  functional ECO on release 1.1's routed database (Block Specification,
+  section 13).
+- Release 1.1 is commit 6d46054 (run rel17, SIGNOFF PASS under the release
+  bars).
+- Release 1.0.1 was commit 8873761 (run rel16), release 1.0 commit c6ff9b2
+  (run rel15).
 
-RTL was frozen at commit 14c4933; one change after freeze, a register stage
-in each readout column (commit 817a0ba), has its reason from run rel2's
-sign-off (Block Specification, section 12). The outline is 2,646 x 1,890 um.
-The planned size is corrected to the measured one: 59,232 synthesized cells
-at NTAPS = 12 against the requirements' first estimate of about 32,000 (1.85
-times), and the design is neither padded nor cut to meet the estimate.
+The block is timed and signed off with the kit's own reference views
+(`libs.ref`: standard cells at revision 0.1.4, the SRAM at 1.0.4), which a
+chip owner reads; the same database is also timed with the views of the
+flow's platform (standard cells 0.1.3; `make signoff-platform`).
+
+RTL was frozen at commit 14c4933. Two changes after freeze have their
+reasons in the Block Specification: a register stage in each readout column
+(commit 817a0ba, section 12, from run rel2's sign-off) and the two mends
+above (commit 67f288f, sections 4.7 and 7.1). The outline is 2,646 x
+1,890 um. The planned size is corrected to the measured one, 59,232
+synthesized cells at NTAPS = 12 against the requirements' first estimate of
+about 32,000 (1.85 times); the current RTL synthesizes to 60,730 cells, and
+the design is neither padded nor cut to meet the estimate.
 
 ## Targets and Results
 
-The specification's targets are listed below with the figure measured and
-the run that gave it (run records in `runs/`). p12 is the release 1.2 patch
-on release 1.1's final database (twelve threads), signed off whole with the
-kit's views and `--record`; rel18, release 1.2, rebuilt its final database
-byte for byte. rel17 is release 1.1.
+The specification's targets are listed below with the figure measured on
+the current layout and the run that gave it (run records in `runs/`).
+rel19 is the release run of the current layout (section 3.28 of
+`runs/closure.rst`); the bench figures are those of the sign-off's bench on
+the RTL of the same commit, run in rel19.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol rate | 1 symbol per 4.0 core cycles | 4.000 cycles per symbol | bench `+test=workload` |
-| Tap-update loop | at most 12 cycles | 8 cycles (y at S+8, taps at S+16) | `make check-loop`, rel17 |
-| Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` |
-| Register port at a core reset | no reg_ack during the reset, the access executed after release | 149 write and 68 BIST-start spacings of the reset, each acknowledged once and executed | bench `+test=reset_ack`, `+test=reset_ack_bist` |
-| QAM orders | 256- and 1024-QAM on a clean channel without a decision error, NTAPS 12 and 20 | 24,000 symbols each, no decision error, the last 4,000 locked, seeds 1 to 4 | bench `+test=qam256`, `+test=qam1024` (`make bench`, both builds) |
-| Sticky status (release 1.2) | LOCK_LOST and HIST_SAT set by their events, write one to clear, set wins, reset rules of the Interface Specification | eight bench runs pass on the RTL and on p12's final netlist, sticky_race met a set and its clear on one edge for each bit | `make bench`, `make bench-netlist` (p12) |
-| ECO cells added | at most 200, the patch logic of 56 cells with buffers, delay cells and diodes | 81 (signoff frozen's cells_added: 56 logic, 14 scan-link buffers, 7 wire buffers, 4 delay cells) and 20 antenna diodes | signoff frozen and `make check-status-eco`, p12 |
-| ECO start cells | none moved, none removed but fillers | cells_moved 0, cells_removed 0, cells_resized 0; 3,103 fillers gave way, 2,980 added; nets_rerouted 642 | signoff frozen (pins, pin order, outline, placement), p12 |
-| ECO equivalence | the patched layout holds to the new RTL | equiv with the synthesis of rtl/ (variant r12) and rtl pass | signoff equiv and rtl, p12 |
-| ECO start | release 1.1's final database | SHA-256 44ec1496...53210fd, the same as rel17 and d4 | `make check-start`, p0 |
-| Abstract | unchanged | the rebuilt LEF equals `views/quail_aeq.lef` | signoff rebuilt, p12 |
-| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 59,110 cells in the synthesized netlist of rtl/ (59,362 in release 1.1), 75,870 in the final database; signoff size passes | signoff size and `make check-utilization`, p12 |
-| Setup, 133 MHz | closed at every corner and mode | n4: func +0.053 ns slow (the tap steps; the tap coefficients +0.167 ns), +2.795 typical, +3.319 fast; hold +0.050 ns fast. p12: func +0.079 ns slow, +2.834 typical, +3.366 fast; shift +17.543 ns slow and more at the other corners; recovery and removal met | signoff slack, p12 |
-| Hold | closed at every corner and mode | func +0.072 ns slow, +0.063 typical, +0.045 fast; shift the same | signoff slack, p12 |
-| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | n4: 0.340 ns on clk_core at the slow corner; 112.3 ps at the typical corner (n3 failed with 182.65 ps before the clock round). p12: 0.311 ns on clk_core at the slow corner; 91.2 ps at the typical corner; insertion 2.240 ns (clk_core) and 2.647 ns (clk_reg) at the slow corner | signoff clocks, p12 |
-| Utilization | 54% after routing | n4: 55.00% (77,309 cells, 1,057,648 um2). p12: 54.37% of the core less the keep-out (cells 1,028,436 um2, macros 1,490,889 um2) | `make check-utilization`, p12 |
-| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | n4: 1.25 x (56.06 mW) VDD 7.58 mV, VSS 7.96 mV, TopVia1 89%. p12: 1.25 x (55.37 mW), fed at the ten pads only: VDD 8.46 mV at (508.32, 937.44) um, VSS 9.31 mV at (10.32, 1220.94) um; 1.0 x 7.52 mV (0.63%); TopVia1 under the first north VDD pad at 90% of its DC current limit | `make ir-virus` and signoff ir, p12 |
-| Power | workload (power virus) | 44.31 mW at the typical corner on the workload's activity: clock 10.43, registers 12.83, logic 18.28, macros 2.77 mW | signoff power, p12 |
-| DRC and LVS | clean, no waiver | the kit's deck clean, its extra rules included (density not checked by the deck), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, p12 |
-| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, p12 |
-| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; in `make bench` a stuck cell (word 17, bit 0) in each bank's array in turn gives BIST_FAIL exactly that bank's bit with BIST_PASS clear (bank 5 alone on the final netlist), and with one bank's BIST read enable inverted the run fails; the sign-off's two planted faults, a stuck bit of bank 5's DOUT register and a stuck array cell of bank 5 seen only when its stored word is read, each fail its bench | `make bench` (mbist), `make bench-netlist`, signoff faults |
-| Scan | eight chains within one flop | 677, 677 and six of 676 (674 each in release 1.1), one lockup latch; every chain shifts a flush and a random pattern on the final netlist | `make check-scan-final`, p12 |
-| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel17 |
-| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, checked against the flow's own timing within 5 ps | `make check-handoff-sdc` with its self-test, rel17 |
-| Line coverage | at least 90% | 100% (616 lines) | signoff coverage, p12's record run |
-| Branch coverage | at least 90% | 99.6% | signoff coverage, p12's record run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90%; the four survivors are unreachable (doc/verification.rst) | signoff mutants, p12's record run |
+| Symbol rate | 1 symbol per 4.0 core cycles | 4 cycles per symbol (sign-off goal and record) | bench `+test=workload`, rel19 |
+| Tap-update loop | at most 12 cycles | 8 cycles in 5 runs | `make check-loop`, rel19 |
+| Bin update | one per symbol, back-to-back hits | no hit lost on back-to-back hits | bench `+test=overflow` (`make bench`) |
+| Register port at a core reset | no reg_ack during the reset, the access executed after release | each write and BIST-start spacing of the reset acknowledged once and executed | bench `+test=reset_ack`, `+test=reset_ack_bist` (`make bench`) |
+| QAM orders | 256- and 1024-QAM on a clean channel without a decision error, NTAPS 12 and 20 | no decision error, the last 4,000 symbols locked | bench `+test=qam256`, `+test=qam1024` (`make bench`, both builds) |
+| Sticky status | LOCK_LOST and HIST_SAT set by their events, write one to clear, set wins, reset rules of the Interface Specification | the sticky runs pass on the RTL and on the final netlist | `make bench`; `make bench-netlist`, rel19 |
+| Abstract | unchanged | the rebuilt LEF and Liberty views equal those in `views/` | signoff rebuilt and `make check-abstract`, rel19 |
+| Size | about 32,000 cells (ceiling 64,000); planned size corrected to the measured 59,232 | 60,730 cells in the synthesized netlist of rtl/, 57,305 without buffers and ties in the sign-off's count, 77,309 in the final database | signoff size and `make check-utilization`, rel19 |
+| Setup, 133 MHz | closed at every corner and mode | func +0.053 ns slow (the tap steps; the tap coefficients +0.167 ns), +2.795 typical, +3.320 fast (to an output); shift +17.625 ns slow; recovery and removal met | signoff slack, rel19 |
+| Hold | closed at every corner and mode | func +0.144 ns slow, +0.086 typical, +0.050 fast; shift +0.144 ns slow | signoff slack, rel19 |
+| Clocks | port registers within 0.5 ns (clk_core) and 0.6 ns (clk_reg) of their mean; clock-pin slew at most 150 ps | 0.340 ns on clk_core and 0.018 ns on clk_reg at the slow corner; 112.3 ps at the typical corner, 0 of 5,533 pins over | signoff clocks, rel19 |
+| Utilization | 54% after routing | 55.00% of the core less the keep-out (77,309 cells, 1,057,648 um2; macros 1,490,889 um2), within 53% to 55% | `make check-utilization`, rel19 |
+| Static IR drop | 24 mV at 1.25 x workload power (1.6% at 1.0 x) | 1.25 x (56.06 mW), fed at the ten pads: VDD 7.58 mV, VSS 7.96 mV; 1.0 x VDD 6.13 mV (0.51%), VSS 6.44 mV (0.54%); TopVia1 under the first north VDD pad at 89% of its DC current limit | `make ir-virus` and signoff ir, rel19 |
+| Power | workload (power virus) | 44.85 mW at the typical corner on the workload's activity: clock 10.79, registers 13.00, logic 18.34, macros 2.72 mW (sign-off 44.86 mW) | `make activity`, signoff power, rel19 |
+| DRC and LVS | clean, no waiver | the kit's deck clean (590 rules; its extra rules and density not run in a release), LVS clean, no router marker, no antenna net | signoff drc, lvs, routing, antenna, rel19 |
+| Electrical | Liberty's slew, capacitance and fanout limits | no pin over at any corner or mode | signoff electrical, rel19 |
+| Memory BIST | passes on the final netlist, and is seen to fail | fault-free signature 0xC401 on the RTL and the final netlist; a stuck cell in each bank's array in turn gives BIST_FAIL exactly that bank's bit (bank 5 alone on the final netlist); the sign-off's two planted faults each fail its bench | `make bench` (mbist); `make bench-netlist` and signoff faults, rel19 |
+| Scan | eight chains within one flop | four of 692 and four of 691; every chain shifts 1,448 bits intact on the final netlist | `make check-scan-final`, rel19 |
+| Reset | no control output unknown after reset | every output known and zero after reset from an all-X start | `make check-xreset`, rel19 |
+| Hand-off constraints | the chip owner uses them with no change | plain SDC for each mode at the slow and fast corners, checked against the flow's own timing within 5 ps | `make check-handoff-sdc` with its self-test, rel19 |
+| Line coverage | at least 90% | 100% (618 of 618 lines) | signoff coverage, rel19 |
+| Branch coverage | at least 90% | 99.6% (227 of 228; the test_mode arm of the reset synchronizer) | signoff coverage, rel19 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 95% (19 of 20); the survivors in `doc/verification.rst` | signoff mutants, rel19 |
 
 ## Using the Repository
 
@@ -128,16 +110,19 @@ it off:
 
 It runs synthesis, floorplan, placement, clock tree, global and detailed
 routing, fill and the merged GDS (flow variant `base`), then the ECO stage
-(`make eco`, in four repair rounds, each on the extraction of the one before,
-extracted as the sign-off extracts: slew and capacitance repair with the
+(`make eco`, in six rounds, each on the extraction of the one before,
+extracted as the sign-off extracts. Four repair rounds: slew and capacitance repair with the
 next drive strength for a driver near its limit, a buffer behind each gate
 at its family's largest strength that drives a long net on a near-critical
-path (in the last round also behind one that drives over 50 fF at 0.3 ns
+path (in the fourth round also behind one that drives over 50 fF at 0.3 ns
 or more on a failing path) and behind each such driver near the slew limit, setup
 repair by resizing and hold repair on the routed database, then only the
-changed nets routed again in the routed database's own guides, antenna
-repair, final report and GDS as flow variant `eco`), which the sign-off
-judges. The flow runs on twelve threads and repeats exactly at that count.
+changed nets routed again in the routed database's own guides, with
+antenna repair; a clock round, which gives each register clock pin over
+120 ps at the typical corner a leaf buffer of its own; a hold round, which
+repairs hold again on the clock round's extraction; then final report and
+GDS as flow variant `eco`), which the sign-off judges. The flow runs on
+twelve threads and repeats exactly at that count.
 On the ECO stage's database it then runs the power-virus activity and the IR
 drop at 1.25 times its power (`make activity`, `make ir-virus` with its
 self-test), the hand-off views (`make views`), the whole sign-off (`signoff
@@ -207,62 +192,47 @@ Other targets:
 ## Open Items
 
 Open sign-off items stand in `signoff/pending`: only the project's own
-testplan rows are left there (bench cases that the testbench cannot reach
-within its budget, each with its reason, and testplan_mutant_review_draws, a
-missed bar: 25 and 24 of 30 mutants in two review draws, against 85%). `runs/closure.rst` records the
-causes, the fixes and runs s1, rel3, e1 to e15, rel4, rel5, rel7, rel9,
-s15, s16, rel11, rel12, rel14, rel15 (release 1.0), rel15r, rel16
-(release 1.0.1), d1 to d4, c1 to c6 and rel17 (release 1.1).
+testplan rows are there, each a bench case that the testbench cannot reach
+within its budget, with its reason (testplan_bin_count_saturation,
+testplan_tap_write_discard, testplan_config_write_in_traffic,
+testplan_lock_thresholds_crossed, testplan_sum_overflow_one_sum and
+testplan_hist_sat_banks). `runs/closure.rst` records the causes, the fixes
+and the runs from s1 to n4 and rel19, the releases among them.
 
 - Base flow before the ECO: the base flow's routed database reads
-  -0.713 ns of setup at the slow corner, extracted with the kit's views
-  (d4; d3 -0.434 ns), against release 1.1's target of -0.150 ns, missed in
-  four attempts (d1 to d4). The global route's estimate is 0.30 ns
-  pessimistic on average and optimistic on the readout chains, whose weak
-  stages drive 0.15 to 0.25 pF, and the setup repair after the tree strings
-  chains of `sg13g2_buf_1` on paths whose hold needs no delay. The ECO
-  stage does most of the closure (474 cells in d4's first round).
-- Setup margin: +0.078 ns at the slow corner after the ECO (d4, rel17),
-  on `u_taps/same_sign_q` to the tap coefficients; release 1.0.1 had
-  +0.154 ns with the platform's views.
-- Clock balance: the tree builder leaves the free registers' tree later
-  than the gated branches; in rel11 `u_taps/same_sign_q` was clocked
-  0.44 ns after the tap coefficients that it updates, and its paths are
-  the worst at global route in d3 and d4 and after the ECO in d4 and
-  rel17. No
-  clock balancing step is in the flow.
-- Port skew: 0.303 ns on clk_core at the slow corner against 0.5 ns.
+  -0.560 ns of setup at the slow corner, extracted with the kit's views
+  (n1), against the target of -0.150 ns. The global
+  route read -0.764 ns in n1, worst on lane 2's MAC and on the tap step
+  registers. The ECO stage's four repair rounds do most of the closure.
+- Setup margin: +0.053 ns at the slow corner (rel19), on the tap step
+  registers (`u_input/tap_pos_q[0]` to `u_taps/steps_q[263]`); the update
+  of the tap coefficients has +0.167 ns.
+- Clock balance: the tree builder clocks the step registers' gated leaf
+  apart from the sample line's leaf (0.57 ns of skew at n1's global route,
+  where those paths read -0.546 ns). No clock balancing step is in the
+  flow.
+- Port skew: 0.340 ns on clk_core at the slow corner against 0.5 ns (rel19).
 - Supply: at 1.25 x the workload, the TopVia1 cuts under the first north
-  VDD pad carry 90% of the technology LEF's DC current limit (`make
-  ir-virus`, d4 and rel17; 93% in release 1.0.1, 105% in run d3 with a tree
-  of `sg13g2_buf_16`). With the grid and pads fixed, that via stack bounds
-  the workload at about 49 mW.
+  VDD pad carry 89% of the technology LEF's DC current limit (`make
+  ir-virus`, rel19). With the grid and pads fixed, that via stack bounds the
+  workload at about 50 mW.
+- Bank 1's BIST clock gate has 244 ps at its clock input at the typical
+  corner (n4), on a delay net of the base tree, which the sign-off does not
+  judge and no ECO round changes.
 - The plan's unit regions are not enforced by placement (`runs/place.rst`).
-- Run n4 is signed off, but not by a release run of `make signoff` from a
-  clean clone. Bank 1's BIST clock gate has 244 ps at its clock input at
-  the typical corner, on a delay net of the base tree, which the sign-off
-  does not judge and no ECO round changes.
-- Release 1.2's start is shown to be release 1.1's final database by its
-  hash, which equals that of rel17, whose release sign-off reproduced
-  release 1.1's record; a sign-off of the rebuilt start with release 1.1's
-  configuration was not run again (`runs/closure.rst`, 3.24).
-- HIST_SAT is exercised from banks 0 and 15 only, and the review draws of
-  the mutants with seeds 4 and 5 catch 83.3% against 85%, with every
-  survivor in logic that release 1.2 did not change (`signoff/pending`,
-  `doc/verification.rst`).
-- The patch adds 2,980 filler cells where 3,103 gave way (the fillers
-  beside the touched nets' gates are taken out before routing, so that
-  diodes find sites), and seven scan links of the new registers reach up
-  to about 0.8 mm, each with a buffer at both ends.
-- `make status-eco-report` found no hold path behind 9 of the 241 clock
-  nets whose wiring the patch changed.
-- DRC coverage: the release run's drc check leaves out the kit's extra
-  rules for a layout of over 10,000 cells (its note in rel15 and rel16);
-  the record runs of rel15's and d4's databases ran the deck with them
-  (862 rules in d4's, 1,636 s) and passed.
-  Neither run checks density: the sign-off's deck does not, and the block
-  has no fill of its own beyond the filler cells (what the chip's fill must
-  do: `doc/integration.rst`, section 5).
+- HIST_SAT is set by dropped hits in banks 0 and 15 only
+  (testplan_hist_sat_banks). On the current RTL (unchanged since commit
+  bd31330) the mutant draws with the default seed and with seeds 4 and 5
+  each catch 28 of 30, against 85%; the six survivors
+  of seeds 4 and 5 and the reason that no run sees each are listed in
+  `doc/verification.rst`, section 3, as are the survivors of seeds 2 and 3,
+  which have no test yet.
+- DRC coverage: a release's drc check leaves out the kit's extra rules for a layout
+  of over 10,000 cells (rel19 ran 590 rules); the current layout has not
+  been run through the deck with them. No run checks density: the
+  sign-off's deck does not, and the block has no fill of its own beyond the
+  filler cells (what the chip's fill must do: `doc/integration.rst`,
+  section 5).
 - Hand-off SDC: one file for each mode at the slow and fast corners; the
   typical corner has neither SPEF nor SDC in the hand-off (its Liberty view
   serves there).
