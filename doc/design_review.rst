@@ -413,7 +413,7 @@ the top-level testbench.
      - medium
      - The new flops are stitched so that the eight chains stay within one
        flop of each other. The chip's scan patterns are regenerated for the
-       new lengths and cell order (Integration Notes, section 6.3).
+       new lengths and cell order (Integration Notes, section 6).
      - ``make check-scan-final``
    * - E6
      - The block's detailed placer, legalizing new cells among the start's,

@@ -57,32 +57,30 @@ east 2, y = 3H/4                    (2,626, 1,417.5)      (2,566, 1,417.5)
 
 The block's share of the chip's IR budget is 24 mV on each rail at 1.25
 times the power of the power-virus workload, measured from these pads with
-no other source. ``make ir-virus`` checks it on the final database. On
-run d4's database (the record of release 1.1, which rel17's final
-database equals byte for byte) the workload drew 44.132 mW
-at the typical corner (clock 10.385, registers 12.714, logic 18.266,
-macros 2.767 mW), 1.25 times that is 55.167 mW, and the worst static drop
-was 8.45 mV on VDD at (508.32, 937.44) um and 9.30 mV on VSS at (10.32,
-1220.94) um. Each pad carries the current below (the chip's grid must
-deliver it):
+no other source. ``make ir-virus`` checks it on the final database. On the
+current layout (release run rel19, ``ir_virus.txt`` of its hand-off) the
+workload drew 44.850 mW at the typical corner (clock 10.789, registers
+13.004, logic 18.338, macros 2.719 mW), 1.25 times that is 56.063 mW
+(46.72 mA on each rail at 1.2 V), and the worst static drop was 7.58 mV on
+VDD at (351.84, 1,209.60) um and 7.96 mV on VSS at (335.28, 1,190.70) um.
+Each pad carries the current below (the chip's grid must deliver it):
 
 =================================== ===================== =====================
 Feed                                VDD current (mA)      VSS current (mA)
 =================================== ===================== =====================
-north 1, x = W/6                    15.015                13.009
-north 2, x = W/2                    8.378                 7.574
-north 3, x = 5W/6                   4.819                 3.411
-east 1, y = H/4                     10.735                13.251
-east 2, y = 3H/4                    7.028                 8.724
+north 1, x = W/6                    15.052                13.396
+north 2, x = W/2                    9.451                 8.514
+north 3, x = 5W/6                   5.004                 3.575
+east 1, y = H/4                     10.157                12.451
+east 2, y = 3H/4                    7.057                 8.788
 =================================== ===================== =====================
 
 The current density at each pad's via stack is checked against the
 technology LEF's DC current limits (``ir_virus.txt`` of the hand-off); the
-highest share was 90% of the limit, on TopVia1 at the VDD pad at (411.0,
-1870.0) um. With the grid and the pads fixed, that via stack bounds the
-block's power: at the same share of the current it reaches its limit at
-about 49 mW of workload. Release 1.0.1 (run rel16, the platform's views)
-drew 51.016 mW and reached 93% there.
+highest share in rel19 was 89% of the limit, on TopVia1 at the VDD pad at
+(411.0, 1,870.0) um. With the grid and the pads fixed, that via stack bounds
+the block's power: at the same share of the current it reaches its limit at
+about 50 mW of workload.
 
 4. Clocks, Resets and Test
 ==========================
@@ -91,26 +89,24 @@ clk_core (133 MHz) and clk_reg (50 MHz) are asynchronous in functional mode.
 Each reset is asynchronous, active low and at least 80 ns long, and it may
 be asserted alone while the other domain runs. The chip's clock tree must
 allow for the block's insertion delay, the mean clock arrival at the block's
-registers from its clock pin, which the port budgets count from. On run
-d4's database (the record of release 1.1; the sign-off's extraction and
-timing with the kit's views, both modes alike), as the mean arrival at the
-registers on port paths:
+registers from its clock pin, which the port budgets count from. On the
+current layout (release run rel19; the sign-off's extraction and timing with
+the kit's views, both modes alike), as the mean arrival at the registers on
+port paths:
 
 ========== =============== =============== ===============
 Clock      Slow (ns)       Typical (ns)    Fast (ns)
 ========== =============== =============== ===============
-clk_core   2.235           1.393           0.922
-clk_reg    2.648           1.666           1.129
+clk_core   2.509           1.565           1.041
+clk_reg    2.672           1.678           1.134
 ========== =============== =============== ===============
 
 The chip balances its own registers that talk to the block against these
-figures. The block's registers on port paths lie within 0.303 ns of
-clk_core's mean and 0.039 ns of clk_reg's at the slow corner (the
-specification allows 0.5 and 0.6 ns); the worst clock-pin slew is
-91.1 ps at the typical corner (150 ps allowed). Release 1.0.1 (run rel16)
-had 2.945 and 2.903 ns at the slow corner, 0.425 ns of port skew and
-66.5 ps of slew: its tree was built of ``sg13g2_buf_16``, release 1.1's of
-``sg13g2_buf_8``.
+figures. The block's registers on port paths lie within 0.340 ns of
+clk_core's mean and 0.018 ns of clk_reg's at the slow corner (the
+specification allows 0.5 and 0.6 ns); the worst slew at a register's clock
+pin is 112.3 ps at the typical corner (150 ps allowed; none of 5,533 pins
+over).
 
 The project's constraints are ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, which the sign-off reads. Port budgets count from
@@ -137,15 +133,15 @@ reference pin is the insertion delay of the table above at that corner
 (the registers' mean), as near as a register comes to it, so a port delay
 in these files counts from that insertion delay, and the chip's flow reads
 them unchanged with the hand-off netlist and SPEF. Both modes have the same
-pins; on run d4's database they are:
+pins; in rel19's hand-off SDC files they are:
 
 ========== ====== ==============================================
 Clock      Corner Reference pin
 ========== ====== ==============================================
-clk_core   slow   ``g_bank[11].u_bank/word_q[32]$_DFF_PN0_/CLK``
-clk_core   fast   ``g_bank[6].u_bank/word_q[9]$_DFF_PN0_/CLK``
-clk_reg    slow   ``u_regif/reg_rdata[30]$_DFF_PN0_/CLK``
-clk_reg    fast   ``u_regif/reg_rdata[16]$_DFF_PN0_/CLK``
+clk_core   slow   ``u_csr/symbols[10]$_DFF_PN0_/CLK``
+clk_core   fast   ``g_bank[8].u_bank/dout_q[27]$_DFF_PN0_/CLK``
+clk_reg    slow   ``u_regif/reg_rdata[18]$_DFF_PN0_/CLK``
+clk_reg    fast   ``u_regif/u_sync_ack/stage1_q$_DFF_PN0_/CLK``
 ========== ====== ==============================================
 
 The pins are named as in the hand-off netlist, whose flat instance names
@@ -158,43 +154,49 @@ register-to-register paths and of each port group (samples, symbols,
 register port, scan, resets) to that of ``make signoff-timing`` on the same
 database within 5 ps, and ``make signoff`` runs it with its self-test.
 
-Release 1.1 is timed and signed off with the kit's own reference views
+The block is timed and signed off with the kit's own reference views
 (``libs.ref``): standard cells at revision 0.1.4, whose pin capacitances are
 given as ranges with a larger maximum than 0.1.3's, and the SRAM at 1.0.4.
 The flow, ``make views``, ``make check-handoff-sdc``, the activity and IR
-steps and the sign-off all read them. On run d4's final database (the
-record of release 1.1):
+steps and the sign-off all read them. The kit's only fast Liberty view of the
+SRAM is characterized at 1.32 V and -55 C, while the standard cells' fast
+view is at 1.32 V and -40 C. The block is timed at the fast corner with that
+pair, in the flow and in the sign-off, and the fast hand-off views
+(``quail_aeq_fast.lib``, ``quail_aeq_func_fast.sdc`` and
+``quail_aeq_shift_fast.sdc``) are written with it. On the current layout
+(release run rel19):
 
 ====================== =================== =====================
 Figure                 Kit's views (0.1.4) Platform views (0.1.3)
 ====================== =================== =====================
-func setup, slow       +0.078 ns           +0.224 ns
-func setup, typical    +2.834 ns           +2.937 ns
-func setup, fast       +3.372 ns           +3.373 ns
-func hold, slow        +0.071 ns           +0.087 ns
-func hold, typical     +0.062 ns           +0.074 ns
+func setup, slow       +0.053 ns           +0.237 ns
+func setup, typical    +2.795 ns           +2.802 ns
+func setup, fast       +3.320 ns           +3.323 ns
+func hold, slow        +0.144 ns           +0.163 ns
+func hold, typical     +0.086 ns           +0.099 ns
 func hold, fast        +0.050 ns           +0.060 ns
-shift setup, slow      +17.542 ns          +17.583 ns
+shift setup, slow      +17.625 ns          +17.666 ns
 shift hold, fast       +0.050 ns           +0.060 ns
 ====================== =================== =====================
 
-The kit's column is the whole sign-off's (``signoff run ... --record``);
-the platform's is ``make signoff-platform``, the sign-off's slack, clocks
-and electrical checks of the same database with the Liberty views that
-OpenROAD-flow-scripts installs with its IHP SG13G2 platform (standard cells
-0.1.3), which a chip built on that platform reads; both passed. Setup is the
-worst of register and output paths, hold likewise. ``make
-check-handoff-sdc`` with the kit's views: 44 of 44 group figures 0.0 ps
-from the flow's own timing (rel17). Release 1.0.1 was signed off with the platform's
-views; with the kit's, its database read func setup -0.162 ns at the slow
-corner (run rel15r).
+The kit's column is the whole sign-off's (``signoff run``, in ``make
+signoff``); the platform's is ``make signoff-platform``, the sign-off's
+slack, clocks and electrical checks of the same database with the Liberty
+views that OpenROAD-flow-scripts installs with its IHP SG13G2 platform
+(standard cells 0.1.3), which a chip built on that platform reads; both
+passed. Setup is the worst of register and output paths, hold likewise.
+``make check-handoff-sdc`` with the kit's views in rel19: 44 of 44 group
+figures 0.0 ps from the flow's own timing (the four reset hold groups have
+no path in either).
 
 In scan shift one tester clock drives both clock pins in phase at 25 MHz,
 scan_en and test_mode are held high, and the eight chains run from
-scan_in[c] to scan_out[c]. Each of the eight chains holds 674 flops in
-rel16's and d4's netlists (``scan_chains.txt`` of the flow results, 5,392 flops in
-all). Release 1.2 changes the chains (section 6.3). The chain that passes
-from clk_reg to clk_core registers has one lockup latch (``scan_lockup_7``).
+scan_in[c] to scan_out[c]. In rel19's netlist chains 0 to 3 hold 692 flops
+and chains 4 to 7 hold 691, 5,532 in all (``scan_chains.txt`` of the flow's
+results, ``build/flow/results/ihp-sg13g2/quail_aeq/eco/scan_chains.txt``,
+which gives each chain's cells in shift order; ``make views`` does not copy
+it into the hand-off, so the chip takes it from there). Chain 7 passes from clk_reg to clk_core registers and has one
+lockup latch there (``scan_lockup_7``).
 
 Memory BIST runs from the register port. A write of any value to BIST
 (0x000A) starts March C- over all sixteen banks for about 2,570 core cycles.
@@ -206,8 +208,8 @@ holds one bit for each failing bank and BIST_SIG the command signature,
 ===========
 
 ``make views`` builds the hand-off files from the final database into
-``build/views``, listed below with their sizes in run d4 (the record of release 1.1). The LEF and the
-three Liberty views are also committed in ``views/``, and the sign-off holds
+``build/views``, listed below with their sizes in release run rel19. The LEF
+and the three Liberty views are also committed in ``views/``, and the sign-off holds
 them equal to the rebuilt ones. ``make views`` copies the activity and the IR
 report, which ``make activity`` and ``make ir-virus`` write; ``make
 signoff`` runs all three in that order.
@@ -215,24 +217,24 @@ signoff`` runs all three in that order.
 =============================== ============ =================================================
 File                            Size (bytes) Content
 =============================== ============ =================================================
-quail_aeq.gds                   90,094,220   merged layout
+quail_aeq.gds                   92,016,228   merged layout
 quail_aeq.lef                   27,064       abstract: OVERLAP outline without the keep-out,
                                              the ten feed pads as supply pins, obstructions
-quail_aeq_slow.lib              125,777      timing model at the slow corner, without driving
+quail_aeq_slow.lib              125,945      timing model at the slow corner, without driving
                                              cells (each corner in a session of its own)
-quail_aeq_typ.lib               125,772      timing model at the typical corner
-quail_aeq_fast.lib              125,777      timing model at the fast corner
-quail_aeq.v                     12,381,785   final netlist without supply pins
-quail_aeq.pg.v                  14,655,841   final netlist with supply pins
-quail_aeq_rcmax.spef            71,234,495   parasitics at maximum RC
-quail_aeq_rcmin.spef            71,234,495   parasitics at minimum RC
-quail_aeq_func_slow.sdc         73,016       constraints of mode func at the slow corner
+quail_aeq_typ.lib               125,940      timing model at the typical corner
+quail_aeq_fast.lib              125,945      timing model at the fast corner
+quail_aeq.v                     12,646,292   final netlist without supply pins
+quail_aeq.pg.v                  14,966,548   final netlist with supply pins
+quail_aeq_rcmax.spef            73,107,726   parasitics at maximum RC
+quail_aeq_rcmin.spef            73,107,726   parasitics at minimum RC
+quail_aeq_func_slow.sdc         71,355       constraints of mode func at the slow corner
                                              (plain SDC, with quail_aeq_rcmax.spef)
-quail_aeq_func_fast.sdc         72,714       mode func at the fast corner (with
+quail_aeq_func_fast.sdc         73,867       mode func at the fast corner (with
                                              quail_aeq_rcmin.spef)
-quail_aeq_shift_slow.sdc        71,660       mode shift at the slow corner
-quail_aeq_shift_fast.sdc        71,358       mode shift at the fast corner
-quail_aeq_workload.saif.gz      872,851      power-virus activity on the final netlist
+quail_aeq_shift_slow.sdc        69,999       mode shift at the slow corner
+quail_aeq_shift_fast.sdc        72,511       mode shift at the fast corner
+quail_aeq_workload.saif.gz      863,151      power-virus activity on the final netlist
                                              (make activity)
 ir_virus.txt                    6,697        IR drop at 1.25 x, worst place, pad currents
                                              and via stack current densities (make ir-virus;
@@ -258,95 +260,67 @@ block, and leaves the square from (0, 0) to (529.2, 529.2) um to the PLL,
 whose own fill rules apply there. Over the rest of the outline the block
 has no fill keep-out of its own.
 
-6. Release 1.2
-==============
+6. The Current Block Against Release 1.2
+========================================
 
-Release 1.2 adds the sticky bits LOCK_LOST and HIST_SAT to STATUS (0x0005).
-They record a loss of carrier lock and a hit dropped on overflow until
-software clears them (QUAIL-AEQ Interface Specification, section 4.4). The
-change is made as an ECO on release 1.1's routed database, and its logic and
-targets are given in the QUAIL-AEQ Block Specification, section 13.
-
-6.1 Boundary
-------------
-
-What the chip sees of the change is listed below.
+Release 1.2 is commit 0eab2e0 (run rel18). It added the sticky STATUS bits
+LOCK_LOST and HIST_SAT as an ECO on release 1.1's routed database. The
+current block has release 1.2's RTL with two mends: the register port gives
+no reg_ack while the core is in reset, and the tap step is 16 times finer,
+with 24-bit taps (QUAIL-AEQ Block Specification, sections 4.7 and 7.1). It
+is laid out anew by the whole flow from that RTL, not patched on release
+1.2's database, and release run rel19 signs it off. A chip that holds
+release 1.2 sees the following of it.
 
 =========================== ====================================================
-Item                        Release 1.2 against release 1.1
+Item                        The current block against release 1.2
 =========================== ====================================================
-Ports                       unchanged, no port added or removed
-Pins and pin order          unchanged (``quail_aeq.pins``)
-Abstract (LEF)              unchanged, with the same OVERLAP outline, keep-out,
-                            feed pads and obstructions
-Supply pads                 unchanged (section 3)
-Registers                   STATUS bits 5 (LOCK_LOST) and 6 (HIST_SAT) added,
-                            cleared by a write of 1, reset value unchanged
-Flops                       18 added, one dropped-hit flag in each bank and the
-                            two STATUS bits, all of them scan flops
+Ports, pins and pin order   unchanged (``quail_aeq.pins``, section 2)
+Abstract (LEF)              unchanged: the committed ``views/quail_aeq.lef`` is
+                            the same file as in release 1.2, and rel19's rebuilt
+                            LEF equals it (outline, keep-out, feed pads,
+                            obstructions)
+Supply pads                 unchanged; the pad currents are those of section 3
+Liberty views               the same pins with new timing arcs and values; take
+                            the three views of the hand-off
+Netlist, SPEF, GDS          new: the layout is made anew by the whole flow (no
+                            layer was compared with release 1.2's GDS), so the
+                            chip takes the netlists, both SPEF files and the
+                            GDS of the hand-off together, and repeats its own
+                            LVS, DRC and fill over the block's area
+Constraints (SDC)           the project's constraints are unchanged (the same
+                            clocks, modes, budgets and exceptions); the hand-off
+                            files have new reference pins (section 4), so take
+                            the four files of the hand-off
+Insertion delay             changed; the chip balances its registers against
+                            the table of section 4
+Scan chains                 5,532 flops in chains of 692 (chains 0 to 3) and
+                            691 (chains 4 to 7), in a new order; the scan ports
+                            are the same, but release 1.2's patterns do not
+                            match these chains, so the chip's scan patterns
+                            must be regenerated from the flow's chain list
+                            (section 4)
+Registers                   the same addresses, fields and reset values,
+                            LOCK_LOST and HIST_SAT included; TAP_GAIN G gives a
+                            step of u 2^(G-4) on the TAP_R/I scale, 16 times
+                            finer than release 1.2's at the same G; TAP_R and
+                            TAP_I read the upper 20 of each part's 24 bits,
+                            and a write clears the four bits below
+                            (QUAIL-AEQ Interface Specification, section 4.1)
+Register port               no reg_ack while the core is in reset: a request
+                            taken or in flight then is acknowledged once, after
+                            it has executed after the core's release (QUAIL-AEQ
+                            Interface Specification, section 3.2)
+Resets                      the same pins and requirements (section 4);
+                            rst_core_n now also clears the register port's
+                            acknowledge synchronizer, through a reset
+                            synchronizer of its own in the clk_reg domain
+                            (``u_rst_core_reg_sync``); the hand-off SDC bounds
+                            the path to it, like every path from rst_core_n,
+                            to one core period
+Memory BIST                 unchanged: the same command, duration and
+                            fault-free signature (section 4)
 =========================== ====================================================
 
-Release 1.2 therefore replaces release 1.1 in the chip with no change to the
-PLL or the feed points.
-
-6.2 Layers and Masks
---------------------
-
-The block has no spare cells, so the ECO places new standard cells in the
-rows. Because the new cells change the front-end layers as well as the metal
-and via layers, release 1.2 is an all-layer ECO. The layers whose shapes
-differ from release 1.1's GDS are listed below (``make status-eco-report``,
-``eco/layers.py``, run p12). TopMetal1, TopVia1, the pins and the boundary
-are unchanged, so the chip's grid and feed pads see no change.
-
-=================================== ============================================
-Layers                              Release 1.2 against release 1.1
-=================================== ============================================
-Activ, GatPoly, Cont, pSD, NWell    changed (new cells and diodes)
-Metal1 (drawing and pin)            changed
-Metal2 to Metal5, Via1 to Via4      changed (new and rerouted nets)
-Recog.diode                         changed (new antenna diodes)
-TopVia1, TopMetal1                  unchanged
-SRAM, prBoundary, text layers       unchanged
-=================================== ============================================
-
-6.3 Scan
---------
-
-The 18 new flops are stitched into the eight chains, which stay within one
-flop of each other. The chains now hold 677, 677, 676, 676, 676, 676, 676 and 676 flops (chains 0 to 7, run p12; 674 each in release 1.1). The scan
-ports are the same, but the chain lengths and the order of cells along the
-chains have changed. The chip's scan patterns must therefore be regenerated
-for release 1.2, because release 1.1's patterns do not match its chains.
-
-6.4 Timing and Views
---------------------
-
-The ECO database is timed and signed off with the same limits and Liberty
-views as release 1.1 (section 4). The kit's only fast Liberty view of the
-SRAM is characterized at 1.32 V and -55 C, while the standard cells' fast
-view is at 1.32 V and -40 C. The block is timed at the fast corner with that
-pair, in the flow and in the sign-off, and the fast hand-off views
-(``quail_aeq_fast.lib``, ``quail_aeq_func_fast.sdc`` and
-``quail_aeq_shift_fast.sdc``) are written with it.
-
-The figures of the ECO database that replace release 1.1's in sections 3 and
-4 are listed below, from run p12's whole sign-off with the kit's views and
-its ``make ir-virus``.
-
-=================================== ============================================
-Figure                              Release 1.2 (ECO database)
-=================================== ============================================
-func setup, slow                    +0.079 ns (release 1.1: +0.078 ns)
-func hold, fast                     +0.045 ns (release 1.1: +0.050 ns)
-clk_core mean arrival, slow         2.240 ns (release 1.1: 2.235 ns)
-clk_reg mean arrival, slow          2.647 ns (release 1.1: 2.648 ns)
-Workload power, typical             44.31 mW (release 1.1: 44.15 mW)
-Worst static drop at 1.25 x, VDD    8.46 mV (release 1.1: 8.45 mV)
-Worst static drop at 1.25 x, VSS    9.31 mV (release 1.1: 9.30 mV)
-=================================== ============================================
-
-``make views`` writes the hand-off files of release 1.2 from the ECO
-database. The pad currents, reference pins and file sizes given in sections
-3 to 5 are release 1.1's. The header of each hand-off SDC names the
-reference pins of its corner.
+Software written for release 1.2 that sets TAP_GAIN to G, for G up to 3,
+gets the same tap step from the current block with G + 4.

@@ -34,14 +34,14 @@ scan_in         in    8     both      chain inputs                         40% o
 scan_out        out   8     both      chain outputs                        40% of period
 =============== ===== ===== ========= ==================================== ============
 
-On run rel17's database (release 1.1: ``make signoff SIGNOFF_RUN_FLAGS=--release``
-from a clean clone of 6d46054, the sign-off's extraction and the kit's
-Liberty views) every port path meets its budget at the slow, typical and
-fast corners in modes func and shift. The mean clock arrival at the
-registers on port paths, from which the budgets count, is 2.235, 1.393 and
-0.922 ns on clk_core and 2.648, 1.666 and 1.129 ns on clk_reg (slow,
-typical, fast); those registers lie within 0.303 ns of clk_core's mean and
-0.039 ns of clk_reg's at the slow corner.
+On the current layout (release run rel19: ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` from a clean clone of f58dd71, the sign-off's
+extraction and the kit's Liberty views) every port path meets its budget at
+the slow, typical and fast corners in modes func and shift. The mean clock
+arrival at the registers on port paths, from which the budgets count, is
+2.509, 1.565 and 1.041 ns on clk_core and 2.672, 1.678 and 1.134 ns on
+clk_reg (slow, typical, fast); those registers lie within 0.340 ns of
+clk_core's mean and 0.018 ns of clk_reg's at the slow corner.
 
 2. Sample and Symbol Streams
 ============================

@@ -583,11 +583,10 @@ VSS feed pads               (471, 1870), (1353, 1870), (2235, 1870),
 =========================== ===================================================
 
 The routed figure is checked by ``make check-utilization`` against 54% with a
-tolerance of one point: run rel17 (release 1.1, ``make signoff`` from a clean clone of
-6d46054) measured 54.32%, 1,026,506 um2 of standard cells in 75,769 cells
-and 1,490,889 um2 of SRAM in 4,634,004 um2 (release 1.0.1, run rel16:
-54.77%). A later RTL change needs a
-reason from a report, a review or a failing test.
+tolerance of one point: on the current layout, release run rel19 (``make
+signoff`` from a clean clone of f58dd71) measured 55.00%, 1,057,648 um2 of
+standard cells in 77,309 cells and 1,490,889 um2 of SRAM in 4,634,004 um2.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 A square keep-out of side W/5 at the southwest corner is reserved for the
 sampling clock's PLL. It holds no cells, routes or straps on Metal1 to
@@ -658,14 +657,13 @@ power-virus workload. The drop is linear in current, so the limit is 1.6%
 workload power of 60 mW each rail carries up to 50 mA, so the grid may have
 about 0.38 ohm between the feed points and the worst cell.
 
-Run rel17 (release 1.1) measured 44.13 mW on the workload at the typical
-corner (clock 10.39, registers 12.71, logic 18.27, macros 2.77 mW) and, at
-1.25 times that (55.17 mW) fed only at the ten pads, a worst static drop of
-8.45 mV on VDD and 9.30 mV on VSS (``make ir-virus``); 45.97 mA flow
-through each rail's pads together. The TopVia1 cuts under the first north
-VDD pad then carry 90% of their DC current limit, which bounds the workload
-at about 49 mW with the grid and pads as they are (release 1.0.1, run
-rel16: 51.02 mW, 93%).
+On the current layout, release run rel19 measured 44.85 mW on the workload
+at the typical corner (clock 10.79, registers 13.00, logic 18.34, macros
+2.72 mW) and, at 1.25 times that (56.06 mW) fed only at the ten pads, a
+worst static drop of 7.58 mV on VDD and 7.96 mV on VSS (``make ir-virus``);
+46.72 mA flow through each rail's pads together. The TopVia1 cuts under the
+first north VDD pad then carry 89% of their DC current limit, which bounds
+the workload at about 50 mW with the grid and pads as they are.
 
 11. Verification
 ================
@@ -692,10 +690,22 @@ Section    Change and reason
            run rel2 failed setup by 2.532 ns at the slow corner on 210
            readout endpoints (bank 14's select through eight banks to the
            raster's return word). The register-port behaviour is unchanged.
+4.3, 4.7   Taps of 24 bits with 1.0 at 2^22, so that TAP_GAIN G moves a tap
+           by u 2^(G-4) on the TAP_R/I scale, and the signed step registered
+           in cycle S+15. The bench runs qam256 and qam1024 on a clean channel failed
+           on the RTL before the change with 21,823 and 58 wrong decisions at
+           NTAPS 12 (22,915 and 23,348 at NTAPS 20); section 4.7 gives the
+           cause, the sign-error dither of the coarser step. The loop keeps
+           its eight cycles.
+7.1        The core reset also clears the register side's acknowledge
+           synchronizer, and reg_ack alone decides that a request is
+           answered. The bench runs reset_ack and reset_ack_bist failed on
+           the RTL before the change with 138 and 24 errors: an acknowledge
+           level that a core reset withdrew could still become reg_ack.
 ========== ====================================================================
 
-The functional change of release 1.2 is made as an ECO and is described in
-section 13.
+The functional change of release 1.2 was made as an ECO on release 1.1's
+routed database and is described in section 13.
 
 13. Revision 1.2
 ================
@@ -710,11 +720,17 @@ state. In release 1.1 a hit that would overflow left its bin word unchanged
 without a trace. LOCKED follows the lock flag, so software that polls STATUS
 could not see a loss of lock that ended between two polls.
 
-The RTL was frozen at commit 14c4933, so the change is made as an ECO on
-release 1.1's routed database. The block has no spare cells, and the new
-cells are placed in the rows. The patch is written against release 1.1's
-netlist. It only adds cells and takes its inputs from nets that the netlist
-already has, so no existing cone is resynthesized or swept.
+The RTL was frozen at commit 14c4933, so release 1.2 (commit 0eab2e0) made
+the change as an ECO on release 1.1's routed database, to the patch logic
+and targets of sections 13.2 and 13.3. The block has no spare cells, and the
+new cells were placed in the rows. The patch was written against release
+1.1's netlist. It only added cells and took its inputs from nets that the
+netlist already had, so no existing cone was resynthesized or swept.
+
+The RTL holds the same change. The current layout is laid out whole by the
+flow from that RTL with the two later changes of section 12 (QUAIL-AEQ
+Integration Notes, section 6), so the targets of section 13.3 were those of
+release 1.2's ECO and are not checked on the current layout.
 
 13.2 Patch Logic
 ----------------
@@ -757,8 +773,9 @@ of the patch logic, within the bound of section 13.3.
 13.3 Targets
 ------------
 
-The ECO is signed off against the same limits as release 1.1. Its targets are
-listed below. A start cell is a cell of release 1.1's final database.
+Release 1.2's ECO was signed off against the same limits as release 1.1. Its
+targets are listed below. A start cell is a cell of release 1.1's final
+database.
 
 =============================== ================================================
 Target                          Value

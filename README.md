@@ -186,7 +186,8 @@ Other targets:
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/verification.rst`: the testbench runs, coverage and mutants.
 - `doc/integration.rst`: placing the block in the chip, its pins, supply,
-  clocks, test and hand-off files.
+  clocks, test and hand-off files, and what a chip that holds release 1.2
+  sees of the current block.
 - `runs/`: the run table and the records of the runs that decided something.
 
 ## Open Items
